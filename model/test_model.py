@@ -330,6 +330,23 @@ def read_error_installs_nothing():
 
 
 @test
+def failed_fill_keeps_clean_victim():
+    model = started_model()
+    ids = [context_in_set(7, n) for n in range(5)]
+    model.request(vm.UPDATE, ids[4], 0x55)
+    flush_and_disable(model)
+    model.write_ctrl(vm.CTRL_ENABLE)
+    for i in ids[:4]:
+        model.request(vm.UPDATE, i, i)
+    # the fill of ids[4] reads host memory, and that read fails after the victim's write-back
+    model.memory.fail_read(host.context_address(model.bases, ids[4]))
+    assert model.request(vm.LOOKUP, ids[4]) == (vm.STATUS_BUS, 0)
+    line = model.contexts.lines[7][0]
+    assert line.valid and not line.dirty and line.tag == ids[0] // vm.SETS, "victim written back, kept clean"
+    assert model.request(vm.LOOKUP, ids[0]) == (vm.STATUS_HIT, ids[0])
+
+
+@test
 def failed_flush_holds():
     model = started_model()
     for context in (10, 20, 30):

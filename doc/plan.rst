@@ -1,0 +1,511 @@
+Visalia-ICC specification
+=========================
+
+Visalia-ICC is the connection-context cache of a trusted-IO DPU. It keeps 512 contexts of
+64 bytes on chip and spills the others to host memory. A spilled context is encrypted with
+AES-128 in counter mode and carries a 64-bit Carter-Wegman MAC, bound to its host address and
+to a write counter. The counters form an 8-ary tree in host memory, and the four counters at
+its root stay on chip. The DPU carries four instances, one for each 200 Gb/s port.
+
+The block is one flat ASAP7 design, from SystemVerilog RTL to GDS. It is signed off at 1.06 GHz
+(943.4 ps) at SS, 0.63 V and 100 C. The next stepping reaches 1.10 GHz (909.1 ps) by timing ECO
+on the frozen routed database.
+
+This page describes how the design works and how it is built. What is seen at the ports and
+registers is specified in *Visalia-ICC interface*, which this page refers to and does not
+repeat. Parts that are not yet built or measured are marked as such.
+
+Targets
+-------
+
+=============================== ==========================================================
+Target                          Value
+=============================== ==========================================================
+Core clock                      943.4 ps (1.06 GHz), 909.1 ps (1.10 GHz) after the ECO
+Corner                          SS, 0.63 V, 100 C, with hold also checked at FF
+Hit latency                     response sampled 5 cycles after acceptance, one a cycle
+Size                            about 52,000 cells and 11 SRAM macros
+Outline                         rectangle, height 1.6 times the width
+Utilization at RTL freeze       46%
+Clock insertion delay           at most 350 ps at SS
+SLVT share                      at most 35% of cells (25% planned for the base)
+Static IR drop                  at most 3% on each rail
+Signal layers                   M1 to M7, with M8 and M9 for power
+ECO change                      at most 3% of instances added or moved
+=============================== ==========================================================
+
+Units
+-----
+
+The block is built from the units below. The top module ``visalia_icc`` holds the registered
+reset flag and the instances. The RTL that exists today is in ``rtl/``. Units marked "not yet
+written" have no file yet, and the top module holds only its port list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - Unit
+     - Module
+     - Content
+     - State
+   * - Request pipeline
+     - ``vi_req_pipe``
+     - Stages S0 to S4, the pending queue, ``req_ready``, slot injection and the response port
+     - not yet written
+   * - Tag array
+     - ``vi_tag``
+     - The tag macro, the valid, dirty and PLRU flops, the way compare and the victim choice
+     - not yet written
+   * - Data store
+     - ``vi_data``
+     - Eight data banks, the group select and the line register
+     - not yet written
+   * - Counter cache
+     - ``vi_ctr_cache``
+     - Two macros, tags in flops, lookup and allocation
+     - not yet written
+   * - Sequencer
+     - ``vi_seq``
+     - Fill, eviction, tree walk, node write-back and flush
+     - not yet written
+   * - NoC master
+     - ``vi_axi_m``
+     - AXI4 reads and writes of contexts, MACs and nodes
+     - not yet written
+   * - AES engine
+     - ``vi_aes``
+     - Forward AES-128 with three round stages and three lanes, cycle counter and clock gate
+     - written
+   * - AES round
+     - ``vi_aes_round``
+     - Round datapath and its ring of three registers
+     - written
+   * - AES key schedule
+     - ``vi_aes_key``
+     - Round keys computed on the fly
+     - written
+   * - S-box
+     - ``vi_sbox_front``, ``vi_sbox_back``, ``vi_sbox_pkg``, ``vi_sbox``
+     - Composite-field S-box in two halves, its field arithmetic, and the whole S-box
+     - written
+   * - Hash
+     - ``vi_ghash64``
+     - GF(2^64) Horner hash, two cycles a word
+     - written
+   * - Register interface
+     - ``vi_lite``
+     - AXI4-Lite channel logic on ``lite_clk``
+     - not yet written
+   * - Registers
+     - ``vi_regs``
+     - Keys, bases, root counters, control, status and the error log, on ``clk``
+     - not yet written
+   * - Wrappers
+     - ``vi_sram_256x128``, ``vi_sram_64x256``, ``vi_sram_128x64``, ``vi_clock_gate``
+     - One wrapper for each macro kind and for the clock gate cell ``ICGx1_ASAP7_75t_R``
+     - written
+
+The request pipeline instantiates the tag array and the data store. The sequencer instantiates
+the counter cache, the NoC master, the AES engines and the hash. The number of AES engines is
+the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2, planned 2. The first synthesis sets
+it to come nearest to 52,000 cells.
+
+Hit pipeline
+------------
+
+A request passes five stages, one edge each. A request accepted at edge 0 is answered by the
+response register at edge 4, and the packet pipeline samples the response at edge 5.
+
+===== ===== ========================================================================================
+Edge  Stage Work
+===== ===== ========================================================================================
+0     S0    The request is registered at the west edge. ``req_ready`` is a register output.
+1     S1    The tag macro reads the row of set ``req_id[6:0]``.
+2     S2    The tag row is compared with the tag ``req_id[19:7]`` and the valid bits. The hit way
+            selects the bank row and drives the ``ce`` and ``we`` of the four banks of its group in
+            the same cycle. The banks read, or write for an update hit. The valid, dirty and PLRU
+            flops are written.
+3     S3    The bank outputs pass the group select into the line register. Each bank pair's
+            channel holds one quarter of it.
+4     S4    The line register loads the response register at the west edge, and ``rsp_valid``
+            rises.
+===== ===== ========================================================================================
+
+The path from the tag macro's output through the compare to the bank address is the one path
+that pipelining cannot remove, because the five-cycle bound fixes the stages. The floorplan
+keeps it short. The line register is the only load of the bank outputs. It feeds the response
+register, the write-back buffer and the keystream XOR, so no bank output drives more than one
+destination.
+
+Waiting requests
+~~~~~~~~~~~~~~~~
+
+At S2 a request either completes as a hit or enters the four-entry pending queue. The rules are
+in *Visalia-ICC interface*, section "Which requests wait". A hit to a resident context
+completes with status 0 even while the sequencer serves another request of the same set. Order
+is kept per ID only.
+
+The queue is served in order, one request at a time. While no operation is active and no probe
+is in flight, the pipeline injects the queue head as a probe. A probe that hits at S2 is
+answered as a hit with status 1 and leaves the queue. A probe that misses starts an operation
+at S3 and hands the sequencer the victim way, its valid and dirty bits, its tag and the victim
+line from the line register. From then until the operation ends, the pipeline sends to the
+queue every new request with the operation's ID and every request that hits the victim way of
+its set.
+
+``req_ready`` is registered. It is 1 only while the block is enabled, ``HOLD`` is 0, the queue
+has room for the request in S2 and the two behind it, and the sequencer needs no slot.
+
+Sequencer slots
+~~~~~~~~~~~~~~~
+
+The sequencer reaches the tag macro and the banks only through pipeline slots. The pipeline
+makes a slot by holding ``req_ready`` low for one cycle, so a command waits one or two cycles
+and no accepted hit is delayed.
+
+=========== =========================================================================================
+Command     Effect
+=========== =========================================================================================
+INSTALL     Writes the tag of one way at S1. At S2 it writes the line into the four banks of the group
+            when asked, and sets valid, dirty as given and the PLRU bits.
+END_OK      Ends the operation. The queue head is probed again, hits, and is answered with status 1.
+END_ERROR   Ends the operation. The queue head is answered with the given error status and leaves the
+            queue. Nothing else changes.
+READ_SLOT   Reads the tag and the line of one slot, as the flush needs.
+CLEAN_SLOT  Clears the dirty bit of one slot after its write-back.
+=========== =========================================================================================
+
+An update miss is served with INSTALL of the request's data (dirty) and END_OK, so the probe
+writes the same data again and is answered with status 1 and zero data. A lookup miss is served
+with INSTALL of the decrypted context (clean) and END_OK.
+
+Memories
+--------
+
+The block holds eleven SRAM macros of the ASAP7 kit. Their timing views are typical only, so
+every timing figure that involves a macro is an estimate, with a 10% derate.
+
+=============== ========= ===================== ============= ==================== =============== =========================
+Use             Instances Macro                 Words x bits  Size (um)            Area (um2)      Content
+=============== ========= ===================== ============= ==================== =============== =========================
+Data banks      8         ``fakeram_256x128``   256 x 128     16.72 x 84.0         1,404.5 each    Quarter q of 256 lines
+Counter cache   2         ``fakeram7_64x256``   64 x 256      33.25 x 46.8         1,556.1 each    One half of 64 nodes
+Tag array       1         ``fakeram7_128x64``   128 x 64      16.72 x 21.6         361.2           Four tags of each set
+=============== ========= ===================== ============= ==================== =============== =========================
+
+The macro area is 8 x 1,404.5 + 2 x 1,556.1 + 361.2 = 14,709 um2.
+
+Tag array
+~~~~~~~~~
+
+The tag macro holds one row for each of the 128 sets. Way w uses bits [16w+12:16w] for its
+13-bit tag, and bits [16w+15:16w+13] are 0. The valid and dirty bits (512 each) and the three
+tree-PLRU bits of each set are flops, so they can be read and written in S2 of every request.
+The victim rule is in *Visalia-ICC interface*, section "Cache organisation".
+
+Data store
+~~~~~~~~~~
+
+A context lives in slot {set, way} of 512. Its quarter q (bits [128q+127:128q]) is held in bank
+q when way[0] is 0 (group 0) and in bank q+4 when way[0] is 1 (group 1). The bank row is
+{set, way[1]}, 8 bits. A hit therefore reads or writes the four banks of one group, and banks
+Dq and Dq+4 form pair q, which shares one channel and one quarter of the line register.
+
+Counter cache
+~~~~~~~~~~~~~
+
+The counter cache holds 64 nodes, fully associative. Node bits 255:0 are in the first macro and
+bits 511:256 in the second, at the same address. The tags are flops. Each slot has a valid bit,
+a dirty bit, the level (3 bits), the index (17 bits), the number of cached children (4 bits) and
+a reference bit for the allocation.
+
+Counter tree and host memory
+----------------------------
+
+The host memory layout, the offsets ``OFF(k)`` of the six tree levels, the node format and the
+ownership of each counter are given in *Visalia-ICC interface*, section "Host memory and the
+counter tree". So are the nonce, keystream and MAC formats. The root counters of the four
+level-6 nodes are flops in ``vi_regs``.
+
+The counter cache keeps one invariant. The parent of every cached node is cached, or is the
+root. A node may be evicted only when it has no cached child and is not on the current walk.
+Any allocation policy that keeps this invariant is correct. The RTL plans a reference bit, and
+the reference model evicts the least recently used node that may go. The node counters in host
+memory depend on the policy and on the timing of requests, so a testbench checks a host image by
+verifying it from the root and comparing the plaintexts, not by comparing bits.
+
+Sequencer
+---------
+
+The sequencer serves one operation at a time. The operations and their error outcomes are
+given in *Visalia-ICC interface*, section "Operations of the sequencer". This section gives
+how they are carried out.
+
+A lookup miss with a dirty victim first writes the victim back. Its leaf is made cached, its
+counter is incremented, the four keystream blocks and the MAC mask are computed, the line is
+encrypted and hashed, and the context (two beats) and the MAC (one beat, eight strobes) are
+written. The requested leaf is then made cached, and the ciphertext and MAC are read. The five
+AES blocks of the fill start as soon as the counter is known, before the read data arrives. The
+eight ciphertext words are hashed as the beats arrive, in 16 cycles. The context is decrypted,
+checked and installed clean, and the request is answered.
+
+An update miss writes back a dirty victim in the same way and installs the new context dirty.
+It reads nothing from host memory.
+
+A walk finds the deepest cached ancestor of the leaf. For each level below it, a slot is
+allocated, the node is read and its MAC is checked against the parent's counter, and the node
+is installed clean. A node whose parent counter is 0 is taken as all zeros without a read.
+Allocating a slot may evict a dirty node, which is written back first. Its parent's counter is
+incremented, its MAC is recomputed with that value, and it is written in two beats.
+
+Every write keeps its victim valid and dirty until its response is OKAY. An operation ends only
+after all its write responses, and no read is issued to an address with a write open.
+
+Flush
+~~~~~
+
+A flush sets ``HOLD`` and drains the pipeline and the queue. It then writes back the dirty
+contexts one at a time, lowest slot first, each with READ_SLOT, a walk, the writes and
+CLEAN_SLOT after the OKAY, until no context is dirty. It then writes back the dirty nodes level by level from the leaves,
+so each parent is written after its last child has moved its counter. The outcomes and the
+software rules that follow are in *Visalia-ICC interface*, section "Flush".
+
+AES engines and hash
+--------------------
+
+Each AES engine cuts the round into three pipeline stages and carries three blocks, one in each
+stage, under one key. The ring of registers in ``vi_aes_round`` runs from the state register
+through the first S-box half into the middle register, through the second S-box half and
+ShiftRows into the substituted register, and through MixColumns and AddRoundKey back into the
+state register. The three lanes enter the ring at different registers at the start, so each
+block does one round every three cycles. ``vi_aes_key`` computes each round key from the one
+before with four S-boxes cut in the same way and loads it once in three cycles.
+
+The S-box works in the composite field GF(((2^2)^2)^2) in polynomial bases. ``vi_sbox_front``
+maps the byte into the composite field and forms the norm, and ``vi_sbox_back`` inverts the
+norm, completes the inverse and applies the merged inverse map and affine transform of
+FIPS 197, section 5.1.1.
+
+An engine takes its blocks in cycle 0 and raises ``done`` in cycle 31, when it can take the next
+start. Ten rounds of three cycles take 30 cycles, and loading takes one. A fill needs five AES
+blocks (four keystream blocks and one MAC mask). Two engines carry them in one pass of 31
+cycles, and one engine needs two passes, 62 cycles.
+
+The reason for three stages is the round delay. A single-cycle round has about 16 levels of
+S-box logic and 5 more for MixColumns, AddRoundKey and the input select. With an XOR2 delay of about
+36 ps unloaded at SS in LVT, that is about 900 ps with derates. This is an estimate, not a
+measurement. The period leaves 915.1 ps after the 3% setup uncertainty at 1.06 GHz, which is too
+little once the flop's own delay and setup are counted, and 881.8 ps at 1.10 GHz, which is less
+than the round. Three stages of about 330 ps leave margin and let the engines use slower,
+low-leakage cells, which keeps the SLVT share down.
+
+``vi_ghash64`` computes the Horner hash with a 64 x 32 carry-less multiplier, two cycles a
+word. The first cycle multiplies the operand (accumulator XOR word) by the high half of the hash
+key. The second multiplies it by the low half and adds the first product times x^32, reduced.
+The accumulator is a loop that cannot be pipelined, so the 64 x 32 product and its reduction
+must close in one cycle, and they are the hash's critical path. A context needs 8 words (16 cycles) and a node 7 words (14 cycles).
+
+Clocks
+------
+
+============ ============================== ======================================================
+Clock        Period                         Source
+============ ============================== ======================================================
+``clk``      943.4 ps, 909.1 ps after the   Core clock from the port.
+             ECO
+``lite_clk`` twice the ``clk`` period       Made outside the block from the same source as
+                                            ``clk``, with rising edges aligned with ``clk``.
+============ ============================== ======================================================
+
+The two clocks are synchronous, and the paths between them are timed as such. The crossing
+between ``vi_lite`` and ``vi_regs`` is a four-phase request and acknowledge with the data held
+stable, so it needs no synchronizer.
+
+The SRAM clock pins hang on their own branch of the clock tree, about 50 ps ahead of the
+register mean, so the macros' 50 ps input hold needs few buffers. The insertion delay is at
+most 350 ps at SS for every sink, the macros included.
+
+Resets
+------
+
+Both resets are synchronous and active low, and every flop resets on the reset of its unit.
+The ASAP7 scan flops have no reset pin, so the reset is part of each flop's data logic. A
+registered flag in the top (``rst_active``) is 1 from the second cycle of ``rst_n`` and opens
+every clock gate of the ``clk`` domain, so the flops behind a closed gate also reset.
+``vi_lite`` has a flag of its own on ``lite_clk``.
+
+The minimum length of each reset, and what it must clear, are in *Visalia-ICC interface*,
+section "Clocks and resets". The length of ``rst_n`` follows from the chain of one cycle for the
+flag, one more for the gated flops, the five stages and the queue, and the two ``lite_clk``
+cycles that ``vi_lite`` needs to see the core in reset. The length of ``lite_rst_n`` follows from
+its channel logic, its own flag and the handshake, whose core side must see the request fall.
+The same section says what each reset does alone and what the ports show while it is low.
+
+Modes and scan
+--------------
+
+The block has two modes. In functional mode (``func``) ``scan_en`` is 0. In scan shift mode
+(``shift``) ``scan_en`` is 1, both clocks run at 100 MHz, and every chain shifts. The constraints
+hold ``scan_en`` by case analysis in each mode.
+
+Every flop becomes a scan flop (``SDFH`` cells of the kit). The flow swaps the flops and stitches
+the chains by location after global placement, with the project's own OpenDB scripts. There are
+eight chains, balanced by length, and no chain mixes ``clk`` and ``lite_clk`` flops. The ``SDFH``
+cells have only an inverted output, so a value shifted through a chain of n flops comes out
+inverted when n is odd. In the RTL ``scan_out`` is tied low until the chains are stitched.
+Software pulses ``rst_n`` before and after scan shift, which clears the keys.
+
+Clock gating
+------------
+
+``vi_clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. Its enable is the group's functional enable OR
+``rst_active``, and its test enable is ``scan_en``, so every gate is open during reset and shift.
+
+================================ ======================================================= ===============
+Gated group                      Functional enable                                       State
+================================ ======================================================= ===============
+Each AES engine                  busy or start                                           written
+Hash                             second cycle of a word, a word offered, or clear        written
+Write-back and fill buffers      a load of the buffer                                    not yet written
+Counter-cache node buffer        a load of the buffer                                    not yet written
+Register file                    a register write                                        not yet written
+================================ ======================================================= ===============
+
+Floorplan
+---------
+
+The outline is a rectangle whose height is 1.6 times its width. Utilization is the area of the
+standard cells and macros over the core area, 46% at RTL freeze, because the design is bound by
+its wiring. The core area is (cell area + 14,709 um2) / 0.46, and the width is the square root of
+the area divided by 1.6. The cell area, and so the core size, come from the trial synthesis,
+which has not been run.
+
+.. code-block:: text
+
+                             north
+      +-----------------------------------------------------+
+      | w |D2>|ch|<D6|   |D3>|ch|<D7|    write-back and     |  top pair-row, flush north,
+      | e |  tag, compare, bank address drivers    fill     |  address pins at the bottom
+    W | s |D0>|ch|<D4|   |D1>|ch|<D5|    buffers, AXI-M     | E  bottom pair-row,
+      | t  request S0-S1   sequencer           |    |<CC0|     address pins at the top
+      |    lite, regs    AES  AES  hash        |    |<CC1|  CC0, CC1 flush east,
+      +-----------------------------------------------------+  pins west
+                             south
+
+The data store forms two pair-rows of two bank pairs. The two banks of pair q are mirrored so
+that their pins face a shared vertical channel of at least 15 um, which holds that quarter's
+group select, line register and write-data buffers. A pair is therefore at least
+2 x 16.72 + 15 = 48.44 um wide. The address pins of ``fakeram_256x128`` sit near one end of its
+pin edge. The bottom row is oriented with them at the top (R0 and MY) and the top row with them
+at the bottom (MX and R180), so all eight address groups face one central horizontal channel of
+at least 25 um. The two rows and the channel are at least 2 x 84.0 + 25 = 193 um tall.
+
+The tag macro sits at the west end of the central channel, and the S2 compare and the bank
+address drivers run along the channel. A strip of at least 15 um between the west edge and the
+banks holds the S0 request registers and the S4 response register, with their bits in the order
+of the quarters beside them.
+
+Both counter-cache macros are stacked against the east edge at the south-east corner, with their
+pins facing west and at least 25 um clear in front of them, because 1,042 signal pins escape
+there. The stack is 93.6 um tall and takes 33.25 + 25 = 58.25 um of the width. The AES engines,
+the hash and the sequencer sit in the south between the counter cache and the request logic. The
+write-back and fill buffers and the NoC master sit east of the data store, beside the NoC pins.
+
+A macro is flush with the core edge or at least 15 um from it, because rows under 14 um get no
+taps. Channels are filled with logic only where the congestion map allows, and hold soft
+blockages otherwise. Every channel width is checked against the trial netlist's core width
+before the first placement. None of this is placed yet.
+
+============ ===================================================== ==========
+Edge         Ports                                                 Pins
+============ ===================================================== ==========
+West         Packet pipeline, ``req_*`` and ``rsp_*``              1,070
+East         NoC master, ``m_axi_*``, beside logic only, not       730
+             beside the counter cache
+South        ``s_axil_*``, ``irq``, clocks, resets and scan         128
+North        none                                                  0
+============ ===================================================== ==========
+
+The power grid is a mesh on M8 and M9, with the block's supply pins on M9. Below M8 there are
+only the cells' M1 and M2 rails, the via stacks and the sparse straps that reach them and the
+macros' M4 pins. Signals and clocks route on M1 to M7. The macros block M1 to M4 only, so M5 to
+M7 run over them. The static drop must stay within 3% on each rail with 5 mW for each data bank,
+3 mW for each counter-cache macro and 2 mW for the tag macro, 48 mW in all.
+
+Constraints
+-----------
+
+The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, in ps. They are not
+written yet. Setup uncertainty is 3% of each clock's period and hold uncertainty 8 ps. Cells and
+nets have 5% early and late derates, and the SRAMs 10%. Port delays count from the mean clock
+arrival at the registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
+
+======== ============ ==================== ===================
+Mode     Clock        Period               Setup uncertainty
+======== ============ ==================== ===================
+func     ``clk``      943.4 ps             28.3 ps
+func     ``lite_clk`` 1,886.8 ps           56.6 ps
+shift    both         10,000 ps            300 ps
+======== ============ ==================== ===================
+
+============================== ============ ==================== =====================
+Ports                          Clock        Budget each way      At 1.06 GHz
+============================== ============ ==================== =====================
+``req_*``, ``rsp_*``           ``clk``      40% of the period    377.4 ps
+``m_axi_*``                    ``clk``      50% of the period    471.7 ps
+``s_axil_*``, ``irq``          ``lite_clk`` 45% of its period    849.1 ps
+``rst_n``                      ``clk``      40% of the period    377.4 ps
+``lite_rst_n``                 ``lite_clk`` 40% of its period    754.7 ps
+Scan ports in shift            both         40% of 10 ns         4,000 ps
+============================== ============ ==================== =====================
+
+After the ECO the same shares apply to 909.1 ps and 1,818.2 ps. Every timing exception has a
+written reason, and a multicycle or false path inside one clock also has a proof or a bench
+assertion.
+
+Verification
+------------
+
+The reference model in ``model/`` is written in Python 3.11 with the standard library only.
+``model/visalia_model.py`` models the cache at the level of whole requests, and its modules model
+AES-128 (``aes128.py``), the GF(2^64) hash (``gf64.py``), the nonce and MAC formats
+(``formats.py``) and the host memory and tree (``host.py``). It checks a host image from the root
+counters down. Each request completes before the next, so a hit that waited in the queue is
+answered with status 1 by the block and with status 0 by the model.
+
+``python3 model/test_model.py`` runs the model's self-test. It checks FIPS 197, Appendix C.1 and
+Appendix B, hand-checked GF(2^64) products, the nonce fields, the level offsets, the PLRU victim
+order, and the cache cases of the design review. It passes with 25 cases. A copy with the last
+digit of the C.1 ciphertext changed fails two cases and exits with 1.
+
+``model/gen_vectors.py`` writes the vectors that the testbench reads with ``$readmemh``. Both
+files begin with a comment line that names the generator.
+
+================================= ===============================================================
+File                              Content
+================================= ===============================================================
+``tests/cases/aes_vectors.hex``   16 vectors of three 128-bit words: key, plaintext, ciphertext.
+                                  The first is FIPS 197, Appendix C.1. The others come from a
+                                  fixed seed, with nonce-shaped plaintexts of all three types.
+``tests/cases/hash_vectors.hex``  16 vectors of eleven 64-bit words: H, n, w1 to w8 (unused words
+                                  0) and the digest, for n from 1 to 8.
+================================= ===============================================================
+
+The self-checking testbench and the model check of the request pipeline and the sequencer are
+not written yet. The testbench runs on Verilator with an AXI4 memory model (random latency and
+error injection), an AXI4-Lite master and a packet-pipeline driver, in at most twelve runs and
+40 s. The run ``+test=workload`` prints ``FIGURE hit_latency_cycles N``, the largest distance from
+acceptance to ``rsp_valid`` over every response with status 0, and ``FIGURE hit_burst_cycles N``,
+the cycles from the acceptance of the first of 64 back-to-back hit lookups to the response of the
+last.
+
+Design review
+-------------
+
+The plan was reviewed before the RTL, and each finding below was fixed in the plan or in
+*Visalia-ICC interface*. The same table is kept on the page *Design review*.
+
+.. include:: design_review.rst
+   :start-after: .. review-table-start
+   :end-before: .. review-table-end

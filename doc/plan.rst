@@ -38,8 +38,9 @@ Units
 -----
 
 The block is built from the units below. The top module ``visalia_icc`` holds the registered
-reset flag and the instances. The RTL that exists today is in ``rtl/``. Units marked "not yet
-written" have no file yet, and the top module holds only its port list.
+reset flag and the instances. The RTL is in ``rtl/``. Units marked "not yet written" have no
+file yet, and the top module holds only its port list so far. The written units have not been
+connected or synthesized together.
 
 .. list-table::
    :header-rows: 1
@@ -52,27 +53,32 @@ written" have no file yet, and the top module holds only its port list.
    * - Request pipeline
      - ``vi_req_pipe``
      - Stages S0 to S4, the pending queue, ``req_ready``, slot injection and the response port
-     - not yet written
+     - written
    * - Tag array
      - ``vi_tag``
-     - The tag macro, the valid, dirty and PLRU flops, the way compare and the victim choice
-     - not yet written
+     - The tag macro, the valid, dirty and PLRU flops, the way compare, the victim choice and the
+       lowest dirty slot
+     - written
    * - Data store
      - ``vi_data``
      - Eight data banks, the group select and the line register
-     - not yet written
+     - written
    * - Counter cache
      - ``vi_ctr_cache``
-     - Two macros, tags in flops, lookup and allocation
-     - not yet written
+     - Two macros, tags in flops, lookup, victim and dirty searches, and the node buffer
+     - written
    * - Sequencer
      - ``vi_seq``
      - Fill, eviction, tree walk, node write-back and flush
      - not yet written
+   * - AES job scheduler
+     - ``vi_seq_crypto``
+     - Nonces of a job, and the split of its blocks over one or two engines
+     - written
    * - NoC master
      - ``vi_axi_m``
-     - AXI4 reads and writes of contexts, MACs and nodes
-     - not yet written
+     - AXI4 reads and writes of contexts, MACs and nodes, with the open transactions in issue order
+     - written
    * - AES engine
      - ``vi_aes``
      - Forward AES-128 with three round stages and three lanes, cycle counter and clock gate
@@ -96,7 +102,7 @@ written" have no file yet, and the top module holds only its port list.
    * - Register interface
      - ``vi_lite``
      - AXI4-Lite channel logic on ``lite_clk``
-     - not yet written
+     - written
    * - Registers
      - ``vi_regs``
      - Keys, bases, root counters, control, status and the error log, on ``clk``
@@ -107,9 +113,9 @@ written" have no file yet, and the top module holds only its port list.
      - written
 
 The request pipeline instantiates the tag array and the data store. The sequencer instantiates
-the counter cache, the NoC master, the AES engines and the hash. The number of AES engines is
-the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2, planned 2. The first synthesis sets
-it to come nearest to 52,000 cells.
+the counter cache, the NoC master, the AES job scheduler, the AES engines and the hash. The
+scheduler drives the engines through their start and done ports. The number of AES engines is the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2,
+planned 2. The first synthesis sets it to come nearest to 52,000 cells.
 
 Hit pipeline
 ------------
@@ -154,8 +160,11 @@ line from the line register. From then until the operation ends, the pipeline se
 queue every new request with the operation's ID and every request that hits the victim way of
 its set.
 
-``req_ready`` is registered. It is 1 only while the block is enabled, ``HOLD`` is 0, the queue
-has room for the request in S2 and the two behind it, and the sequencer needs no slot.
+``req_ready`` is registered. It is 1 only while the block is enabled, ``HOLD`` is 0 and the
+sequencer needs no slot, and while the queue has room for every request that may still enter it.
+``vi_req_pipe`` counts the queued requests, the requests in S0 and S1 and the one accepted at the
+current edge, and keeps that sum at most three, so the request that ``req_ready`` admits at the
+next edge also has an entry.
 
 Sequencer slots
 ~~~~~~~~~~~~~~~
@@ -230,8 +239,10 @@ level-6 nodes are flops in ``vi_regs``.
 
 The counter cache keeps one invariant. The parent of every cached node is cached, or is the
 root. A node may be evicted only when it has no cached child and is not on the current walk.
-Any allocation policy that keeps this invariant is correct. The RTL plans a reference bit, and
-the reference model evicts the least recently used node that may go. The node counters in host
+Any allocation policy that keeps this invariant is correct. ``vi_ctr_cache`` takes an invalid
+slot first. Otherwise it takes the next node that may go after a clock hand, passing over nodes
+whose reference bit is set and clearing those bits. The reference model evicts the least recently
+used node that may go. The node counters in host
 memory depend on the policy and on the timing of requests, so a testbench checks a host image by
 verifying it from the root and comparing the plaintexts, not by comparing bits.
 
@@ -290,7 +301,9 @@ FIPS 197, section 5.1.1.
 An engine takes its blocks in cycle 0 and raises ``done`` in cycle 31, when it can take the next
 start. Ten rounds of three cycles take 30 cycles, and loading takes one. A fill needs five AES
 blocks (four keystream blocks and one MAC mask). Two engines carry them in one pass of 31
-cycles, and one engine needs two passes, 62 cycles.
+cycles, and one engine needs two passes, 62 cycles. ``vi_seq_crypto`` gives keystream blocks 0 to
+2 to engine 0, and block 3 and the mask to engine 1. With one engine it runs blocks 0 to 2 first,
+then block 3 and the mask. A node needs only its mask.
 
 The reason for three stages is the round delay. A single-cycle round has about 16 levels of
 S-box logic and 5 more for MixColumns, AddRoundKey and the input select. With an XOR2 delay of about

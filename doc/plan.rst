@@ -38,9 +38,9 @@ Units
 -----
 
 The block is built from the units below. The top module ``visalia_icc`` holds the registered
-reset flag and the instances. The RTL is in ``rtl/``. Units marked "not yet written" have no
-file yet, and the top module holds only its port list so far. The written units have not been
-connected or synthesized together.
+reset flag and the instances. The RTL is in ``rtl/``. Every unit below has been written, but the
+top module holds only its port list so far, so the units have not been connected, simulated or
+synthesized together.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +69,9 @@ connected or synthesized together.
      - written
    * - Sequencer
      - ``vi_seq``
-     - Fill, eviction, tree walk, node write-back and flush
-     - not yet written
+     - Fill, eviction, tree walk, node write-back, flush, the address unit, and the write-back
+       and fill buffers
+     - written
    * - AES job scheduler
      - ``vi_seq_crypto``
      - Nonces of a job, and the split of its blocks over one or two engines
@@ -106,7 +107,7 @@ connected or synthesized together.
    * - Registers
      - ``vi_regs``
      - Keys, bases, root counters, control, status and the error log, on ``clk``
-     - not yet written
+     - written
    * - Wrappers
      - ``vi_sram_256x128``, ``vi_sram_64x256``, ``vi_sram_128x64``, ``vi_clock_gate``
      - One wrapper for each macro kind and for the clock gate cell ``ICGx1_ASAP7_75t_R``
@@ -114,8 +115,9 @@ connected or synthesized together.
 
 The request pipeline instantiates the tag array and the data store. The sequencer instantiates
 the counter cache, the NoC master, the AES job scheduler, the AES engines and the hash. The
-scheduler drives the engines through their start and done ports. The number of AES engines is the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2,
-planned 2. The first synthesis sets it to come nearest to 52,000 cells.
+scheduler drives the engines through their start and done ports. The number of AES engines is
+the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2, planned 2. The first synthesis sets it
+to come nearest to 52,000 cells.
 
 Hit pipeline
 ------------
@@ -241,10 +243,10 @@ The counter cache keeps one invariant. The parent of every cached node is cached
 root. A node may be evicted only when it has no cached child and is not on the current walk.
 Any allocation policy that keeps this invariant is correct. ``vi_ctr_cache`` takes an invalid
 slot first. Otherwise it takes the next node that may go after a clock hand, passing over nodes
-whose reference bit is set and clearing those bits. The reference model evicts the least recently
-used node that may go. The node counters in host
-memory depend on the policy and on the timing of requests, so a testbench checks a host image by
-verifying it from the root and comparing the plaintexts, not by comparing bits.
+whose reference bit is set and clearing those bits. The reference model evicts the least
+recently used node that may go. The node counters in host memory depend on the policy and on the
+timing of requests, so a testbench checks a host image by verifying it from the root and
+comparing the plaintexts, not by comparing bits.
 
 Sequencer
 ---------
@@ -262,7 +264,9 @@ eight ciphertext words are hashed as the beats arrive, in 16 cycles. The context
 checked and installed clean, and the request is answered.
 
 An update miss writes back a dirty victim in the same way and installs the new context dirty.
-It reads nothing from host memory.
+It reads nothing from host memory. When a fill fails after its victim was written back, nothing
+is installed and the victim stays in its way, valid and dirty, so it is written again with a
+new counter when it next leaves.
 
 A walk finds the deepest cached ancestor of the leaf. For each level below it, a slot is
 allocated, the node is read and its MAC is checked against the parent's counter, and the node
@@ -278,9 +282,9 @@ Flush
 
 A flush sets ``HOLD`` and drains the pipeline and the queue. It then writes back the dirty
 contexts one at a time, lowest slot first, each with READ_SLOT, a walk, the writes and
-CLEAN_SLOT after the OKAY, until no context is dirty. It then writes back the dirty nodes level by level from the leaves,
-so each parent is written after its last child has moved its counter. The outcomes and the
-software rules that follow are in *Visalia-ICC interface*, section "Flush".
+CLEAN_SLOT after the OKAY, until no context is dirty. It then writes back the dirty nodes level
+by level from the leaves, so each parent is written after its last child has moved its counter.
+The outcomes and the software rules that follow are in *Visalia-ICC interface*, section "Flush".
 
 AES engines and hash
 --------------------
@@ -306,8 +310,8 @@ cycles, and one engine needs two passes, 62 cycles. ``vi_seq_crypto`` gives keys
 then block 3 and the mask. A node needs only its mask.
 
 The reason for three stages is the round delay. A single-cycle round has about 16 levels of
-S-box logic and 5 more for MixColumns, AddRoundKey and the input select. With an XOR2 delay of about
-36 ps unloaded at SS in LVT, that is about 900 ps with derates. This is an estimate, not a
+S-box logic and 5 more for MixColumns, AddRoundKey and the input select. With an XOR2 delay of
+about 36 ps unloaded at SS in LVT, that is about 900 ps with derates. This is an estimate, not a
 measurement. The period leaves 915.1 ps after the 3% setup uncertainty at 1.06 GHz, which is too
 little once the flop's own delay and setup are counted, and 881.8 ps at 1.10 GHz, which is less
 than the round. Three stages of about 330 ps leave margin and let the engines use slower,
@@ -317,7 +321,8 @@ low-leakage cells, which keeps the SLVT share down.
 word. The first cycle multiplies the operand (accumulator XOR word) by the high half of the hash
 key. The second multiplies it by the low half and adds the first product times x^32, reduced.
 The accumulator is a loop that cannot be pipelined, so the 64 x 32 product and its reduction
-must close in one cycle, and they are the hash's critical path. A context needs 8 words (16 cycles) and a node 7 words (14 cycles).
+must close in one cycle, and they are the hash's critical path. A context needs 8 words
+(16 cycles) and a node 7 words (14 cycles).
 
 Clocks
 ------
@@ -375,15 +380,16 @@ Clock gating
 ``vi_clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. Its enable is the group's functional enable OR
 ``rst_active``, and its test enable is ``scan_en``, so every gate is open during reset and shift.
 
-================================ ======================================================= ===============
-Gated group                      Functional enable                                       State
-================================ ======================================================= ===============
-Each AES engine                  busy or start                                           written
-Hash                             second cycle of a word, a word offered, or clear        written
-Write-back and fill buffers      a load of the buffer                                    not yet written
-Counter-cache node buffer        a load of the buffer                                    not yet written
-Register file                    a register write                                        not yet written
-================================ ======================================================= ===============
+============================ ================ ==========================================================
+Gated group                  Module           Functional enable
+============================ ================ ==========================================================
+Each AES engine              ``vi_aes``       busy, or a start
+Hash                         ``vi_ghash64``   the second cycle of a word, a word offered, or a clear
+Write-back buffer            ``vi_seq``       a load of the victim line or of its ciphertext
+Fill buffer                  ``vi_seq``       a context beat from the NoC, or a load of the plaintext
+Counter-cache node buffer    ``vi_ctr_cache`` a node read, or a load of either half
+Register file                ``vi_regs``      a register write, a root write, a flush end or an error
+============================ ================ ==========================================================
 
 Floorplan
 ---------

@@ -330,7 +330,7 @@ def read_error_installs_nothing():
 
 
 @test
-def failed_fill_keeps_clean_victim():
+def failed_fill_keeps_dirty_victim():
     model = started_model()
     ids = [context_in_set(7, n) for n in range(5)]
     model.request(vm.UPDATE, ids[4], 0x55)
@@ -342,8 +342,11 @@ def failed_fill_keeps_clean_victim():
     model.memory.fail_read(host.context_address(model.bases, ids[4]))
     assert model.request(vm.LOOKUP, ids[4]) == (vm.STATUS_BUS, 0)
     line = model.contexts.lines[7][0]
-    assert line.valid and not line.dirty and line.tag == ids[0] // vm.SETS, "victim written back, kept clean"
+    assert line.valid and line.dirty and line.tag == ids[0] // vm.SETS, "nothing installed, victim unchanged"
     assert model.request(vm.LOOKUP, ids[0]) == (vm.STATUS_HIT, ids[0])
+    model.flush()
+    assert model.counters.get(1, ids[0] >> 3).counters[ids[0] & 7] == 2, "written again with a fresh counter"
+    assert model.verify()[ids[0]] == ids[0]
 
 
 @test

@@ -335,7 +335,6 @@ class VisaliaModel:
                 failure = failure or OperationFailed(STATUS_BUS, ERROR_WRITE, error.address)
         if failure:
             raise failure
-        line.dirty = False
 
     def _fetch_context(self, context):
         (_, leaf_index), position = host.context_counter_owner(context)
@@ -372,6 +371,7 @@ class VisaliaModel:
             return STATUS_HIT, line.data
 
         # miss: write back a dirty victim, then fill or allocate
+        # A victim whose fill then fails stays dirty, so it is written again later.
         way = self.contexts.victim(set_index)
         line = self.contexts.lines[set_index][way]
         try:
@@ -401,6 +401,7 @@ class VisaliaModel:
         try:
             for slot in self.contexts.dirty_slots():
                 self._write_context(slot // WAYS, slot % WAYS)
+                self.contexts.lines[slot // WAYS][slot % WAYS].dirty = False
             for level in range(1, host.LEVELS + 1):
                 for node in self.counters.nodes():
                     if node.level == level and node.dirty:

@@ -102,7 +102,8 @@ from the acceptance of the first to the response of the last.
 
 ``req_ready`` is 0 while the block is disabled, while a flush holds the port (see `Flush`_),
 in a cycle that the sequencer takes for its own tag or bank access, and while the pending queue
-(four entries) might not have room for the request in stage S2 and the two behind it. The
+(four entries) might not have room for every request in flight: the queue entries, the
+requests in S0 and S1 and the one that would be accepted may not add up to more than three. The
 packet pipeline must not assume a request is accepted before it sees ``req_ready`` high.
 
 Cache organisation. The cache has 128 sets of four ways. Set = ``req_id[6:0]``, tag =
@@ -163,6 +164,8 @@ Item           Address                            Beats    Data
 Context i      ``CTX_BASE + 64*i``                2        Ciphertext bits 255:0, then 511:256.
 MAC of i       ``(MAC_BASE + 8*i)`` rounded down  1        The 8-byte MAC at byte lanes
                to 32 bytes                                 ``(MAC_BASE + 8*i) mod 32`` and up.
+                                                           MAC bits 63:0 are
+                                                           ``data[8L+63:8L]`` with L that lane.
                                                            A write sets ``wstrb`` for those 8
                                                            lanes only.
 Node (k, j)    ``TREE_BASE + OFF(k) + 64*j``      2        Node bits 255:0, then 511:256.
@@ -201,14 +204,16 @@ A node holds eight 56-bit counters, counter c at bits [56c+55:56c], and its MAC 
 - counter of node (6, j): root counter j, on chip (registers ``ROOT*``).
 
 A counter is incremented by one each time its child is written to host memory, before the
-write, and is never decremented. A zero counter means that its child was never written: the
+write, and is never decremented. A 56-bit counter cannot reach 2^56 - 1 in service, and the
+block does not handle its overflow. A zero counter means that its child was never written: the
 child is taken as all zeros, with no host read and no check.
 
 Cryptographic formats. A nonce is the 128-bit AES input block
 
 ``N(type, addr, ctr, blk) = {type[1:0], addr[63:6], ctr[55:0], blk[1:0], 10'b0}``
 
-where bits [127:120] are byte 0 of the AES input (FIPS 197 byte order). Type 0 is keystream,
+where bits [127:120] are byte 0 of the AES input (FIPS 197 byte order). The AES output uses
+the same order, so bits [63:0] of an output are its bytes 8 to 15. Type 0 is keystream,
 1 is context MAC and 2 is node MAC. ``addr`` is the host address of the context or node, so
 two instances with one key never share a nonce. K is the AES-128 key, with ``AES_KEY0`` bits
 31:24 as key byte 0.
@@ -240,7 +245,8 @@ The sequencer serves the pending queue one request at a time.
   cached child that is not on the current walk; a dirty one is written back first (its parent's
   counter is incremented and its MAC recomputed with the new value).
 - Errors: a failed check or a read error installs nothing, logs the address and answers
-  status 2 or 3. A write error leaves the victim valid and dirty, logs the address and
+  status 2 or 3. If the victim was written back before the fill failed, it stays valid and
+  dirty, and is written again with a new counter when it is next evicted. A write error leaves the victim valid and dirty, logs the address and
   answers status 3. A counter is never decremented, so a retry uses a fresh nonce.
 
 Registers (AXI4-Lite, south edge)
@@ -263,11 +269,14 @@ Offset      Name               Access Content
                                       flush), 5 ``IDLE`` (pipeline, queue and sequencer empty)
 ``0x00C``   ``IRQ_STATUS``     R/W1C  bit 0 ``FLUSH_END``, bit 1 ``ERROR``
 ``0x010``   ``IRQ_ENABLE``     R/W    bits 1:0, as ``IRQ_STATUS``
-``0x014``   ``ERR_COUNT``      R      errors logged since ``rst_n``, saturating at 2^32 - 1
+``0x014``   ``ERR_COUNT``      R      failed operations since ``rst_n``, saturating at 2^32 - 1;
+                                      an operation logs only its first error in time
 ``0x018``   ``ERR_INFO``       R      bits 2:0 kind of the last error (1 context MAC, 2 node
                                       MAC, 3 read error, 4 write error); bit 31 set once an
                                       error was logged
-``0x020``   ``ERR_ADDR_LO``    R      host address of the last error, bits 31:0
+``0x020``   ``ERR_ADDR_LO``    R      address of the last error, bits 31:0: the context or node
+                                      address for a failed check, the transaction address
+                                      (for a MAC the 32-byte beat address) for a bus error
 ``0x024``   ``ERR_ADDR_HI``    R      bits 63:32
 ``0x040``   ``AES_KEY0``       W, P   key bits 127:96 (key byte 0 in bits 31:24)
 ``0x044``   ``AES_KEY1``       W, P   key bits 95:64
@@ -322,6 +331,12 @@ any                          ``FLUSH`` and ``RESUME`` together             SLVER
 enabled, no flush done       ``ENABLE`` = 1, ``RESUME`` = 1                OKAY, no change
 enabled                      ``ENABLE`` = 1, no other bit                  OKAY, no change
 ============================ ============================================= ====================
+
+The rows are taken in this order of priority. ``FLUSH`` and ``RESUME`` together are refused
+first. While disabled only ``ENABLE`` acts, and ``FLUSH``, ``RESUME`` and ``DISCARD`` are
+ignored. During a flush, ``FLUSH``, ``RESUME`` or ``ENABLE`` = 0 is refused. With ``ENABLE`` = 1,
+``DISCARD`` is ignored. With ``ENABLE`` = 0 the block disables if ``FLUSH_DONE`` or ``DISCARD``
+is set, whatever the ``FLUSH`` and ``RESUME`` bits.
 
 Flush
 ~~~~~

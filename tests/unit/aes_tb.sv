@@ -26,9 +26,26 @@ module aes_tb;
 
   always #5 clk = ~clk;
 
+  // Stop a run that hangs, as a failure
+  initial begin
+    #1000000;
+    $display("FAIL watchdog at %0t", $time);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
   always @(posedge clk) begin
     now_cycle <= now_cycle + 1;
     rst_active <= !rst_n;
+  end
+
+  // done is a one-cycle pulse
+  logic done_before = 1'b0;
+  int   long_done = 0;
+
+  always @(posedge clk) begin
+    done_before <= done;
+    if (done && done_before) long_done <= long_done + 1;
   end
 
   vi_aes dut (
@@ -146,7 +163,7 @@ module aes_tb;
     start = 1'b0;
     blocks_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     start_lanes = 3'($urandom);
-    while (!done) begin
+    while (!done && now_cycle - start_cycle <= LATENCY + 8) begin
       if (ready) ok = 1'b0;
       // A start while busy must be ignored
       start = ($urandom % 4) == 0;
@@ -262,6 +279,7 @@ module aes_tb;
     random_blocks = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     run_pass(random_key, 3'b111, random_blocks, "after reset");
 
+    check("done never high two cycles in a row", long_done == 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -17,6 +17,14 @@ module ghash_tb;
 
   always #5 clk = ~clk;
 
+  // Stop a run that hangs, as a failure
+  initial begin
+    #500000;
+    $display("FAIL watchdog at %0t", $time);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
   always @(posedge clk) begin
     rst_active <= !rst_n;
   end
@@ -98,7 +106,7 @@ module ghash_tb;
         end
       end
     end
-    while (!ready) begin
+    while (!ready && cycles < 4 * count + 8) begin
       @(posedge clk);
       #1;
       cycles++;

@@ -1,7 +1,8 @@
 // AES-128 engine, three lanes
 
 // Cycle numbers below count from the start cycle (cycle 0). The engine is busy in cycles
-// 1 to 30 and raises done in cycle 31, in which a new start can be taken.
+// 1 to 30 and raises done in cycle 31, in which a new start can be taken. key and blocks_in
+// are read in the start cycle only.
 module vi_aes (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +25,7 @@ module vi_aes (
   logic [4:0]   cycle_next;
   logic         mix_bypass;
   logic         key_update;
+  logic         key_update_next;
   logic         hold_lane0;
   logic [7:0]   round_constant;
   logic         gate_enable;
@@ -56,6 +58,14 @@ module vi_aes (
     end
   end
 
+  // Round key updates in cycles 1, 4, ..., 28
+  always_comb begin
+    case (cycle_next)
+      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28: key_update_next = 1'b1;
+      default: key_update_next = 1'b0;
+    endcase
+  end
+
   // Datapath controls, registered one cycle ahead
   // Stage 3 skips MixColumns in cycle 1 (lane 2's initial AddRoundKey) and in cycles 29
   // and 30 (last round of lanes 0 and 1). Round key r takes effect in cycle 3r - 1.
@@ -66,8 +76,8 @@ module vi_aes (
       hold_lane0 <= 1'b0;
       round_constant <= '0;
     end else begin
-      mix_bypass <= cycle_next inside {5'd1, 5'd29, 5'd30};
-      key_update <= cycle_next inside {5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28};
+      mix_bypass <= (cycle_next == 5'd1) || (cycle_next == 5'd29) || (cycle_next == 5'd30);
+      key_update <= key_update_next;
       hold_lane0 <= cycle_next == LAST_CYCLE;
       if (!busy) begin
         round_constant <= 8'h01;

@@ -165,8 +165,9 @@ module aes_tb;
     start_lanes = 3'($urandom);
     while (!done && now_cycle - start_cycle <= LATENCY + 8) begin
       if (ready) ok = 1'b0;
-      // A start while busy must be ignored
+      // A start while busy must be ignored, and the key is read only in the start cycle
       start = ($urandom % 4) == 0;
+      key = {$urandom, $urandom, $urandom, $urandom};
       @(posedge clk);
       #1;
     end

@@ -1,8 +1,9 @@
 // AES-128 round-key unit
 
 // Computes each round key from the one before, on the fly, with four S-boxes cut like the
-// round's. The S-box halves run in every cycle; the round key register takes the next key
-// only when update is set, once in three cycles, so both halves have settled by then.
+// round's. The middle register follows the round key register one cycle later. The round
+// key register takes the next key only when update is set, once in three cycles, after the
+// middle register has caught up; at the load the middle register is filled from the key.
 module vi_aes_key (
   input  logic         clk,
   input  logic         rst_n,

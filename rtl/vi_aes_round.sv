@@ -1,8 +1,9 @@
 // AES-128 round datapath, three lanes
 
 // The round is cut into three stages, and the lanes move through them as a ring:
-// state (P0) -> S-box first half -> middle (P1) -> S-box second half and ShiftRows
-// -> substituted (P2) -> MixColumns and AddRoundKey -> state.
+// state -> S-box first half -> middle -> S-box second half and ShiftRows -> substituted
+// -> MixColumns and AddRoundKey -> state. The load puts one lane in each register, so all
+// three are in flight from the first busy cycle.
 module vi_aes_round (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,7 +36,7 @@ module vi_aes_round (
   endfunction
 
   // Stage 1: S-box first half
-  // Lane 0 enters here at the load with its initial AddRoundKey.
+  // Lane 0 passes this stage in the load cycle, after its initial AddRoundKey.
   assign front_in = load ? (blocks_in[127:0] ^ key) : state;
 
   for (genvar i = 0; i < 16; i++) begin : g_front
@@ -51,7 +52,7 @@ module vi_aes_round (
   end
 
   // Stage 2: S-box second half and ShiftRows
-  // Lane 2 enters here at the load, unchanged.
+  // Lane 2 is loaded into the substituted register unchanged.
   for (genvar i = 0; i < 16; i++) begin : g_back
     vi_sbox_back u_back (
       .data_in  (middle[191 - 12 * i -: 12]),
@@ -68,8 +69,8 @@ module vi_aes_round (
   assign substituted_next = load ? blocks_in[383:256] : shifted;
 
   // Stage 3: MixColumns and AddRoundKey
-  // Lane 1 enters here at the load with its initial AddRoundKey. MixColumns is skipped for
-  // lane 2's initial AddRoundKey and for the last round.
+  // Lane 1 is loaded into the state register after its initial AddRoundKey. MixColumns is
+  // skipped for lane 2's initial AddRoundKey and for the last round.
   for (genvar column = 0; column < 4; column++) begin : g_mix
     logic [7:0] byte0;
     logic [7:0] byte1;

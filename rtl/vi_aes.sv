@@ -31,6 +31,7 @@ module vi_aes (
   logic         gate_enable;
   logic         gated_clk;
   logic [127:0] round_key;
+  logic [127:0] stored_key;
 
   assign ready = !busy;
 
@@ -58,17 +59,17 @@ module vi_aes (
     end
   end
 
-  // Round key updates in cycles 1, 4, ..., 28
+  // Round key r is new in cycle 3r - 1
   always_comb begin
     case (cycle_next)
-      5'd1, 5'd4, 5'd7, 5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28: key_update_next = 1'b1;
+      5'd2, 5'd5, 5'd8, 5'd11, 5'd14, 5'd17, 5'd20, 5'd23, 5'd26, 5'd29: key_update_next = 1'b1;
       default: key_update_next = 1'b0;
     endcase
   end
 
   // Datapath controls, registered one cycle ahead
   // Stage 3 skips MixColumns in cycle 1 (lane 2's initial AddRoundKey) and in cycles 29
-  // and 30 (last round of lanes 0 and 1). Round key r takes effect in cycle 3r - 1.
+  // and 30 (last round of lanes 0 and 1).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mix_bypass <= 1'b0;
@@ -104,7 +105,8 @@ module vi_aes (
     .update         (key_update),
     .round_constant (round_constant),
     .key            (key),
-    .round_key      (round_key)
+    .round_key      (round_key),
+    .stored_key     (stored_key)
   );
 
   vi_aes_round u_round (
@@ -115,6 +117,7 @@ module vi_aes (
     .hold_lane0 (hold_lane0),
     .key        (key),
     .round_key  (round_key),
+    .last_key   (stored_key),
     .blocks_in  (blocks_in),
     .blocks_out (blocks_out)
   );

@@ -12,6 +12,7 @@ module vi_aes_round (
   input  logic         hold_lane0,
   input  logic [127:0] key,
   input  logic [127:0] round_key,
+  input  logic [127:0] last_key,
   input  logic [383:0] blocks_in,
   output logic [383:0] blocks_out
 );
@@ -104,9 +105,9 @@ module vi_aes_round (
   end
 
   // Results: lane 0 held in the middle register, lane 1 in the state register, lane 2 still
-  // needs its last AddRoundKey
+  // needs its last AddRoundKey, with the stored last round key
   assign blocks_out[127:0] = lane0_out;
   assign blocks_out[255:128] = state;
-  assign blocks_out[383:256] = substituted ^ round_key;
+  assign blocks_out[383:256] = substituted ^ last_key;
 
 endmodule

@@ -1,0 +1,520 @@
+// Counter cache, 64 tree nodes
+
+module vi_ctr_cache (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_active,
+  input  logic         scan_en,
+
+  // Lookup of (level, index), done three cycles later
+  input  logic         lookup_start,
+  input  logic [2:0]   lookup_level,
+  input  logic [16:0]  lookup_index,
+  output logic         lookup_done,
+  output logic         lookup_hit,
+  output logic [5:0]   lookup_slot,
+
+  // Victim search, done four cycles later
+  input  logic         alloc_start,
+  output logic         alloc_done,
+  output logic [5:0]   alloc_slot,
+
+  // Search for a dirty node of one level, done three cycles later
+  input  logic         dirty_start,
+  input  logic [2:0]   dirty_level,
+  output logic         dirty_done,
+  output logic         dirty_found,
+  output logic [5:0]   dirty_slot,
+
+  // Tag of one slot, one cycle after info_slot
+  input  logic [5:0]   info_slot,
+  output logic         info_valid,
+  output logic         info_dirty,
+  output logic [2:0]   info_level,
+  output logic [16:0]  info_index,
+
+  // Tag updates
+  input  logic [2:0]   tag_op,
+  input  logic [5:0]   tag_slot,
+  input  logic [2:0]   tag_level,
+  input  logic [16:0]  tag_index,
+  input  logic         invalidate,
+
+  // Node buffer
+  input  logic [2:0]   buf_op,
+  input  logic [5:0]   buf_slot,
+  input  logic [255:0] buf_data,
+  input  logic [2:0]   buf_counter,
+  input  logic [55:0]  buf_counter_value,
+  output logic         buf_done,
+  output logic [511:0] node,
+
+  // Counter of the node buffer, one cycle after counter_select
+  input  logic [2:0]   counter_select,
+  output logic [55:0]  counter_value
+);
+
+  // Tag operations
+  localparam logic [2:0] TAG_SET = 3'd1;
+  localparam logic [2:0] TAG_INVALIDATE = 3'd2;
+  localparam logic [2:0] TAG_DIRTY = 3'd3;
+  localparam logic [2:0] TAG_CLEAN = 3'd4;
+  localparam logic [2:0] TAG_COUNT_UP = 3'd5;
+  localparam logic [2:0] TAG_COUNT_DOWN = 3'd6;
+
+  // Node buffer operations
+  localparam logic [2:0] BUF_READ = 3'd1;
+  localparam logic [2:0] BUF_WRITE = 3'd2;
+  localparam logic [2:0] BUF_LOAD_LOW = 3'd3;
+  localparam logic [2:0] BUF_LOAD_HIGH = 3'd4;
+  localparam logic [2:0] BUF_CLEAR = 3'd5;
+  localparam logic [2:0] BUF_COUNTER = 3'd6;
+
+  // Lowest set bit of a 64-bit vector, in two levels of eight
+  function automatic logic [6:0] first_set(logic [63:0] vector);
+    logic [7:0] group_any;
+    logic [2:0] group;
+    logic [7:0] members;
+    logic [2:0] member;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |vector[8*g +: 8];
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    members = vector[8*group +: 8];
+    member = 3'd0;
+    for (int m = 7; m >= 0; m--) begin
+      if (members[m]) begin
+        member = 3'(m);
+      end
+    end
+    return {|group_any, group, member};
+  endfunction
+
+  // Tags
+  logic [63:0] tag_valid;
+  logic [63:0] tag_dirty;
+  logic [63:0] tag_ref;
+  logic [2:0]  tag_levels [64];
+  logic [16:0] tag_indexes [64];
+  logic [3:0]  tag_counts [64];
+
+  // Lookup pipeline
+  logic        lookup_a;
+  logic        lookup_b;
+  logic [2:0]  key_level;
+  logic [16:0] key_index;
+  logic [63:0] match;
+  logic [63:0] match_q;
+  logic [6:0]  match_first;
+
+  // Victim search pipeline
+  logic        alloc_a;
+  logic        alloc_b;
+  logic        alloc_c;
+  logic [5:0]  hand;
+  logic [63:0] evictable;
+  logic [63:0] free_q;
+  logic [63:0] evict_q;
+  logic [63:0] fresh_q;
+  logic [63:0] hand_mask_q;
+  logic [6:0]  free_first;
+  logic [6:0]  fresh_high;
+  logic [6:0]  fresh_low;
+  logic [6:0]  evict_high;
+  logic [6:0]  evict_low;
+  logic [5:0]  chosen;
+  logic [63:0] chosen_mask;
+  logic [63:0] ref_clear;
+  logic [63:0] ref_next;
+
+  // Dirty search pipeline
+  logic        dirty_a;
+  logic        dirty_b;
+  logic [2:0]  search_level;
+  logic [63:0] dirty_vector;
+  logic [63:0] dirty_vector_q;
+  logic [6:0]  dirty_first;
+
+  // Macro and node buffer control
+  logic         sram_ce;
+  logic         sram_we;
+  logic [5:0]   sram_addr;
+  logic [255:0] sram_low_rdata;
+  logic [255:0] sram_high_rdata;
+  logic         read_a;
+  logic         read_b;
+  logic         node_enable;
+  logic         node_clk;
+
+  // Lookup: key register, compare, encode
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      match[s] = tag_valid[s] && (tag_levels[s] == key_level) && (tag_indexes[s] == key_index);
+    end
+  end
+
+  assign match_first = first_set(match_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_a <= 1'b0;
+      lookup_b <= 1'b0;
+      key_level <= '0;
+      key_index <= '0;
+      match_q <= '0;
+      lookup_done <= 1'b0;
+      lookup_hit <= 1'b0;
+      lookup_slot <= '0;
+    end else begin
+      lookup_a <= lookup_start;
+      if (lookup_start) begin
+        key_level <= lookup_level;
+        key_index <= lookup_index;
+      end
+      lookup_b <= lookup_a;
+      if (lookup_a) begin
+        match_q <= match;
+      end
+      lookup_done <= lookup_b;
+      if (lookup_b) begin
+        lookup_hit <= match_first[6];
+        lookup_slot <= match_first[5:0];
+      end
+    end
+  end
+
+  // Victim search: candidate vectors, encoders, choice
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      evictable[s] = tag_valid[s] && (tag_counts[s] == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_a <= 1'b0;
+      alloc_b <= 1'b0;
+      alloc_c <= 1'b0;
+      free_q <= '0;
+      evict_q <= '0;
+      fresh_q <= '0;
+      hand_mask_q <= '0;
+      free_first <= '0;
+      fresh_high <= '0;
+      fresh_low <= '0;
+      evict_high <= '0;
+      evict_low <= '0;
+    end else begin
+      alloc_a <= alloc_start;
+      alloc_b <= alloc_a;
+      alloc_c <= alloc_b;
+      if (alloc_a) begin
+        free_q <= ~tag_valid;
+        evict_q <= evictable;
+        fresh_q <= evictable & ~tag_ref;
+        hand_mask_q <= {64{1'b1}} << hand;
+      end
+      if (alloc_b) begin
+        free_first <= first_set(free_q);
+        fresh_high <= first_set(fresh_q & hand_mask_q);
+        fresh_low <= first_set(fresh_q);
+        evict_high <= first_set(evict_q & hand_mask_q);
+        evict_low <= first_set(evict_q);
+      end
+    end
+  end
+
+  // Invalid slots first; then the clock hand skips referenced nodes and clears their bits
+  always_comb begin
+    if (free_first[6]) begin
+      chosen = free_first[5:0];
+    end else if (fresh_high[6]) begin
+      chosen = fresh_high[5:0];
+    end else if (fresh_low[6]) begin
+      chosen = fresh_low[5:0];
+    end else if (evict_high[6]) begin
+      chosen = evict_high[5:0];
+    end else begin
+      chosen = evict_low[5:0];
+    end
+  end
+
+  assign chosen_mask = {64{1'b1}} << chosen;
+
+  always_comb begin
+    if (free_first[6]) begin
+      ref_clear = '0;
+    end else if (fresh_high[6]) begin
+      ref_clear = hand_mask_q & ~chosen_mask;
+    end else if (fresh_low[6]) begin
+      ref_clear = hand_mask_q | ~chosen_mask;
+    end else begin
+      ref_clear = evict_q;
+    end
+  end
+
+  always_comb begin
+    ref_next = tag_ref;
+    if (alloc_c) begin
+      ref_next = ref_next & ~ref_clear;
+    end
+    if (lookup_b) begin
+      ref_next = ref_next | match_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hand <= '0;
+      alloc_done <= 1'b0;
+      alloc_slot <= '0;
+    end else begin
+      alloc_done <= alloc_c;
+      if (alloc_c) begin
+        alloc_slot <= chosen;
+        if (!free_first[6]) begin
+          hand <= chosen + 6'd1;
+        end
+      end
+      if (invalidate) begin
+        hand <= '0;
+      end
+    end
+  end
+
+  // Dirty search: level register, vector, encode
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      dirty_vector[s] = tag_valid[s] && tag_dirty[s] && (tag_levels[s] == search_level);
+    end
+  end
+
+  assign dirty_first = first_set(dirty_vector_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty_a <= 1'b0;
+      dirty_b <= 1'b0;
+      search_level <= '0;
+      dirty_vector_q <= '0;
+      dirty_done <= 1'b0;
+      dirty_found <= 1'b0;
+      dirty_slot <= '0;
+    end else begin
+      dirty_a <= dirty_start;
+      if (dirty_start) begin
+        search_level <= dirty_level;
+      end
+      dirty_b <= dirty_a;
+      if (dirty_a) begin
+        dirty_vector_q <= dirty_vector;
+      end
+      dirty_done <= dirty_b;
+      if (dirty_b) begin
+        dirty_found <= dirty_first[6];
+        dirty_slot <= dirty_first[5:0];
+      end
+    end
+  end
+
+  // Tag of one slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_valid <= 1'b0;
+      info_dirty <= 1'b0;
+      info_level <= '0;
+      info_index <= '0;
+    end else begin
+      info_valid <= tag_valid[info_slot];
+      info_dirty <= tag_dirty[info_slot];
+      info_level <= tag_levels[info_slot];
+      info_index <= tag_indexes[info_slot];
+    end
+  end
+
+  // Tag updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_dirty <= '0;
+      tag_ref <= '0;
+      for (int s = 0; s < 64; s++) begin
+        tag_levels[s] <= '0;
+        tag_indexes[s] <= '0;
+        tag_counts[s] <= '0;
+      end
+    end else if (invalidate) begin
+      tag_valid <= '0;
+      tag_dirty <= '0;
+      tag_ref <= '0;
+      for (int s = 0; s < 64; s++) begin
+        tag_counts[s] <= '0;
+      end
+    end else begin
+      tag_ref <= ref_next;
+      case (tag_op)
+        TAG_SET: begin
+          tag_valid[tag_slot] <= 1'b1;
+          tag_dirty[tag_slot] <= 1'b0;
+          tag_ref[tag_slot] <= 1'b1;
+          tag_levels[tag_slot] <= tag_level;
+          tag_indexes[tag_slot] <= tag_index;
+          tag_counts[tag_slot] <= '0;
+        end
+        TAG_INVALIDATE: begin
+          tag_valid[tag_slot] <= 1'b0;
+          tag_dirty[tag_slot] <= 1'b0;
+          tag_ref[tag_slot] <= 1'b0;
+          tag_counts[tag_slot] <= '0;
+        end
+        TAG_DIRTY: begin
+          tag_dirty[tag_slot] <= 1'b1;
+          tag_ref[tag_slot] <= 1'b1;
+        end
+        TAG_CLEAN: begin
+          tag_dirty[tag_slot] <= 1'b0;
+        end
+        TAG_COUNT_UP: begin
+          tag_counts[tag_slot] <= tag_counts[tag_slot] + 4'd1;
+        end
+        TAG_COUNT_DOWN: begin
+          tag_counts[tag_slot] <= tag_counts[tag_slot] - 4'd1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Macro control, registered one cycle after the request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+      sram_addr <= '0;
+      read_a <= 1'b0;
+      read_b <= 1'b0;
+      buf_done <= 1'b0;
+    end else begin
+      sram_ce <= (buf_op == BUF_READ) || (buf_op == BUF_WRITE);
+      sram_we <= buf_op == BUF_WRITE;
+      if ((buf_op == BUF_READ) || (buf_op == BUF_WRITE)) begin
+        sram_addr <= buf_slot;
+      end
+      read_a <= buf_op == BUF_READ;
+      read_b <= read_a;
+      buf_done <= read_b || (sram_ce && sram_we);
+    end
+  end
+
+  // Node bits 255:0 and 511:256 at one address
+  vi_sram_64x256 u_sram_low (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (node[255:0]),
+    .rdata (sram_low_rdata)
+  );
+
+  vi_sram_64x256 u_sram_high (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (node[511:256]),
+    .rdata (sram_high_rdata)
+  );
+
+  // Node buffer, clocked only when loaded
+  assign node_enable = read_b || (buf_op == BUF_LOAD_LOW) || (buf_op == BUF_LOAD_HIGH) ||
+                       (buf_op == BUF_CLEAR) || (buf_op == BUF_COUNTER);
+
+  vi_clock_gate u_node_gate (
+    .clk         (clk),
+    .enable      (node_enable || rst_active),
+    .test_enable (scan_en),
+    .gclk        (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    if (!rst_n) begin
+      node <= '0;
+    end else if (read_b) begin
+      node <= {sram_high_rdata, sram_low_rdata};
+    end else if (buf_op == BUF_LOAD_LOW) begin
+      node[255:0] <= buf_data;
+    end else if (buf_op == BUF_LOAD_HIGH) begin
+      node[511:256] <= buf_data;
+    end else if (buf_op == BUF_CLEAR) begin
+      node <= '0;
+    end else if (buf_op == BUF_COUNTER) begin
+      node[56*buf_counter +: 56] <= buf_counter_value;
+    end
+  end
+
+  // Selected counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_value <= '0;
+    end else begin
+      counter_value <= node[56*counter_select +: 56];
+    end
+  end
+
+  // Invariant: every cached node's parent is cached or is the root
+  always_ff @(posedge clk) begin
+    if (rst_n && !invalidate) begin
+      if (lookup_b) begin
+        assert ($onehot0(match_q))
+          else $error("node cached twice");
+      end
+      if (alloc_c) begin
+        assert (free_first[6] || evict_high[6] || evict_low[6])
+          else $error("no node can be evicted");
+      end
+      if (tag_op == TAG_SET) begin
+        automatic logic parent_found = tag_level == 3'd6;
+        for (int p = 0; p < 64; p++) begin
+          if (tag_valid[p] && (tag_levels[p] == tag_level + 3'd1) &&
+              (tag_indexes[p] == (tag_index >> 3))) begin
+            parent_found = 1'b1;
+          end
+        end
+        assert (parent_found)
+          else $error("node (%0d, %0d) installed without its parent", tag_level, tag_index);
+        assert (!tag_valid[tag_slot])
+          else $error("node installed over a valid slot %0d", tag_slot);
+      end
+      if (tag_op == TAG_INVALIDATE) begin
+        automatic logic child_found = 1'b0;
+        for (int c = 0; c < 64; c++) begin
+          if (tag_valid[c] && (tag_levels[c] + 3'd1 == tag_levels[tag_slot]) &&
+              ((tag_indexes[c] >> 3) == tag_indexes[tag_slot])) begin
+            child_found = 1'b1;
+          end
+        end
+        assert (!tag_valid[tag_slot] || (!child_found && (tag_counts[tag_slot] == 4'd0)))
+          else $error("node in slot %0d evicted with a cached child", tag_slot);
+      end
+      if (tag_op == TAG_COUNT_UP) begin
+        assert (tag_valid[tag_slot] && (tag_counts[tag_slot] < 4'd8))
+          else $error("child count overflow in slot %0d", tag_slot);
+      end
+      if (tag_op == TAG_COUNT_DOWN) begin
+        assert (tag_valid[tag_slot] && (tag_counts[tag_slot] != 4'd0))
+          else $error("child count underflow in slot %0d", tag_slot);
+      end
+      if (tag_op == TAG_DIRTY) begin
+        assert (tag_valid[tag_slot])
+          else $error("invalid slot %0d made dirty", tag_slot);
+      end
+    end
+  end
+
+endmodule

@@ -22,9 +22,11 @@ ghash: $(BUILD)/ghash/Vghash_tb
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/ghash.log
 
 $(BUILD)/aes/Vaes_tb: aes_tb.sv $(AES_SOURCES)
+	mkdir -p $(BUILD)/aes
 	$(VERILATOR) --top-module aes_tb --Mdir $(BUILD)/aes $(AES_SOURCES) $(CELLS) aes_tb.sv
 
 $(BUILD)/ghash/Vghash_tb: ghash_tb.sv $(GHASH_SOURCES)
+	mkdir -p $(BUILD)/ghash
 	$(VERILATOR) --top-module ghash_tb --Mdir $(BUILD)/ghash $(GHASH_SOURCES) $(CELLS) ghash_tb.sv
 
 # Synthesis of each unit alone and its timing before placement

@@ -149,6 +149,7 @@ module vi_req_pipe (
   logic                miss_row_bit;
   logic [1:0]          bank_enable;
   logic                bank_write;
+  logic [3:0]          write_way;
   logic [7:0]          bank_row;
   logic [3:0]          set_valid;
   logic [3:0]          set_dirty;
@@ -357,14 +358,18 @@ module vi_req_pipe (
 
   // S2 bank address
   // A hit uses its way; otherwise a probe reads its victim for the
-  // sequencer, and a command uses its slot.
+  // sequencer, and a command uses its slot. At most one way hits, because
+  // an install writes a tag only into the victim of a probe that missed.
+  // Each control is then a choice, made before the tag arrives, between two
+  // ORs of hit bits, which keeps the tag-to-bank path short.
   assign miss_enable[0] = (is_probe && !victim_way[0]) || (((is_install && s1_write_data) || is_read_slot) && !s1_way[0]);
   assign miss_enable[1] = (is_probe && victim_way[0]) || (((is_install && s1_write_data) || is_read_slot) && s1_way[0]);
   assign miss_row_bit = is_probe ? victim_way[1] : s1_way[1];
-  assign bank_enable[0] = hit_way[0] || hit_way[2] || (!hit_any && miss_enable[0]);
-  assign bank_enable[1] = hit_way[1] || hit_way[3] || (!hit_any && miss_enable[1]);
-  assign bank_row = {s1_set, hit_way[2] || hit_way[3] || (!hit_any && miss_row_bit)};
-  assign bank_write = (write_request && served) || (is_install && s1_write_data);
+  assign bank_enable[0] = miss_enable[0] ? !(hit_way[1] || hit_way[3]) : (hit_way[0] || hit_way[2]);
+  assign bank_enable[1] = miss_enable[1] ? !(hit_way[0] || hit_way[2]) : (hit_way[1] || hit_way[3]);
+  assign bank_row = {s1_set, miss_row_bit ? !(hit_way[0] || hit_way[1]) : (hit_way[2] || hit_way[3])};
+  assign write_way = ~forbidden_way & {4{write_request && serve_enable}};
+  assign bank_write = (|(hit_way & write_way)) || (is_install && s1_write_data);
 
   // Data store
   vi_data u_data (

@@ -75,11 +75,12 @@ module vi_req_pipe (
   logic [3:0]          queue_valid;
   logic [3:0][19:0]    queue_id;
   logic [3:0]          queue_update;
-  logic [3:0][511:0]   queue_data;
+  logic [511:0]        queue_data [4];
   logic [1:0]          queue_head;
   logic [1:0]          queue_tail;
   logic [2:0]          queue_count;
-  logic                queue_full;
+  logic [3:0]          entry_load;
+  logic [3:0]          entry_clk;
   logic [19:0]         head_id;
   logic                head_update;
   logic [511:0]        head_data;
@@ -193,7 +194,6 @@ module vi_req_pipe (
   assign head_update = queue_update[queue_head];
   assign head_data = queue_data[queue_head];
   assign queue_count = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]);
-  assign queue_full = &queue_valid;
 
   // Slot injection in cycles with req_ready low
   assign accept = req_valid && req_ready;
@@ -397,19 +397,41 @@ module vi_req_pipe (
   // Pending queue
   // Entry data is written at the tail for every request in S2 (the tail is
   // free by the req_ready rule); only the valid bit waits for the decision.
+  assign entry_load = {4{is_request}} & (4'b0001 << queue_tail);
+
+  // Entry data behind clock gates, open during reset to clear it
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    vi_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (entry_load[entry] || rst_active),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[entry])
+    );
+
+    logic [511:0] entry_data;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (!rst_n) begin
+        entry_data <= '0;
+      end else begin
+        entry_data <= s1_data;
+      end
+    end
+
+    assign queue_data[entry] = entry_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_id <= '0;
       queue_update <= '0;
-      queue_data <= '0;
       queue_head <= '0;
       queue_tail <= '0;
     end else begin
-      if (is_request && !queue_full) begin
+      if (is_request) begin
         queue_id[queue_tail] <= s1_id;
         queue_update[queue_tail] <= s1_update;
-        queue_data[queue_tail] <= s1_data;
       end
       if (push) begin
         queue_valid[queue_tail] <= 1'b1;

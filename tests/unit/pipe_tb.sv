@@ -335,8 +335,8 @@ module pipe_tb;
       if (int'(dut.queue_count) > max_queue_count) begin
         max_queue_count = int'(dut.queue_count);
       end
-      if (dut.push && dut.queue_full) begin
-        error("push into a full queue");
+      if (dut.is_request && dut.queue_count == 3'd4) begin
+        error("a request in S2 with the queue full");
       end
       if ((dut.u_tag.dirty_bits & ~dut.u_tag.valid_bits) != '0) begin
         error("a slot is dirty but not valid");

@@ -6,7 +6,7 @@ module vi_ctr_cache (
   input  logic         rst_active,
   input  logic         scan_en,
 
-  // Lookup of (level, index), done three cycles later
+  // Lookup of (level, index), done three cycles later; one search at a time
   input  logic         lookup_start,
   input  logic [2:0]   lookup_level,
   input  logic [16:0]  lookup_index,
@@ -14,7 +14,7 @@ module vi_ctr_cache (
   output logic         lookup_hit,
   output logic [5:0]   lookup_slot,
 
-  // Victim search, done four cycles later
+  // Victim search, done three cycles after its last pass
   input  logic         alloc_start,
   output logic         alloc_done,
   output logic [5:0]   alloc_slot,
@@ -95,6 +95,18 @@ module vi_ctr_cache (
     return {|group_any, group, member};
   endfunction
 
+  // Searches sharing one vector register and one encoder
+  localparam logic [1:0] SEARCH_LOOKUP = 2'd0;
+  localparam logic [1:0] SEARCH_ALLOC = 2'd1;
+  localparam logic [1:0] SEARCH_DIRTY = 2'd2;
+
+  // Victim search passes, in order
+  localparam logic [2:0] PASS_FREE = 3'd0;
+  localparam logic [2:0] PASS_FRESH_AHEAD = 3'd1;
+  localparam logic [2:0] PASS_FRESH = 3'd2;
+  localparam logic [2:0] PASS_EVICT_AHEAD = 3'd3;
+  localparam logic [2:0] PASS_EVICT = 3'd4;
+
   // Tags
   logic [63:0] tag_valid;
   logic [63:0] tag_dirty;
@@ -102,43 +114,28 @@ module vi_ctr_cache (
   logic [2:0]  tag_levels [64];
   logic [16:0] tag_indexes [64];
   logic [3:0]  tag_counts [64];
+  logic [3:0]  count_next;
 
-  // Lookup pipeline
-  logic        lookup_a;
-  logic        lookup_b;
+  // Search pipeline: vector, encode, result
+  logic        search_a;
+  logic        search_b;
+  logic        search_c;
+  logic [1:0]  search_kind;
+  logic [2:0]  pass;
   logic [2:0]  key_level;
   logic [16:0] key_index;
-  logic [63:0] match;
-  logic [63:0] match_q;
-  logic [6:0]  match_first;
-
-  // Victim search pipeline
-  logic        alloc_a;
-  logic        alloc_b;
-  logic        alloc_c;
-  logic [5:0]  hand;
   logic [63:0] evictable;
-  logic [63:0] free_q;
-  logic [63:0] evict_q;
-  logic [63:0] fresh_q;
-  logic [63:0] hand_mask_q;
-  logic [6:0]  free_first;
-  logic [6:0]  fresh_high;
-  logic [6:0]  fresh_low;
-  logic [6:0]  evict_high;
-  logic [6:0]  evict_low;
-  logic [5:0]  chosen;
-  logic [63:0] chosen_mask;
+  logic [63:0] hand_mask;
+  logic [63:0] vector;
+  logic [63:0] vector_q;
+  logic [6:0]  first;
+  logic        found;
+  logic [5:0]  slot;
+  logic        alloc_retry;
+  logic [5:0]  hand;
+  logic [63:0] slot_mask;
   logic [63:0] ref_clear;
   logic [63:0] ref_next;
-
-  // Dirty search pipeline
-  logic        dirty_a;
-  logic        dirty_b;
-  logic [2:0]  search_level;
-  logic [63:0] dirty_vector;
-  logic [63:0] dirty_vector_q;
-  logic [6:0]  dirty_first;
 
   // Macro and node buffer control
   logic         sram_ce;
@@ -151,174 +148,120 @@ module vi_ctr_cache (
   logic         node_enable;
   logic         node_clk;
 
-  // Lookup: key register, compare, encode
-  always_comb begin
-    for (int s = 0; s < 64; s++) begin
-      match[s] = tag_valid[s] && (tag_levels[s] == key_level) && (tag_indexes[s] == key_index);
-    end
-  end
+  // Search vector of each kind and pass
+  assign hand_mask = {64{1'b1}} << hand;
 
-  assign match_first = first_set(match_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_a <= 1'b0;
-      lookup_b <= 1'b0;
-      key_level <= '0;
-      key_index <= '0;
-      match_q <= '0;
-      lookup_done <= 1'b0;
-      lookup_hit <= 1'b0;
-      lookup_slot <= '0;
-    end else begin
-      lookup_a <= lookup_start;
-      if (lookup_start) begin
-        key_level <= lookup_level;
-        key_index <= lookup_index;
-      end
-      lookup_b <= lookup_a;
-      if (lookup_a) begin
-        match_q <= match;
-      end
-      lookup_done <= lookup_b;
-      if (lookup_b) begin
-        lookup_hit <= match_first[6];
-        lookup_slot <= match_first[5:0];
-      end
-    end
-  end
-
-  // Victim search: candidate vectors, encoders, choice
   always_comb begin
     for (int s = 0; s < 64; s++) begin
       evictable[s] = tag_valid[s] && (tag_counts[s] == 4'd0);
     end
+    case (search_kind)
+      SEARCH_LOOKUP: begin
+        for (int s = 0; s < 64; s++) begin
+          vector[s] = tag_valid[s] && (tag_levels[s] == key_level) && (tag_indexes[s] == key_index);
+        end
+      end
+      SEARCH_DIRTY: begin
+        for (int s = 0; s < 64; s++) begin
+          vector[s] = tag_valid[s] && tag_dirty[s] && (tag_levels[s] == key_level);
+        end
+      end
+      default: begin
+        case (pass)
+          PASS_FREE: vector = ~tag_valid;
+          PASS_FRESH_AHEAD: vector = evictable & ~tag_ref & hand_mask;
+          PASS_FRESH: vector = evictable & ~tag_ref;
+          PASS_EVICT_AHEAD: vector = evictable & hand_mask;
+          default: vector = evictable;
+        endcase
+      end
+    endcase
   end
+
+  assign first = first_set(vector_q);
+
+  // A victim search that finds nothing in one pass tries the next
+  assign alloc_retry = search_c && (search_kind == SEARCH_ALLOC) && !found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_a <= 1'b0;
-      alloc_b <= 1'b0;
-      alloc_c <= 1'b0;
-      free_q <= '0;
-      evict_q <= '0;
-      fresh_q <= '0;
-      hand_mask_q <= '0;
-      free_first <= '0;
-      fresh_high <= '0;
-      fresh_low <= '0;
-      evict_high <= '0;
-      evict_low <= '0;
+      search_a <= 1'b0;
+      search_b <= 1'b0;
+      search_c <= 1'b0;
+      search_kind <= SEARCH_LOOKUP;
+      pass <= PASS_FREE;
+      key_level <= '0;
+      key_index <= '0;
+      vector_q <= '0;
+      found <= 1'b0;
+      slot <= '0;
     end else begin
-      alloc_a <= alloc_start;
-      alloc_b <= alloc_a;
-      alloc_c <= alloc_b;
-      if (alloc_a) begin
-        free_q <= ~tag_valid;
-        evict_q <= evictable;
-        fresh_q <= evictable & ~tag_ref;
-        hand_mask_q <= {64{1'b1}} << hand;
+      search_a <= lookup_start || alloc_start || dirty_start || alloc_retry;
+      if (lookup_start) begin
+        search_kind <= SEARCH_LOOKUP;
+        key_level <= lookup_level;
+        key_index <= lookup_index;
+      end else if (dirty_start) begin
+        search_kind <= SEARCH_DIRTY;
+        key_level <= dirty_level;
+      end else if (alloc_start) begin
+        search_kind <= SEARCH_ALLOC;
+        pass <= PASS_FREE;
+      end else if (alloc_retry) begin
+        pass <= pass + 3'd1;
       end
-      if (alloc_b) begin
-        free_first <= first_set(free_q);
-        fresh_high <= first_set(fresh_q & hand_mask_q);
-        fresh_low <= first_set(fresh_q);
-        evict_high <= first_set(evict_q & hand_mask_q);
-        evict_low <= first_set(evict_q);
+      search_b <= search_a;
+      if (search_a) begin
+        vector_q <= vector;
+      end
+      search_c <= search_b;
+      if (search_b) begin
+        found <= first[6];
+        slot <= first[5:0];
       end
     end
   end
 
-  // Invalid slots first; then the clock hand skips referenced nodes and clears their bits
-  always_comb begin
-    if (free_first[6]) begin
-      chosen = free_first[5:0];
-    end else if (fresh_high[6]) begin
-      chosen = fresh_high[5:0];
-    end else if (fresh_low[6]) begin
-      chosen = fresh_low[5:0];
-    end else if (evict_high[6]) begin
-      chosen = evict_high[5:0];
-    end else begin
-      chosen = evict_low[5:0];
-    end
-  end
+  assign lookup_done = search_c && (search_kind == SEARCH_LOOKUP);
+  assign lookup_hit = found;
+  assign lookup_slot = slot;
+  assign dirty_done = search_c && (search_kind == SEARCH_DIRTY);
+  assign dirty_found = found;
+  assign dirty_slot = slot;
+  assign alloc_done = search_c && (search_kind == SEARCH_ALLOC) && found;
+  assign alloc_slot = slot;
 
-  assign chosen_mask = {64{1'b1}} << chosen;
+  // The clock hand clears the reference bits it passes; when every candidate is referenced
+  // they are all cleared
+  assign slot_mask = {64{1'b1}} << slot;
 
   always_comb begin
-    if (free_first[6]) begin
-      ref_clear = '0;
-    end else if (fresh_high[6]) begin
-      ref_clear = hand_mask_q & ~chosen_mask;
-    end else if (fresh_low[6]) begin
-      ref_clear = hand_mask_q | ~chosen_mask;
-    end else begin
-      ref_clear = evict_q;
-    end
+    case (pass)
+      PASS_FRESH_AHEAD: ref_clear = hand_mask & ~slot_mask;
+      PASS_FRESH: ref_clear = hand_mask | ~slot_mask;
+      PASS_EVICT_AHEAD: ref_clear = evictable;
+      PASS_EVICT: ref_clear = evictable;
+      default: ref_clear = '0;
+    endcase
   end
 
   always_comb begin
     ref_next = tag_ref;
-    if (alloc_c) begin
+    if (alloc_done) begin
       ref_next = ref_next & ~ref_clear;
     end
-    if (lookup_b) begin
-      ref_next = ref_next | match_q;
+    if (lookup_done) begin
+      ref_next = ref_next | vector_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hand <= '0;
-      alloc_done <= 1'b0;
-      alloc_slot <= '0;
-    end else begin
-      alloc_done <= alloc_c;
-      if (alloc_c) begin
-        alloc_slot <= chosen;
-        if (!free_first[6]) begin
-          hand <= chosen + 6'd1;
-        end
-      end
-      if (invalidate) begin
-        hand <= '0;
-      end
-    end
-  end
-
-  // Dirty search: level register, vector, encode
-  always_comb begin
-    for (int s = 0; s < 64; s++) begin
-      dirty_vector[s] = tag_valid[s] && tag_dirty[s] && (tag_levels[s] == search_level);
-    end
-  end
-
-  assign dirty_first = first_set(dirty_vector_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dirty_a <= 1'b0;
-      dirty_b <= 1'b0;
-      search_level <= '0;
-      dirty_vector_q <= '0;
-      dirty_done <= 1'b0;
-      dirty_found <= 1'b0;
-      dirty_slot <= '0;
-    end else begin
-      dirty_a <= dirty_start;
-      if (dirty_start) begin
-        search_level <= dirty_level;
-      end
-      dirty_b <= dirty_a;
-      if (dirty_a) begin
-        dirty_vector_q <= dirty_vector;
-      end
-      dirty_done <= dirty_b;
-      if (dirty_b) begin
-        dirty_found <= dirty_first[6];
-        dirty_slot <= dirty_first[5:0];
-      end
+    end else if (invalidate) begin
+      hand <= '0;
+    end else if (alloc_done && (pass != PASS_FREE)) begin
+      hand <= slot + 6'd1;
     end
   end
 
@@ -337,7 +280,10 @@ module vi_ctr_cache (
     end
   end
 
-  // Tag updates
+  // Tag updates; one child count changes at a time
+  assign count_next = (tag_op == TAG_COUNT_UP) ? tag_counts[tag_slot] + 4'd1 :
+                                                 tag_counts[tag_slot] - 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -380,10 +326,10 @@ module vi_ctr_cache (
           tag_dirty[tag_slot] <= 1'b0;
         end
         TAG_COUNT_UP: begin
-          tag_counts[tag_slot] <= tag_counts[tag_slot] + 4'd1;
+          tag_counts[tag_slot] <= count_next;
         end
         TAG_COUNT_DOWN: begin
-          tag_counts[tag_slot] <= tag_counts[tag_slot] - 4'd1;
+          tag_counts[tag_slot] <= count_next;
         end
         default: begin
         end
@@ -470,12 +416,12 @@ module vi_ctr_cache (
   // Invariant: every cached node's parent is cached or is the root
   always_ff @(posedge clk) begin
     if (rst_n && !invalidate) begin
-      if (lookup_b) begin
-        assert ($onehot0(match_q))
+      if (lookup_done) begin
+        assert ((vector_q & (vector_q - 64'd1)) == 64'd0)
           else $error("node cached twice");
       end
-      if (alloc_c) begin
-        assert (free_first[6] || evict_high[6] || evict_low[6])
+      if (alloc_retry) begin
+        assert (pass != PASS_EVICT)
           else $error("no node can be evicted");
       end
       if (tag_op == TAG_SET) begin

@@ -133,9 +133,8 @@ module vi_seq #(
   localparam logic [2:0] ADDR_EVICT_NODE = 3'd5;
 
   // Hash sources
-  localparam logic [1:0] HASH_WRITE_BACK = 2'd0;
-  localparam logic [1:0] HASH_FILL = 2'd1;
-  localparam logic [1:0] HASH_NODE = 2'd2;
+  localparam logic HASH_LINE = 1'b0;
+  localparam logic HASH_NODE = 1'b1;
 
   // Error kinds
   localparam logic [2:0] ERROR_CONTEXT_MAC = 3'd1;
@@ -335,13 +334,10 @@ module vi_seq #(
   logic [16:0]  offset_index;
   logic [23:0]  node_offset;
 
-  // Buffers
-  logic [511:0] write_back_buffer;
-  logic [511:0] fill_buffer;
-  logic         write_back_enable;
-  logic         fill_enable;
-  logic         write_back_clk;
-  logic         fill_clk;
+  // Context buffer, for the victim and then for the fill
+  logic [511:0] line;
+  logic         line_enable;
+  logic         line_clk;
   logic [63:0]  mac_read;
   logic [63:0]  mac_calc;
   logic         mismatch;
@@ -400,8 +396,8 @@ module vi_seq #(
   // Hash
   hash_state_t  hash_state;
   logic         hash_start;
-  logic [1:0]   hash_source;
-  logic [1:0]   hash_source_q;
+  logic         hash_source;
+  logic         hash_source_q;
   logic [2:0]   hash_count;
   logic [63:0]  hash_word;
   logic [63:0]  hash_next_word;
@@ -1201,7 +1197,7 @@ module vi_seq #(
   assign cmd_write_data = 1'b1;
   assign cmd_status = ((error_kind_q == ERROR_CONTEXT_MAC) || (error_kind_q == ERROR_NODE_MAC)) ?
                       2'd2 : 2'd3;
-  assign cmd_line = fill_buffer;
+  assign cmd_line = line;
 
   // Counter cache requests
   assign lookup_start = (state == S_WALK_LOOK) ||
@@ -1476,21 +1472,10 @@ module vi_seq #(
   assign hash_start = (state == S_CWB_HASH) || ((state == S_FILL_READ_CHECK) && !read_error) ||
                       ((state == S_WALK_READ_CHECK) && !read_error) || (state == S_NWB_HASH);
 
-  always_comb begin
-    case (state)
-      S_CWB_HASH: hash_source = HASH_WRITE_BACK;
-      S_FILL_READ_CHECK: hash_source = HASH_FILL;
-      default: hash_source = HASH_NODE;
-    endcase
-  end
-
-  always_comb begin
-    case (hash_source_q)
-      HASH_WRITE_BACK: hash_next_word = write_back_buffer[64*hash_count +: 64];
-      HASH_FILL: hash_next_word = fill_buffer[64*hash_count +: 64];
-      default: hash_next_word = node[64*hash_count +: 64];
-    endcase
-  end
+  assign hash_source = ((state == S_CWB_HASH) || (state == S_FILL_READ_CHECK)) ? HASH_LINE :
+                                                                                 HASH_NODE;
+  assign hash_next_word = (hash_source_q == HASH_LINE) ? line[64*hash_count +: 64] :
+                                                         node[64*hash_count +: 64];
 
   assign hash_done = hash_state == H_DONE;
   assign ghash_clear = (hash_state == H_CLEAR) && ghash_ready;
@@ -1555,58 +1540,42 @@ module vi_seq #(
     .digest     (ghash_digest)
   );
 
-  // Write-back buffer, clocked only when loaded
-  assign write_back_enable = ((state == S_IDLE) && op_start && op_victim_valid && op_victim_dirty) ||
-                             ((state == S_FLUSH_SLOT_WAIT) && slot_rsp_valid) ||
-                             (state == S_CWB_ENCRYPT);
-
-  vi_clock_gate u_write_back_gate (
-    .clk         (clk),
-    .enable      (write_back_enable || rst_active),
-    .test_enable (scan_en),
-    .gclk        (write_back_clk)
-  );
-
-  always_ff @(posedge write_back_clk) begin
-    if (!rst_n) begin
-      write_back_buffer <= '0;
-    end else if (state == S_CWB_ENCRYPT) begin
-      write_back_buffer <= write_back_buffer ^ keystream;
-    end else if (state == S_IDLE) begin
-      write_back_buffer <= op_line;
-    end else begin
-      write_back_buffer <= slot_line;
-    end
-  end
-
-  // Fill buffer, clocked only when loaded
-  assign fill_enable = (rd_beat_valid && (rd_beat_kind == KIND_CONTEXT)) ||
+  // Context buffer, clocked only when loaded. The fill takes it only after the victim's write
+  // data has left, so one buffer serves both.
+  assign line_enable = ((state == S_IDLE) && op_start && op_victim_valid && op_victim_dirty) ||
+                       ((state == S_FLUSH_SLOT_WAIT) && slot_rsp_valid) ||
+                       (state == S_CWB_ENCRYPT) ||
                        (state == S_FILL_DECRYPT) ||
+                       (rd_beat_valid && (rd_beat_kind == KIND_CONTEXT)) ||
                        ((state == S_FILL_BRANCH) && counter_zero) ||
                        ((state == S_OP_AFTER_WRITE_BACK) && op_update_q);
 
-  vi_clock_gate u_fill_gate (
+  vi_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (fill_enable || rst_active),
+    .enable      (line_enable || rst_active),
     .test_enable (scan_en),
-    .gclk        (fill_clk)
+    .gclk        (line_clk)
   );
 
-  always_ff @(posedge fill_clk) begin
+  always_ff @(posedge line_clk) begin
     if (!rst_n) begin
-      fill_buffer <= '0;
+      line <= '0;
     end else if (rd_beat_valid && (rd_beat_kind == KIND_CONTEXT)) begin
       if (rd_beat_index) begin
-        fill_buffer[511:256] <= rd_beat_data;
+        line[511:256] <= rd_beat_data;
       end else begin
-        fill_buffer[255:0] <= rd_beat_data;
+        line[255:0] <= rd_beat_data;
       end
-    end else if (state == S_FILL_DECRYPT) begin
-      fill_buffer <= fill_buffer ^ keystream;
+    end else if ((state == S_CWB_ENCRYPT) || (state == S_FILL_DECRYPT)) begin
+      line <= line ^ keystream;
+    end else if (state == S_IDLE) begin
+      line <= op_line;
+    end else if (state == S_FLUSH_SLOT_WAIT) begin
+      line <= slot_line;
     end else if (state == S_OP_AFTER_WRITE_BACK) begin
-      fill_buffer <= op_data;
+      line <= op_data;
     end else begin
-      fill_buffer <= '0;
+      line <= '0;
     end
   end
 
@@ -1666,7 +1635,7 @@ module vi_seq #(
 
   always_comb begin
     case (wd_kind)
-      KIND_CONTEXT: wd_data = wd_index ? write_back_buffer[511:256] : write_back_buffer[255:0];
+      KIND_CONTEXT: wd_data = wd_index ? line[511:256] : line[255:0];
       KIND_MAC: wd_data = {4{mac_calc}};
       default: wd_data = wd_index ? {mac_calc, node[447:256]} : node[255:0];
     endcase

@@ -1,0 +1,451 @@
+// Core registers and control
+
+module vi_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_active,
+  input  logic         scan_en,
+
+  // Request from the register channels
+  input  logic         lreq,
+  input  logic         lwrite,
+  input  logic [11:0]  laddr,
+  input  logic [31:0]  lwdata,
+  input  logic [3:0]   lwstrb,
+  output logic         lack,
+  output logic [31:0]  lrdata,
+  output logic         lerr,
+  output logic         irq_level,
+
+  // Control to the sequencer and pipeline
+  output logic         enable,
+  output logic         hold,
+  output logic         flush_start,
+  output logic         invalidate,
+  output logic [127:0] aes_key,
+  output logic [63:0]  hash_key,
+  output logic [63:0]  ctx_base,
+  output logic [63:0]  mac_base,
+  output logic [63:0]  tree_base,
+  output logic [223:0] root_counters,
+
+  // Updates from the sequencer
+  input  logic         root_write,
+  input  logic [1:0]   root_index,
+  input  logic [55:0]  root_value,
+  input  logic         flush_busy,
+  input  logic         flush_end,
+  input  logic         flush_ok,
+  input  logic         error_valid,
+  input  logic [2:0]   error_kind,
+  input  logic [63:0]  error_addr,
+  input  logic         seq_idle,
+  input  logic         pipe_idle
+);
+
+  // Register offsets
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS   = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h010;
+  localparam logic [11:0] ADDR_ERR_COUNT    = 12'h014;
+  localparam logic [11:0] ADDR_ERR_INFO     = 12'h018;
+  localparam logic [11:0] ADDR_ERR_ADDR_LO  = 12'h020;
+  localparam logic [11:0] ADDR_ERR_ADDR_HI  = 12'h024;
+  localparam logic [11:0] ADDR_AES_KEY0     = 12'h040;
+  localparam logic [11:0] ADDR_AES_KEY1     = 12'h044;
+  localparam logic [11:0] ADDR_AES_KEY2     = 12'h048;
+  localparam logic [11:0] ADDR_AES_KEY3     = 12'h04C;
+  localparam logic [11:0] ADDR_HASH_KEY_LO  = 12'h050;
+  localparam logic [11:0] ADDR_HASH_KEY_HI  = 12'h054;
+  localparam logic [11:0] ADDR_CTX_BASE_LO  = 12'h060;
+  localparam logic [11:0] ADDR_CTX_BASE_HI  = 12'h064;
+  localparam logic [11:0] ADDR_MAC_BASE_LO  = 12'h068;
+  localparam logic [11:0] ADDR_MAC_BASE_HI  = 12'h06C;
+  localparam logic [11:0] ADDR_TREE_BASE_LO = 12'h070;
+  localparam logic [11:0] ADDR_TREE_BASE_HI = 12'h074;
+  localparam logic [11:0] ADDR_ROOT0_LO     = 12'h080;
+  localparam logic [11:0] ADDR_ROOT0_HI     = 12'h084;
+  localparam logic [11:0] ADDR_ROOT1_LO     = 12'h088;
+  localparam logic [11:0] ADDR_ROOT1_HI     = 12'h08C;
+  localparam logic [11:0] ADDR_ROOT2_LO     = 12'h090;
+  localparam logic [11:0] ADDR_ROOT2_HI     = 12'h094;
+  localparam logic [11:0] ADDR_ROOT3_LO     = 12'h098;
+  localparam logic [11:0] ADDR_ROOT3_HI     = 12'h09C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5649_0001;
+
+  // Register file state
+  logic        enabled;
+  logic        flush_running;
+  logic        flush_done;
+  logic        flush_failed;
+  logic [1:0]  irq_status;
+  logic [1:0]  irq_enable;
+  logic [31:0] error_count;
+  logic [2:0]  error_last_kind;
+  logic        error_logged;
+  logic [63:0] error_last_addr;
+  logic [25:0] ctx_base_low;
+  logic [31:0] ctx_base_high;
+  logic [28:0] mac_base_low;
+  logic [31:0] mac_base_high;
+  logic [25:0] tree_base_low;
+  logic [31:0] tree_base_high;
+  logic [55:0] root [4];
+  logic        invalidate_pending;
+
+  // Access from the register channels
+  logic access;
+  logic write_access;
+
+  assign access = lreq && !lack;
+  assign write_access = access && lwrite;
+
+  // Address decode and read data
+  logic        mapped;
+  logic        writable;
+  logic        protected_register;
+  logic [31:0] read_data;
+
+  always_comb begin
+    mapped = 1'b1;
+    writable = 1'b0;
+    protected_register = 1'b0;
+    read_data = 32'h0;
+    case (laddr)
+      ADDR_ID: begin
+        read_data = ID_VALUE;
+      end
+      ADDR_CTRL: begin
+        writable = 1'b1;
+        read_data = {31'h0, enabled};
+      end
+      ADDR_STATUS: begin
+        read_data = {26'h0, pipe_idle && seq_idle, hold, flush_failed, flush_done, flush_busy, enabled};
+      end
+      ADDR_IRQ_STATUS: begin
+        writable = 1'b1;
+        read_data = {30'h0, irq_status};
+      end
+      ADDR_IRQ_ENABLE: begin
+        writable = 1'b1;
+        read_data = {30'h0, irq_enable};
+      end
+      ADDR_ERR_COUNT: begin
+        read_data = error_count;
+      end
+      ADDR_ERR_INFO: begin
+        read_data = {error_logged, 28'h0, error_last_kind};
+      end
+      ADDR_ERR_ADDR_LO: begin
+        read_data = error_last_addr[31:0];
+      end
+      ADDR_ERR_ADDR_HI: begin
+        read_data = error_last_addr[63:32];
+      end
+      ADDR_AES_KEY0, ADDR_AES_KEY1, ADDR_AES_KEY2, ADDR_AES_KEY3, ADDR_HASH_KEY_LO, ADDR_HASH_KEY_HI: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+      end
+      ADDR_CTX_BASE_LO: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = {ctx_base_low, 6'h0};
+      end
+      ADDR_CTX_BASE_HI: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = ctx_base_high;
+      end
+      ADDR_MAC_BASE_LO: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = {mac_base_low, 3'h0};
+      end
+      ADDR_MAC_BASE_HI: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = mac_base_high;
+      end
+      ADDR_TREE_BASE_LO: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = {tree_base_low, 6'h0};
+      end
+      ADDR_TREE_BASE_HI: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = tree_base_high;
+      end
+      ADDR_ROOT0_LO, ADDR_ROOT1_LO, ADDR_ROOT2_LO, ADDR_ROOT3_LO: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = root[laddr[4:3]][31:0];
+      end
+      ADDR_ROOT0_HI, ADDR_ROOT1_HI, ADDR_ROOT2_HI, ADDR_ROOT3_HI: begin
+        writable = 1'b1;
+        protected_register = 1'b1;
+        read_data = {8'h0, root[laddr[4:3]][55:32]};
+      end
+      default: begin
+        mapped = 1'b0;
+      end
+    endcase
+  end
+
+  // Control decision table
+  logic control_enable;
+  logic control_flush;
+  logic control_resume;
+  logic control_discard;
+  logic control_error;
+  logic control_turn_on;
+  logic control_turn_off;
+  logic control_flush_start;
+  logic control_resume_traffic;
+
+  assign control_enable = lwdata[0];
+  assign control_flush = lwdata[1];
+  assign control_resume = lwdata[2];
+  assign control_discard = lwdata[3];
+
+  always_comb begin
+    control_error = 1'b0;
+    control_turn_on = 1'b0;
+    control_turn_off = 1'b0;
+    control_flush_start = 1'b0;
+    control_resume_traffic = 1'b0;
+    if (control_flush && control_resume) begin
+      control_error = 1'b1;
+    end else if (!enabled) begin
+      if (control_enable && hash_key == 64'h0) begin
+        control_error = 1'b1;
+      end else if (control_enable) begin
+        control_turn_on = 1'b1;
+      end
+    end else if (flush_running && (control_flush || control_resume || !control_enable)) begin
+      control_error = 1'b1;
+    end else if (control_enable) begin
+      if (control_flush) begin
+        control_flush_start = 1'b1;
+      end else if (control_resume && (flush_done || flush_failed)) begin
+        control_resume_traffic = 1'b1;
+      end
+    end else if (flush_done || control_discard) begin
+      control_turn_off = 1'b1;
+    end else begin
+      control_error = 1'b1;
+    end
+  end
+
+  // Write acceptance
+  logic write_refused;
+  logic write_allowed;
+  logic write_commit;
+  logic control_commit;
+
+  assign write_refused = (protected_register && enabled) || (laddr == ADDR_CTRL && control_error);
+  assign write_allowed = lwstrb == 4'hF && mapped && writable && !write_refused;
+  assign write_commit = write_access && write_allowed;
+  assign control_commit = write_commit && laddr == ADDR_CTRL;
+
+  // Register file clock gate
+  logic gate_enable;
+  logic register_clk;
+
+  assign gate_enable = write_access || root_write || flush_end || error_valid || rst_active;
+
+  vi_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (register_clk)
+  );
+
+  // Enable and flush state
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+      hold <= 1'b0;
+      flush_running <= 1'b0;
+      flush_done <= 1'b0;
+      flush_failed <= 1'b0;
+    end else if (control_commit && control_turn_on) begin
+      enabled <= 1'b1;
+    end else if (control_commit && control_turn_off) begin
+      enabled <= 1'b0;
+      hold <= 1'b0;
+      flush_done <= 1'b0;
+      flush_failed <= 1'b0;
+    end else if (control_commit && control_flush_start) begin
+      hold <= 1'b1;
+      flush_running <= 1'b1;
+      flush_done <= 1'b0;
+      flush_failed <= 1'b0;
+    end else if (control_commit && control_resume_traffic) begin
+      hold <= 1'b0;
+      flush_done <= 1'b0;
+      flush_failed <= 1'b0;
+    end else if (flush_end && flush_running) begin
+      flush_running <= 1'b0;
+      flush_done <= flush_ok;
+      flush_failed <= !flush_ok;
+    end
+  end
+
+  // Interrupt status and enable
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      irq_status <= 2'b00;
+      irq_enable <= 2'b00;
+    end else begin
+      if (write_commit && laddr == ADDR_IRQ_STATUS) begin
+        irq_status <= (irq_status & ~lwdata[1:0]) | {error_valid, flush_end};
+      end else begin
+        irq_status <= irq_status | {error_valid, flush_end};
+      end
+      if (write_commit && laddr == ADDR_IRQ_ENABLE) begin
+        irq_enable <= lwdata[1:0];
+      end
+    end
+  end
+
+  assign irq_level = |(irq_status & irq_enable);
+
+  // Error log
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      error_count <= 32'h0;
+      error_last_kind <= 3'h0;
+      error_logged <= 1'b0;
+      error_last_addr <= 64'h0;
+    end else if (error_valid) begin
+      if (error_count != 32'hFFFF_FFFF) begin
+        error_count <= error_count + 32'h1;
+      end
+      error_last_kind <= error_kind;
+      error_logged <= 1'b1;
+      error_last_addr <= error_addr;
+    end
+  end
+
+  // Keys
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      aes_key <= 128'h0;
+      hash_key <= 64'h0;
+    end else if (write_commit) begin
+      if (laddr == ADDR_AES_KEY0) begin
+        aes_key[127:96] <= lwdata;
+      end
+      if (laddr == ADDR_AES_KEY1) begin
+        aes_key[95:64] <= lwdata;
+      end
+      if (laddr == ADDR_AES_KEY2) begin
+        aes_key[63:32] <= lwdata;
+      end
+      if (laddr == ADDR_AES_KEY3) begin
+        aes_key[31:0] <= lwdata;
+      end
+      if (laddr == ADDR_HASH_KEY_LO) begin
+        hash_key[31:0] <= lwdata;
+      end
+      if (laddr == ADDR_HASH_KEY_HI) begin
+        hash_key[63:32] <= lwdata;
+      end
+    end
+  end
+
+  // Host memory bases
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      ctx_base_low <= 26'h0;
+      ctx_base_high <= 32'h0;
+      mac_base_low <= 29'h0;
+      mac_base_high <= 32'h0;
+      tree_base_low <= 26'h0;
+      tree_base_high <= 32'h0;
+    end else if (write_commit) begin
+      if (laddr == ADDR_CTX_BASE_LO) begin
+        ctx_base_low <= lwdata[31:6];
+      end
+      if (laddr == ADDR_CTX_BASE_HI) begin
+        ctx_base_high <= lwdata;
+      end
+      if (laddr == ADDR_MAC_BASE_LO) begin
+        mac_base_low <= lwdata[31:3];
+      end
+      if (laddr == ADDR_MAC_BASE_HI) begin
+        mac_base_high <= lwdata;
+      end
+      if (laddr == ADDR_TREE_BASE_LO) begin
+        tree_base_low <= lwdata[31:6];
+      end
+      if (laddr == ADDR_TREE_BASE_HI) begin
+        tree_base_high <= lwdata;
+      end
+    end
+  end
+
+  assign ctx_base = {ctx_base_high, ctx_base_low, 6'h0};
+  assign mac_base = {mac_base_high, mac_base_low, 3'h0};
+  assign tree_base = {tree_base_high, tree_base_low, 6'h0};
+
+  // Root counters
+  // A sequencer update wins over a register write; the table forbids both at once (root registers are
+  // writable only while disabled), and a counter must never move back.
+  for (genvar j = 0; j < 4; j++) begin : g_root
+    always_ff @(posedge register_clk) begin
+      if (!rst_n) begin
+        root[j] <= 56'h0;
+      end else if (root_write && root_index == j) begin
+        root[j] <= root_value;
+      end else if (write_commit && laddr == ADDR_ROOT0_LO + 12'(8 * j)) begin
+        root[j][31:0] <= lwdata;
+      end else if (write_commit && laddr == ADDR_ROOT0_HI + 12'(8 * j)) begin
+        root[j][55:32] <= lwdata[23:0];
+      end
+    end
+
+    assign root_counters[56 * j +: 56] = root[j];
+  end
+
+  // Handshake to the register channels
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lack <= 1'b0;
+      lerr <= 1'b0;
+      lrdata <= 32'h0;
+    end else if (access) begin
+      lack <= 1'b1;
+      lerr <= lwrite ? !write_allowed : !mapped;
+      lrdata <= lwrite ? 32'h0 : read_data;
+    end else if (!lreq) begin
+      lack <= 1'b0;
+    end
+  end
+
+  // Flush start and invalidate pulses
+  // A disable is accepted while the pipeline or the sequencer may still be busy, so the invalidate waits
+  // for both to be idle, and enable stays low until it has been issued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_start <= 1'b0;
+      invalidate <= 1'b0;
+      invalidate_pending <= 1'b0;
+    end else begin
+      flush_start <= control_commit && control_flush_start;
+      invalidate <= invalidate_pending && !invalidate && seq_idle && pipe_idle;
+      if (control_commit && control_turn_off) begin
+        invalidate_pending <= 1'b1;
+      end else if (invalidate) begin
+        invalidate_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign enable = enabled && !invalidate_pending;
+
+endmodule

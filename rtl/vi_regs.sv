@@ -87,14 +87,23 @@ module vi_regs (
   logic [2:0]  error_last_kind;
   logic        error_logged;
   logic [63:0] error_last_addr;
-  logic [25:0] ctx_base_low;
-  logic [31:0] ctx_base_high;
-  logic [28:0] mac_base_low;
-  logic [31:0] mac_base_high;
-  logic [25:0] tree_base_low;
-  logic [31:0] tree_base_high;
-  logic [55:0] root [4];
   logic        invalidate_pending;
+
+  // Protected words: keys, bases and root counters, one clock gate each
+  localparam int WORDS = 20;
+  localparam int ROOT_WORD = 12;
+  localparam logic [11:0] WORD_ADDRESS [WORDS] = '{
+    ADDR_AES_KEY0, ADDR_AES_KEY1, ADDR_AES_KEY2, ADDR_AES_KEY3, ADDR_HASH_KEY_LO, ADDR_HASH_KEY_HI,
+    ADDR_CTX_BASE_LO, ADDR_CTX_BASE_HI, ADDR_MAC_BASE_LO, ADDR_MAC_BASE_HI, ADDR_TREE_BASE_LO, ADDR_TREE_BASE_HI,
+    ADDR_ROOT0_LO, ADDR_ROOT0_HI, ADDR_ROOT1_LO, ADDR_ROOT1_HI, ADDR_ROOT2_LO, ADDR_ROOT2_HI, ADDR_ROOT3_LO, ADDR_ROOT3_HI
+  };
+  localparam logic [31:0] WORD_MASK [WORDS] = '{
+    32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+    32'hFFFF_FFC0, 32'hFFFF_FFFF, 32'hFFFF_FFF8, 32'hFFFF_FFFF, 32'hFFFF_FFC0, 32'hFFFF_FFFF,
+    32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF
+  };
+
+  logic [31:0] word [WORDS];
 
   // Access from the register channels
   logic access;
@@ -152,42 +161,42 @@ module vi_regs (
       ADDR_CTX_BASE_LO: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = {ctx_base_low, 6'h0};
+        read_data = word[6];
       end
       ADDR_CTX_BASE_HI: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = ctx_base_high;
+        read_data = word[7];
       end
       ADDR_MAC_BASE_LO: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = {mac_base_low, 3'h0};
+        read_data = word[8];
       end
       ADDR_MAC_BASE_HI: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = mac_base_high;
+        read_data = word[9];
       end
       ADDR_TREE_BASE_LO: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = {tree_base_low, 6'h0};
+        read_data = word[10];
       end
       ADDR_TREE_BASE_HI: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = tree_base_high;
+        read_data = word[11];
       end
       ADDR_ROOT0_LO, ADDR_ROOT1_LO, ADDR_ROOT2_LO, ADDR_ROOT3_LO: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = root[laddr[4:3]][31:0];
+        read_data = word[ROOT_WORD + 2 * laddr[4:3]];
       end
       ADDR_ROOT0_HI, ADDR_ROOT1_HI, ADDR_ROOT2_HI, ADDR_ROOT3_HI: begin
         writable = 1'b1;
         protected_register = 1'b1;
-        read_data = {8'h0, root[laddr[4:3]][55:32]};
+        read_data = word[ROOT_WORD + 2 * laddr[4:3] + 1];
       end
       default: begin
         mapped = 1'b0;
@@ -251,21 +260,25 @@ module vi_regs (
   assign write_commit = write_access && write_allowed;
   assign control_commit = write_commit && laddr == ADDR_CTRL;
 
-  // Register file clock gate
-  logic gate_enable;
-  logic register_clk;
+  // Clear of the gated registers
+  // The reset flag opens every gate in the first cycle after rst_n rises. The gated words and the error
+  // log have no hold path, so they clear on the flag as well and keep their reset value in that cycle.
+  logic clear;
 
-  assign gate_enable = write_access || root_write || flush_end || error_valid || rst_active;
+  assign clear = !rst_n || rst_active;
 
-  vi_clock_gate u_gate (
+  // Control and interrupt clock gate
+  logic control_clk;
+
+  vi_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (write_access || flush_end || error_valid || rst_active),
     .test_enable (scan_en),
-    .gclk        (register_clk)
+    .gclk        (control_clk)
   );
 
   // Enable and flush state
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       enabled <= 1'b0;
       hold <= 1'b0;
@@ -296,7 +309,7 @@ module vi_regs (
   end
 
   // Interrupt status and enable
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       irq_status <= 2'b00;
       irq_enable <= 2'b00;
@@ -314,102 +327,81 @@ module vi_regs (
 
   assign irq_level = |(irq_status & irq_enable);
 
-  // Error log
-  always_ff @(posedge register_clk) begin
-    if (!rst_n) begin
+  // Error log, clocked only by an error report
+  logic error_clk;
+
+  vi_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_valid || rst_active),
+    .test_enable (scan_en),
+    .gclk        (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (clear) begin
       error_count <= 32'h0;
       error_last_kind <= 3'h0;
       error_logged <= 1'b0;
       error_last_addr <= 64'h0;
-    end else if (error_valid) begin
-      if (error_count != 32'hFFFF_FFFF) begin
-        error_count <= error_count + 32'h1;
-      end
+    end else begin
+      error_count <= error_count + {31'h0, error_count != 32'hFFFF_FFFF};
       error_last_kind <= error_kind;
       error_logged <= 1'b1;
       error_last_addr <= error_addr;
     end
   end
 
-  // Keys
-  always_ff @(posedge register_clk) begin
-    if (!rst_n) begin
-      aes_key <= 128'h0;
-      hash_key <= 64'h0;
-    end else if (write_commit) begin
-      if (laddr == ADDR_AES_KEY0) begin
-        aes_key[127:96] <= lwdata;
+  // Protected words, each clocked only by its write or its root update
+  // A root update from the sequencer wins over a register write. The map forbids both at once (the root
+  // is writable only while disabled), and a counter must never move back.
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic        word_write;
+    logic        word_update;
+    logic [31:0] word_next;
+    logic        word_clk;
+    logic [31:0] value;
+
+    assign word_write = write_commit && laddr == WORD_ADDRESS[w];
+
+    if (w >= ROOT_WORD) begin : g_root
+      assign word_update = root_write && root_index == 2'((w - ROOT_WORD) / 2);
+      if (w % 2 == 0) begin : g_low
+        assign word_next = word_update ? root_value[31:0] : lwdata;
+      end else begin : g_high
+        assign word_next = word_update ? {8'h0, root_value[55:32]} : lwdata;
       end
-      if (laddr == ADDR_AES_KEY1) begin
-        aes_key[95:64] <= lwdata;
-      end
-      if (laddr == ADDR_AES_KEY2) begin
-        aes_key[63:32] <= lwdata;
-      end
-      if (laddr == ADDR_AES_KEY3) begin
-        aes_key[31:0] <= lwdata;
-      end
-      if (laddr == ADDR_HASH_KEY_LO) begin
-        hash_key[31:0] <= lwdata;
-      end
-      if (laddr == ADDR_HASH_KEY_HI) begin
-        hash_key[63:32] <= lwdata;
+    end else begin : g_plain
+      assign word_update = 1'b0;
+      assign word_next = lwdata;
+    end
+
+    vi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write || word_update || rst_active),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (clear) begin
+        value <= 32'h0;
+      end else begin
+        value <= word_next & WORD_MASK[w];
       end
     end
+
+    assign word[w] = value;
   end
 
-  // Host memory bases
-  always_ff @(posedge register_clk) begin
-    if (!rst_n) begin
-      ctx_base_low <= 26'h0;
-      ctx_base_high <= 32'h0;
-      mac_base_low <= 29'h0;
-      mac_base_high <= 32'h0;
-      tree_base_low <= 26'h0;
-      tree_base_high <= 32'h0;
-    end else if (write_commit) begin
-      if (laddr == ADDR_CTX_BASE_LO) begin
-        ctx_base_low <= lwdata[31:6];
-      end
-      if (laddr == ADDR_CTX_BASE_HI) begin
-        ctx_base_high <= lwdata;
-      end
-      if (laddr == ADDR_MAC_BASE_LO) begin
-        mac_base_low <= lwdata[31:3];
-      end
-      if (laddr == ADDR_MAC_BASE_HI) begin
-        mac_base_high <= lwdata;
-      end
-      if (laddr == ADDR_TREE_BASE_LO) begin
-        tree_base_low <= lwdata[31:6];
-      end
-      if (laddr == ADDR_TREE_BASE_HI) begin
-        tree_base_high <= lwdata;
-      end
-    end
-  end
+  // Words to the sequencer
+  assign aes_key = {word[0], word[1], word[2], word[3]};
+  assign hash_key = {word[5], word[4]};
+  assign ctx_base = {word[7], word[6]};
+  assign mac_base = {word[9], word[8]};
+  assign tree_base = {word[11], word[10]};
 
-  assign ctx_base = {ctx_base_high, ctx_base_low, 6'h0};
-  assign mac_base = {mac_base_high, mac_base_low, 3'h0};
-  assign tree_base = {tree_base_high, tree_base_low, 6'h0};
-
-  // Root counters
-  // A sequencer update wins over a register write; the table forbids both at once (root registers are
-  // writable only while disabled), and a counter must never move back.
-  for (genvar j = 0; j < 4; j++) begin : g_root
-    always_ff @(posedge register_clk) begin
-      if (!rst_n) begin
-        root[j] <= 56'h0;
-      end else if (root_write && root_index == j) begin
-        root[j] <= root_value;
-      end else if (write_commit && laddr == ADDR_ROOT0_LO + 12'(8 * j)) begin
-        root[j][31:0] <= lwdata;
-      end else if (write_commit && laddr == ADDR_ROOT0_HI + 12'(8 * j)) begin
-        root[j][55:32] <= lwdata[23:0];
-      end
-    end
-
-    assign root_counters[56 * j +: 56] = root[j];
+  for (genvar j = 0; j < 4; j++) begin : g_root_counter
+    assign root_counters[56 * j +: 56] = {word[ROOT_WORD + 2 * j + 1][23:0], word[ROOT_WORD + 2 * j]};
   end
 
   // Handshake to the register channels

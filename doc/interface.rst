@@ -44,9 +44,9 @@ What each reset does on its own:
   every valid and dirty bit of both caches, the pending queue and the sequencer. While it is
   low, ``req_ready``, ``rsp_valid`` and every ``m_axi_*`` valid and ready are 0, and the
   register interface accepts no transfer (``s_axil_awready``, ``s_axil_wready`` and
-  ``s_axil_arready`` are 0). A register access that was accepted before ``rst_n`` fell and is
-  still open is answered SLVERR (a read returns 0); the registers reset, so it has no lasting
-  effect. The NoC must be reset together with the block, as AXI4 requires of both ends of a
+  ``s_axil_arready`` are 0 from the first ``lite_clk`` edge that sees ``rst_n`` low). A register
+  access that is still open at that edge, or is taken at it, is answered SLVERR (a read
+  returns 0). The registers reset, so it has no lasting effect. The NoC must be reset together with the block, as AXI4 requires of both ends of a
   link: no response of a transaction issued before the reset may arrive after it.
 - ``lite_rst_n`` low clears the register-interface channel logic and ``irq``. While it is low
   every ``s_axil_*`` output is 0. The core registers keep their values, and the cache keeps
@@ -55,8 +55,9 @@ What each reset does on its own:
 - Both resets together do both.
 
 After ``rst_n`` rises the block is disabled, so ``req_ready`` stays 0 until software sets the
-enable bit. The first register transfer can be accepted in the first ``lite_clk`` cycle after
-``lite_rst_n`` has risen, if ``rst_n`` is high and has been high for two ``lite_clk`` cycles.
+enable bit. Once both resets are high, a write offered in the first ``lite_clk`` cycle is
+accepted at the next edge, and a read one ``lite_clk`` cycle later. The ready signals are
+registers, and a read waits one cycle so that a write offered with it goes first.
 
 Packet-pipeline port (west edge)
 --------------------------------

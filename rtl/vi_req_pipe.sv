@@ -206,8 +206,8 @@ module vi_req_pipe (
   assign command_known = (cmd_kind >= 3'd1) && (cmd_kind <= 3'd5);
 
   // Room for every request that may still enter the queue
-  // Counted: the requests in S2 and S1, the one taken at this edge and the
-  // one that req_ready admits at the next edge.
+  // Counted: the queue entries, the requests in the S0 and S1 registers, the
+  // one taken at this edge and the one that req_ready admits at the next.
   assign inflight_requests = 2'(s1_kind == KIND_REQUEST) + 2'(s0_kind == KIND_REQUEST) + 2'(accept);
   assign queue_room = (queue_count + 3'(inflight_requests)) <= 3'd3;
   assign slot_needed = (cmd_valid && !take_command) || (probe_wanted && !take_probe);

@@ -1,0 +1,81 @@
+# Visalia-ICC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+export FLOW_DIR DESIGN_JSON
+
+KIT := /opt/orfs/flow/platforms/asap7
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+LOGS := $(FLOW_DIR)/logs
+
+# Sources named by design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# Liberty of the slow and fast corners, unpacked once
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+LIBS := $(addprefix $(FLOW_DIR)/lib/,$(LIB_NAMES))
+
+.PHONY: flow synth floorplan pdn place check_floorplan check_place clean_flow FORCE
+flow: place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/lib/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(KIT)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT)/lib/NLDM/$*.lib.gz > $@; else cp $(KIT)/lib/NLDM/$*.lib $@; fi
+
+# A stage reruns when the content of its inputs changes: its hash file is rewritten only then
+define hash_inputs
+@mkdir -p $(@D) $(LOGS)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/1_synth.hash: flow/synth.tcl flow/config.tcl scripts/report_units.py $(DESIGN_JSON) $(RTL_FILES) $(LIBS) FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cat $(FLOW_DIR)/reports/1_synth_units.txt
+	grep -E 'cells$$|DFF' $(FLOW_DIR)/reports/1_synth_stat.txt
+
+# Floorplan: outline, macros, pins, taps
+$(FLOW_DIR)/2_floorplan.hash: flow/floorplan.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/1_synth.v FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	grep -E '^(fits|Area|Core|Utilization)' $(LOGS)/2_floorplan.log
+
+# Power grid
+$(FLOW_DIR)/3_pdn.hash: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.hash
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+
+# Placement: scan swap, global placement, chains, repair, detailed placement
+$(FLOW_DIR)/4_place.hash: flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.tcl constraints/func.sdc \
+  $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
+	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
+	cat $(FLOW_DIR)/reports/4_place_summary.txt
+
+# Floorplan and scan targets
+check_floorplan: $(FLOW_DIR)/2_floorplan.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+check_place: $(FLOW_DIR)/4_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+clean_flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs

@@ -1,0 +1,37 @@
+# Power grid: M8 and M9 mesh, rails and sparse M5 straps below
+
+source flow/config.tcl
+open_views ss
+read_db $flow_dir/2_floorplan.odb
+set_wire_estimates
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cells: M1 and M2 rails, M5 straps to reach them, the mesh on M8 and M9 with the block pins
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[dict_args $m5_strap]
+add_pdn_stripe -grid core -layer M8 {*}[dict_args $m8_strap]
+add_pdn_stripe -grid core -layer M9 {*}[dict_args $m9_strap]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Via cut pitches that keep V6 and V8 arrays at the deck's spacing
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros: M5 straps over their M4 supply pins, joined to the M8 mesh
+define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 {*}[dict_args $macro_m5_strap]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $flow_dir/3_pdn.odb

@@ -207,7 +207,7 @@ module vi_axi_m (
     end
   end
 
-  // Read beat register
+  // Read beat register; the fields are loaded in every cycle and used only with rd_beat_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_beat_valid <= 1'b0;
@@ -217,12 +217,10 @@ module vi_axi_m (
       rd_beat_error <= 1'b0;
     end else begin
       rd_beat_valid <= read_take;
-      if (read_take) begin
-        rd_beat_kind <= read_kind[read_head];
-        rd_beat_index <= read_beat;
-        rd_beat_data <= m_axi_rdata;
-        rd_beat_error <= m_axi_rresp != 2'b00;
-      end
+      rd_beat_kind <= read_kind[read_head];
+      rd_beat_index <= read_beat;
+      rd_beat_data <= m_axi_rdata;
+      rd_beat_error <= m_axi_rresp != 2'b00;
     end
   end
 

@@ -33,7 +33,7 @@ module vi_ctr_cache (
   output logic [2:0]   info_level,
   output logic [16:0]  info_index,
 
-  // Tag updates
+  // Tag updates, applied one cycle later
   input  logic [2:0]   tag_op,
   input  logic [5:0]   tag_slot,
   input  logic [2:0]   tag_level,
@@ -55,6 +55,7 @@ module vi_ctr_cache (
 );
 
   // Tag operations
+  localparam logic [2:0] TAG_NONE = 3'd0;
   localparam logic [2:0] TAG_SET = 3'd1;
   localparam logic [2:0] TAG_INVALIDATE = 3'd2;
   localparam logic [2:0] TAG_DIRTY = 3'd3;
@@ -115,6 +116,10 @@ module vi_ctr_cache (
   logic [16:0] tag_indexes [64];
   logic [3:0]  tag_counts [64];
   logic [3:0]  count_next;
+  logic [2:0]  update_op;
+  logic [5:0]  update_slot;
+  logic [2:0]  update_level;
+  logic [16:0] update_index;
 
   // Search pipeline: vector, encode, result
   logic        search_a;
@@ -280,9 +285,23 @@ module vi_ctr_cache (
     end
   end
 
-  // Tag updates; one child count changes at a time
-  assign count_next = (tag_op == TAG_COUNT_UP) ? tag_counts[tag_slot] + 4'd1 :
-                                                 tag_counts[tag_slot] - 4'd1;
+  // Tag updates, registered first; one child count changes at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_op <= TAG_NONE;
+      update_slot <= '0;
+      update_level <= '0;
+      update_index <= '0;
+    end else begin
+      update_op <= tag_op;
+      update_slot <= tag_slot;
+      update_level <= tag_level;
+      update_index <= tag_index;
+    end
+  end
+
+  assign count_next = (update_op == TAG_COUNT_UP) ? tag_counts[update_slot] + 4'd1 :
+                                                    tag_counts[update_slot] - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,33 +322,33 @@ module vi_ctr_cache (
       end
     end else begin
       tag_ref <= ref_next;
-      case (tag_op)
+      case (update_op)
         TAG_SET: begin
-          tag_valid[tag_slot] <= 1'b1;
-          tag_dirty[tag_slot] <= 1'b0;
-          tag_ref[tag_slot] <= 1'b1;
-          tag_levels[tag_slot] <= tag_level;
-          tag_indexes[tag_slot] <= tag_index;
-          tag_counts[tag_slot] <= '0;
+          tag_valid[update_slot] <= 1'b1;
+          tag_dirty[update_slot] <= 1'b0;
+          tag_ref[update_slot] <= 1'b1;
+          tag_levels[update_slot] <= update_level;
+          tag_indexes[update_slot] <= update_index;
+          tag_counts[update_slot] <= '0;
         end
         TAG_INVALIDATE: begin
-          tag_valid[tag_slot] <= 1'b0;
-          tag_dirty[tag_slot] <= 1'b0;
-          tag_ref[tag_slot] <= 1'b0;
-          tag_counts[tag_slot] <= '0;
+          tag_valid[update_slot] <= 1'b0;
+          tag_dirty[update_slot] <= 1'b0;
+          tag_ref[update_slot] <= 1'b0;
+          tag_counts[update_slot] <= '0;
         end
         TAG_DIRTY: begin
-          tag_dirty[tag_slot] <= 1'b1;
-          tag_ref[tag_slot] <= 1'b1;
+          tag_dirty[update_slot] <= 1'b1;
+          tag_ref[update_slot] <= 1'b1;
         end
         TAG_CLEAN: begin
-          tag_dirty[tag_slot] <= 1'b0;
+          tag_dirty[update_slot] <= 1'b0;
         end
         TAG_COUNT_UP: begin
-          tag_counts[tag_slot] <= count_next;
+          tag_counts[update_slot] <= count_next;
         end
         TAG_COUNT_DOWN: begin
-          tag_counts[tag_slot] <= count_next;
+          tag_counts[update_slot] <= count_next;
         end
         default: begin
         end
@@ -424,41 +443,41 @@ module vi_ctr_cache (
         assert (pass != PASS_EVICT)
           else $error("no node can be evicted");
       end
-      if (tag_op == TAG_SET) begin
-        automatic logic parent_found = tag_level == 3'd6;
+      if (update_op == TAG_SET) begin
+        automatic logic parent_found = update_level == 3'd6;
         for (int p = 0; p < 64; p++) begin
-          if (tag_valid[p] && (tag_levels[p] == tag_level + 3'd1) &&
-              (tag_indexes[p] == (tag_index >> 3))) begin
+          if (tag_valid[p] && (tag_levels[p] == update_level + 3'd1) &&
+              (tag_indexes[p] == (update_index >> 3))) begin
             parent_found = 1'b1;
           end
         end
         assert (parent_found)
-          else $error("node (%0d, %0d) installed without its parent", tag_level, tag_index);
-        assert (!tag_valid[tag_slot])
-          else $error("node installed over a valid slot %0d", tag_slot);
+          else $error("node (%0d, %0d) installed without its parent", update_level, update_index);
+        assert (!tag_valid[update_slot])
+          else $error("node installed over a valid slot %0d", update_slot);
       end
-      if (tag_op == TAG_INVALIDATE) begin
+      if (update_op == TAG_INVALIDATE) begin
         automatic logic child_found = 1'b0;
         for (int c = 0; c < 64; c++) begin
-          if (tag_valid[c] && (tag_levels[c] + 3'd1 == tag_levels[tag_slot]) &&
-              ((tag_indexes[c] >> 3) == tag_indexes[tag_slot])) begin
+          if (tag_valid[c] && (tag_levels[c] + 3'd1 == tag_levels[update_slot]) &&
+              ((tag_indexes[c] >> 3) == tag_indexes[update_slot])) begin
             child_found = 1'b1;
           end
         end
-        assert (!tag_valid[tag_slot] || (!child_found && (tag_counts[tag_slot] == 4'd0)))
-          else $error("node in slot %0d evicted with a cached child", tag_slot);
+        assert (!tag_valid[update_slot] || (!child_found && (tag_counts[update_slot] == 4'd0)))
+          else $error("node in slot %0d evicted with a cached child", update_slot);
       end
-      if (tag_op == TAG_COUNT_UP) begin
-        assert (tag_valid[tag_slot] && (tag_counts[tag_slot] < 4'd8))
-          else $error("child count overflow in slot %0d", tag_slot);
+      if (update_op == TAG_COUNT_UP) begin
+        assert (tag_valid[update_slot] && (tag_counts[update_slot] < 4'd8))
+          else $error("child count overflow in slot %0d", update_slot);
       end
-      if (tag_op == TAG_COUNT_DOWN) begin
-        assert (tag_valid[tag_slot] && (tag_counts[tag_slot] != 4'd0))
-          else $error("child count underflow in slot %0d", tag_slot);
+      if (update_op == TAG_COUNT_DOWN) begin
+        assert (tag_valid[update_slot] && (tag_counts[update_slot] != 4'd0))
+          else $error("child count underflow in slot %0d", update_slot);
       end
-      if (tag_op == TAG_DIRTY) begin
-        assert (tag_valid[tag_slot])
-          else $error("invalid slot %0d made dirty", tag_slot);
+      if (update_op == TAG_DIRTY) begin
+        assert (tag_valid[update_slot])
+          else $error("invalid slot %0d made dirty", update_slot);
       end
     end
   end

@@ -155,6 +155,7 @@ module vi_seq #(
 
     // Context write-back
     S_CWB_BEGIN,
+    S_CWB_ADDR_CONTEXT_WAIT,
     S_CWB_ADDR_MAC,
     S_CWB_ADDR_WAIT,
     S_CWB_LEAF,
@@ -176,6 +177,7 @@ module vi_seq #(
 
     // Fill
     S_FILL_BEGIN,
+    S_FILL_ADDR_CONTEXT_WAIT,
     S_FILL_ADDR_MAC,
     S_FILL_ADDR_WAIT,
     S_FILL_LEAF,
@@ -314,6 +316,12 @@ module vi_seq #(
   logic [55:0]  counter;
   logic [55:0]  counter_plus;
   logic         counter_zero;
+  logic [6:0]   group_ones;
+  logic [6:0]   group_zero;
+  logic [55:0]  counter_next;
+  logic [1:0]   counter_age;
+  logic         counter_settled;
+  logic         counter_write;
 
   // Addresses
   logic [63:6]  victim_context_addr;
@@ -324,12 +332,19 @@ module vi_seq #(
   logic         addr_issue;
   logic [2:0]   addr_kind;
   logic         addr_busy;
+  logic         addr_stepping;
+  logic         addr_write;
+  logic [1:0]   addr_step;
+  logic         addr_carry;
   logic [2:0]   addr_dest;
-  logic [32:0]  addr_low;
-  logic [31:0]  addr_high;
-  logic [63:0]  addr_base;
-  logic [25:0]  addr_offset;
   logic [63:0]  addr_sum;
+  logic [63:0]  addr_base;
+  logic [63:0]  addr_offset;
+  logic         addr_adding;
+  logic [1:0]   addr_part;
+  logic [15:0]  addr_base_part;
+  logic [15:0]  addr_offset_part;
+  logic [16:0]  addr_part_sum;
   logic [2:0]   offset_level;
   logic [16:0]  offset_index;
   logic [23:0]  node_offset;
@@ -436,6 +451,13 @@ module vi_seq #(
   logic         noc_busy;
 
   assign noc_busy = reads_busy || writes_busy;
+
+  // States that write the counter register
+  assign counter_write = (state == S_CWB_COUNTER) || (state == S_CWB_SET) ||
+                         (state == S_FILL_COUNTER) || (state == S_WALK_PARENT) ||
+                         (state == S_WALK_COUNTER) || (state == S_NWB_BEGIN) ||
+                         (state == S_NWB_COUNTER) || (state == S_NWB_SET) ||
+                         (state == S_NWB_ROOT_WRITE);
 
   // Leaf index shifted to the node index of a level
   function automatic logic [16:0] level_index(logic [16:0] leaf, logic [2:0] level);
@@ -556,7 +578,12 @@ module vi_seq #(
 
         // Context write-back: addresses
         S_CWB_BEGIN: begin
-          state <= S_CWB_ADDR_MAC;
+          state <= S_CWB_ADDR_CONTEXT_WAIT;
+        end
+        S_CWB_ADDR_CONTEXT_WAIT: begin
+          if (!addr_busy) begin
+            state <= S_CWB_ADDR_MAC;
+          end
         end
         S_CWB_ADDR_MAC: begin
           state <= S_CWB_ADDR_WAIT;
@@ -584,7 +611,9 @@ module vi_seq #(
           state <= S_CWB_INCREMENT;
         end
         S_CWB_INCREMENT: begin
-          state <= S_CWB_SET;
+          if (counter_settled) begin
+            state <= S_CWB_SET;
+          end
         end
         S_CWB_SET: begin
           counter <= counter_plus;
@@ -641,7 +670,12 @@ module vi_seq #(
 
         // Fill: addresses
         S_FILL_BEGIN: begin
-          state <= S_FILL_ADDR_MAC;
+          state <= S_FILL_ADDR_CONTEXT_WAIT;
+        end
+        S_FILL_ADDR_CONTEXT_WAIT: begin
+          if (!addr_busy) begin
+            state <= S_FILL_ADDR_MAC;
+          end
         end
         S_FILL_ADDR_MAC: begin
           state <= S_FILL_ADDR_WAIT;
@@ -669,7 +703,9 @@ module vi_seq #(
           state <= S_FILL_ZERO_WAIT;
         end
         S_FILL_ZERO_WAIT: begin
-          state <= S_FILL_BRANCH;
+          if (counter_settled) begin
+            state <= S_FILL_BRANCH;
+          end
         end
         S_FILL_BRANCH: begin
           state <= counter_zero ? S_OP_FINISH : S_FILL_CRYPTO;
@@ -822,7 +858,9 @@ module vi_seq #(
           state <= S_WALK_ZERO_WAIT;
         end
         S_WALK_ZERO_WAIT: begin
-          state <= S_WALK_BRANCH;
+          if (counter_settled) begin
+            state <= S_WALK_BRANCH;
+          end
         end
         S_WALK_BRANCH: begin
           state <= counter_zero ? S_WALK_STORE : S_WALK_ADDR_WAIT;
@@ -925,7 +963,9 @@ module vi_seq #(
           state <= S_NWB_INCREMENT;
         end
         S_NWB_INCREMENT: begin
-          state <= S_NWB_SET;
+          if (counter_settled) begin
+            state <= S_NWB_SET;
+          end
         end
         S_NWB_SET: begin
           counter <= counter_plus;
@@ -943,7 +983,9 @@ module vi_seq #(
           state <= S_NWB_ADDR;
         end
         S_NWB_ROOT_WAIT: begin
-          state <= S_NWB_ROOT_WRITE;
+          if (counter_settled) begin
+            state <= S_NWB_ROOT_WRITE;
+          end
         end
         S_NWB_ROOT_WRITE: begin
           counter <= counter_plus;
@@ -1081,14 +1123,43 @@ module vi_seq #(
     end
   end
 
-  // Counter increment and zero test, registered
+  // Counter increment and zero test in two registered steps: flags of eight-bit groups, then
+  // the carry into each bit from those flags. The result is current two cycles after a write.
+  always_comb begin
+    for (int g = 0; g < 7; g++) begin
+      logic carry;
+      carry = 1'b1;
+      for (int h = 0; h < g; h++) begin
+        carry = carry & group_ones[h];
+      end
+      for (int i = 0; i < 8; i++) begin
+        counter_next[8*g + i] = counter[8*g + i] ^ carry;
+        carry = carry & counter[8*g + i];
+      end
+    end
+  end
+
+  assign counter_settled = counter_age == 2'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      group_ones <= '0;
+      group_zero <= '0;
       counter_plus <= '0;
       counter_zero <= 1'b0;
+      counter_age <= '0;
     end else begin
-      counter_plus <= counter + 56'd1;
-      counter_zero <= counter == '0;
+      for (int g = 0; g < 7; g++) begin
+        group_ones[g] <= &counter[8*g +: 8];
+        group_zero[g] <= counter[8*g +: 8] == 8'd0;
+      end
+      counter_plus <= counter_next;
+      counter_zero <= &group_zero;
+      if (counter_write) begin
+        counter_age <= '0;
+      end else if (!counter_settled) begin
+        counter_age <= counter_age + 2'd1;
+      end
     end
   end
 
@@ -1318,7 +1389,7 @@ module vi_seq #(
     .counter_value     (counter_value)
   );
 
-  // Address unit: base plus offset in two cycles
+  // Address unit: base plus offset, 16 bits a cycle
   always_comb begin
     addr_issue = 1'b1;
     addr_kind = ADDR_VICTIM_CONTEXT;
@@ -1336,8 +1407,8 @@ module vi_seq #(
     endcase
   end
 
-  assign offset_level = (addr_kind == ADDR_WALK_NODE) ? walk_level : nwb_level;
-  assign offset_index = (addr_kind == ADDR_WALK_NODE) ? walk_index : nwb_index;
+  assign offset_level = (addr_dest == ADDR_WALK_NODE) ? walk_level : nwb_level;
+  assign offset_index = (addr_dest == ADDR_WALK_NODE) ? walk_index : nwb_index;
 
   // Level offsets: OFF(k) has no bit in common with 64 * j
   always_comb begin
@@ -1353,51 +1424,76 @@ module vi_seq #(
   end
 
   always_comb begin
-    case (addr_kind)
+    case (addr_dest)
       ADDR_VICTIM_CONTEXT: begin
         addr_base = ctx_base;
-        addr_offset = {victim_id, 6'd0};
+        addr_offset = {38'd0, victim_id, 6'd0};
       end
       ADDR_VICTIM_MAC: begin
         addr_base = mac_base;
-        addr_offset = {3'd0, victim_id, 3'd0};
+        addr_offset = {41'd0, victim_id, 3'd0};
       end
       ADDR_OP_CONTEXT: begin
         addr_base = ctx_base;
-        addr_offset = {op_id_q, 6'd0};
+        addr_offset = {38'd0, op_id_q, 6'd0};
       end
       ADDR_OP_MAC: begin
         addr_base = mac_base;
-        addr_offset = {3'd0, op_id_q, 3'd0};
+        addr_offset = {41'd0, op_id_q, 3'd0};
       end
       default: begin
         addr_base = tree_base;
-        addr_offset = {2'd0, node_offset};
+        addr_offset = {40'd0, node_offset};
       end
     endcase
   end
 
-  assign addr_sum = {addr_high + {31'd0, addr_low[32]}, addr_low[31:0]};
+  // Operands of one quarter are selected in one cycle and added in the next
+  assign addr_part_sum = {1'b0, addr_base_part} + {1'b0, addr_offset_part} + {16'd0, addr_carry};
+  assign addr_busy = addr_stepping || addr_adding || addr_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      addr_busy <= 1'b0;
+      addr_stepping <= 1'b0;
+      addr_adding <= 1'b0;
+      addr_write <= 1'b0;
+      addr_step <= '0;
+      addr_part <= '0;
+      addr_base_part <= '0;
+      addr_offset_part <= '0;
+      addr_carry <= 1'b0;
       addr_dest <= '0;
-      addr_low <= '0;
-      addr_high <= '0;
+      addr_sum <= '0;
       victim_context_addr <= '0;
       victim_mac_addr <= '0;
       op_context_addr <= '0;
       op_mac_addr <= '0;
       node_addr <= '0;
     end else begin
-      addr_busy <= addr_issue;
+      addr_adding <= addr_stepping;
+      addr_write <= addr_adding && (addr_part == 2'd3);
       if (addr_issue) begin
+        addr_stepping <= 1'b1;
+        addr_step <= '0;
         addr_dest <= addr_kind;
-        addr_low <= {1'b0, addr_base[31:0]} + {7'd0, addr_offset};
-        addr_high <= addr_base[63:32];
+      end else if (addr_stepping) begin
+        addr_step <= addr_step + 2'd1;
+        if (addr_step == 2'd3) begin
+          addr_stepping <= 1'b0;
+        end
       end
-      if (addr_busy) begin
+      if (addr_stepping) begin
+        addr_part <= addr_step;
+        addr_base_part <= addr_base[16*addr_step +: 16];
+        addr_offset_part <= addr_offset[16*addr_step +: 16];
+      end
+      if (addr_issue) begin
+        addr_carry <= 1'b0;
+      end else if (addr_adding) begin
+        addr_sum[16*addr_part +: 16] <= addr_part_sum[15:0];
+        addr_carry <= addr_part_sum[16];
+      end
+      if (addr_write) begin
         case (addr_dest)
           ADDR_VICTIM_CONTEXT: victim_context_addr <= addr_sum[63:6];
           ADDR_VICTIM_MAC: victim_mac_addr <= addr_sum[63:3];

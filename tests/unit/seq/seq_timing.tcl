@@ -14,7 +14,7 @@ set_clock_uncertainty -setup 28.3 [get_clocks clk]
 
 # NoC ports have half the period outside; other inputs come from flops of the same clock
 set noc_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}]
-set noc_outputs [get_ports {m_axi_aw* m_axi_w* m_axi_bready m_axi_ar* m_axi_rready}]
+set noc_outputs [get_ports -filter "direction == output" m_axi_*]
 set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set_input_delay 0 -clock clk $inputs
 set_input_delay 471.7 -clock clk $noc_inputs
@@ -25,6 +25,10 @@ set_load 5 [all_outputs]
 
 # Worst path from one group of pins or cells to another
 proc stage {name from to} {
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    puts [format "STAGE %-40s Error: no objects" $name]
+    return
+  }
   set path [find_timing_paths -from $from -to $to -path_delay max]
   if {$path == ""} {
     puts [format "STAGE %-40s no path" $name]
@@ -39,21 +43,26 @@ set macros [get_cells -hierarchical *u_macro*]
 set gates [get_pins -of_objects [get_cells -hierarchical *u_icg*] -filter "direction == input && name == ENA"]
 set flops [all_registers -edge_triggered]
 puts "vi_seq"
-stage "lookup compare" [get_cells u_ctr_cache.key_*] [get_cells u_ctr_cache.match_q*]
-stage "lookup encode" [get_cells u_ctr_cache.match_q*] [get_cells u_ctr_cache.lookup_*]
-stage "victim vectors" [get_cells u_ctr_cache.tag_*] [get_cells {u_ctr_cache.free_q* u_ctr_cache.evict_q* u_ctr_cache.fresh_q*}]
-stage "victim encoders" [get_cells {u_ctr_cache.fresh_q* u_ctr_cache.evict_q* u_ctr_cache.hand_mask_q*}] [get_cells {u_ctr_cache.fresh_* u_ctr_cache.evict_*}]
-stage "victim choice" [get_cells {u_ctr_cache.free_first* u_ctr_cache.fresh_* u_ctr_cache.evict_*}] $flops
+stage "search vector (lookup compare)" [get_cells {u_ctr_cache.tag_* u_ctr_cache.key_* u_ctr_cache.search_* u_ctr_cache.pass*}] [get_cells u_ctr_cache.vector_q*]
+stage "search encode" [get_cells u_ctr_cache.vector_q*] [get_cells {u_ctr_cache.found* u_ctr_cache.slot*}]
+stage "search result to tags" [get_cells {u_ctr_cache.found* u_ctr_cache.slot* u_ctr_cache.hand*}] [get_cells {u_ctr_cache.tag_* u_ctr_cache.hand*}]
+stage "search result to sequencer" [get_cells {u_ctr_cache.found* u_ctr_cache.slot*}] [get_cells -filter "name !~ u_*" *]
 stage "macro read to node buffer" $macros $flops
 stage "node buffer to macro" $flops $macros
-stage "counter select" [get_cells u_ctr_cache.node_*] [get_cells u_ctr_cache.counter_value*]
-stage "counter increment" [get_cells counter_*] [get_cells counter_plus*]
-stage "address sum, low half" $flops [get_cells addr_low*]
-stage "address sum, high half" [get_cells {addr_low* addr_high*}] $flops
+stage "counter select" [get_cells u_ctr_cache.node*] [get_cells u_ctr_cache.counter_value*]
+stage "counter group flags" [get_cells {counter\[*}] [get_cells {group_ones* group_zero*}]
+stage "counter increment" [get_cells {group_ones* group_zero*}] [get_cells {counter_plus* counter_zero*}]
+stage "address adder" [get_cells {addr_* victim_id* op_id_q* walk_* nwb_*}] [get_cells addr_sum*]
+stage "address to its register" [get_cells addr_sum*] [get_cells {victim_context_addr* victim_mac_addr* op_context_addr* op_mac_addr* node_addr*}]
+stage "state to NoC requests" [get_cells state*] [get_cells {u_axi_m.*}]
+stage "keystream to context buffer" [get_cells {u_crypto.* engines*}] [get_cells line*]
+stage "hash word" [get_cells {line* u_ctr_cache.node* hash_*}] [get_cells hash_word*]
+stage "MAC compare" [get_cells {mac_calc* mac_read* u_ctr_cache.node*}] [get_cells mismatch*]
 stage "NoC inputs to flops" $noc_inputs $flops
 stage "flops to NoC outputs" $flops $noc_outputs
 stage "clock-gate enables" $inputs $gates
 stage "flops to clock-gate enables" $flops $gates
+stage "flops to flops" $flops $flops
 stage "flops to outputs" $flops [all_outputs]
 stage "inputs to flops" $inputs $flops
 report_worst_slack -max -digits 1

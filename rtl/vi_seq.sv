@@ -185,7 +185,6 @@ module vi_seq #(
     S_FILL_COUNTER,
     S_FILL_ZERO_WAIT,
     S_FILL_BRANCH,
-    S_FILL_CRYPTO,
     S_FILL_READ_CONTEXT,
     S_FILL_READ_MAC,
     S_FILL_READ_WAIT,
@@ -707,14 +706,12 @@ module vi_seq #(
             state <= S_FILL_BRANCH;
           end
         end
+        // Fill: the AES job starts here, before the reads
         S_FILL_BRANCH: begin
-          state <= counter_zero ? S_OP_FINISH : S_FILL_CRYPTO;
+          state <= counter_zero ? S_OP_FINISH : S_FILL_READ_CONTEXT;
         end
 
         // Fill: read, check, decrypt
-        S_FILL_CRYPTO: begin
-          state <= S_FILL_READ_CONTEXT;
-        end
         S_FILL_READ_CONTEXT: begin
           if (rd_req_ready) begin
             state <= S_FILL_READ_MAC;
@@ -1169,7 +1166,7 @@ module vi_seq #(
       read_error <= 1'b0;
       node_write_error <= 1'b0;
     end else begin
-      if ((state == S_FILL_CRYPTO) || (state == S_WALK_CRYPTO)) begin
+      if ((state == S_FILL_BRANCH) || (state == S_WALK_CRYPTO)) begin
         read_error <= 1'b0;
       end else if (rd_beat_valid && rd_beat_error) begin
         read_error <= 1'b1;
@@ -1506,14 +1503,14 @@ module vi_seq #(
   end
 
   // AES jobs
-  assign job_start = (state == S_CWB_CRYPTO) || (state == S_FILL_CRYPTO) ||
+  assign job_start = (state == S_CWB_CRYPTO) || ((state == S_FILL_BRANCH) && !counter_zero) ||
                      (state == S_WALK_CRYPTO) || (state == S_NWB_CRYPTO);
   assign job_node = (state == S_WALK_CRYPTO) || (state == S_NWB_CRYPTO);
 
   always_comb begin
     case (state)
       S_CWB_CRYPTO: job_addr = victim_context_addr;
-      S_FILL_CRYPTO: job_addr = op_context_addr;
+      S_FILL_BRANCH: job_addr = op_context_addr;
       default: job_addr = node_addr;
     endcase
   end

@@ -104,7 +104,7 @@ module vi_seq_crypto #(
               if (engine_done[1]) begin
                 pending_1 <= 1'b0;
               end
-              if (!pending_0 && !pending_1) begin
+              if ((!pending_0 || engine_done[0]) && (!pending_1 || engine_done[1])) begin
                 state <= DONE;
               end
             end

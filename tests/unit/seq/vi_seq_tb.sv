@@ -228,6 +228,7 @@ module vi_seq_tb;
   logic [255:0] memory [logic [58:0]];
   bit           read_error_lines [logic [58:0]];
   bit           write_error_lines [logic [58:0]];
+  bit           fail_node_writes = 1'b0;
 
   function automatic logic [255:0] memory_line(logic [58:0] line);
     if (memory.exists(line)) begin
@@ -439,7 +440,8 @@ module vi_seq_tb;
         write_t write;
         bit     error;
         write = b_queue.pop_front();
-        error = write_error_lines.exists(write.addr[63:5]);
+        error = write_error_lines.exists(write.addr[63:5]) ||
+                (fail_node_writes && (write.addr >= TREE_BASE) && (write.addr < TREE_BASE + 64'h924900));
         m_axi_bvalid <= 1'b1;
         m_axi_bresp <= error ? 2'b10 : 2'b00;
         if (!error) begin
@@ -578,6 +580,27 @@ module vi_seq_tb;
         flush_result = flush_ok;
       end
     end
+  end
+
+  // Fill crypto time: from the leaf counter load to the end of the fill's AES job
+  longint counter_known;
+  longint fill_crypto_cycles;
+  bit     fill_job;
+  bit     job_done_before;
+
+  always @(posedge clk) begin
+    if (dut.state.name() == "S_FILL_COUNTER") begin
+      counter_known = cycle;
+      fill_crypto_cycles = 0;
+    end
+    if ((dut.state.name() == "S_FILL_BRANCH") && dut.job_start) begin
+      fill_job = 1'b1;
+    end
+    if (dut.job_done && !job_done_before && fill_job) begin
+      fill_crypto_cycles = cycle - counter_known;
+      fill_job = 1'b0;
+    end
+    job_done_before = dut.job_done;
   end
 
   // Operation through the sequencer, as the pipe starts it at S3
@@ -817,6 +840,9 @@ module vi_seq_tb;
     check(op_status == 2'd1, "fill answers status 1");
     check(op_response == pattern(1), "fill returns the written-back context");
     check(reads_in_op == 2, $sformatf("fill reads context and MAC only (%0d reads)", reads_in_op));
+    $display("FIGURE fill_crypto_cycles %0d (AES_ENGINES %0d)", fill_crypto_cycles, AES_ENGINES);
+    check((fill_crypto_cycles > 0) && (fill_crypto_cycles <= 40 * (3 - AES_ENGINES)),
+          $sformatf("fill crypto takes %0d cycles", fill_crypto_cycles));
 
     $display("test node_evictions: 40 write-backs across the tree overflow the counter cache");
     for (int k = 0; k < 40; k++) begin
@@ -984,6 +1010,55 @@ module vi_seq_tb;
     check((op_status == 2'd1) && (op_response == pattern(401)),
           "context under the failed leaf still verifies");
 
+    $display("test node_read_error: SLVERR on a node read in a walk gives status 3");
+    run_flush(ok);
+    invalidate_all();
+    addr = node_address(3, int'(spread[13] >> 9));
+    read_error_lines[addr[63:5]] = 1'b1;
+    run_op(spread[13], 1'b0, '0, 2'd3);
+    check(op_status == 2'd3, $sformatf("node read error answers status 3 (%0d)", op_status));
+    check((last_error_kind == 3'd3) && (last_error_addr == addr),
+          "error log holds the node read error and its address");
+    check(valid_nodes() == 3, $sformatf("walk kept the three verified nodes (%0d)", valid_nodes()));
+    check_counter_cache();
+    read_error_lines.delete();
+    run_op(spread[13], 1'b0, '0, 2'd3);
+    check((op_status == 2'd1) && (op_response == golden_data(spread[13])),
+          "retry after the node read error verifies");
+
+    $display("test walk_write_error: SLVERR on a node written back by a walk gives status 3");
+    run_flush(ok);
+    invalidate_all();
+    begin
+      bit seen = 1'b0;
+      for (int k = 0; (k < 40) && !seen; k++) begin
+        logic [19:0] first_id;
+        logic [19:0] second_id;
+        first_id = {spread[k][19:7] ^ 13'h0aaa, spread[k][6:0]};
+        second_id = {spread[k][19:7] ^ 13'h1f0f, spread[k][6:0]};
+        run_op(first_id, 1'b1, pattern(500 + k), 2'd3);
+        check(op_status == 2'd1, $sformatf("update %h answers status 1", first_id));
+        fail_node_writes = valid_nodes() == 64;
+        run_op(second_id, 1'b0, '0, 2'd3);
+        if (op_status == 2'd3) begin
+          seen = 1'b1;
+          check(last_error_kind == 3'd4, "error log holds a write error");
+          check((last_error_addr >= TREE_BASE) && (last_error_addr < TREE_BASE + 64'h924900),
+                "error address is a node address");
+          check(slots_valid[{first_id[6:0], 2'd3}] && slots_dirty[{first_id[6:0], 2'd3}],
+                "context victim stays valid and dirty");
+          check_counter_cache();
+          fail_node_writes = 1'b0;
+          run_op(second_id, 1'b0, '0, 2'd3);
+          check(op_status == 2'd1, "retry after the node write error succeeds");
+        end else begin
+          check(op_status == 2'd1, $sformatf("eviction of %h answers status 1", first_id));
+        end
+      end
+      fail_node_writes = 1'b0;
+      check(seen, "a walk met a node write error");
+    end
+
     $display("test final_flush: host memory verifies from the root");
     run_flush(ok);
     check(ok, "final flush ends with flush_ok");
@@ -991,7 +1066,7 @@ module vi_seq_tb;
       check_chain(spread[k]);
     end
     check_counter_cache();
-    check(errors_logged == 5, $sformatf("five errors logged (%0d)", errors_logged));
+    check(errors_logged == 7, $sformatf("seven errors logged (%0d)", errors_logged));
     check(seq_idle, "sequencer idle at the end");
 
     $display("%0d write checks made", write_checks);

@@ -1,7 +1,7 @@
 // Visalia-ICC connection-context cache
 
 module visalia_icc #(
-  parameter int AES_ENGINES = 2
+  parameter int AES_ENGINES = 1
 ) (
   // Clocks and resets
   input  logic         clk,

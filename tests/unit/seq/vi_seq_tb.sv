@@ -1059,6 +1059,90 @@ module vi_seq_tb;
       check(seen, "a walk met a node write error");
     end
 
+    $display("test random: 600 operations on 64 IDs in 8 sets, with errors and flushes");
+    run_flush(ok);
+    invalidate_all();
+    begin
+      logic [19:0] ids [64];
+      int          hits;
+      int          misses;
+      int          failures;
+      for (int n = 0; n < 64; n++) begin
+        ids[n] = {13'((n / 8) * 13'h0321 + 13'h0100 * (n % 3)), 7'(17 * (n % 8))};
+      end
+      hits = 0;
+      misses = 0;
+      failures = 0;
+      for (int step = 0; step < 600; step++) begin
+        logic [19:0]  id;
+        bit           update;
+        int           way;
+        int           hit_way;
+        logic [511:0] data;
+        logic [63:0]  caddr;
+        id = ids[$urandom_range(63, 0)];
+        update = $urandom_range(1, 0) == 1;
+        data = pattern(1000 + step);
+        hit_way = -1;
+        for (int w = 0; w < 4; w++) begin
+          if (slots_valid[{id[6:0], 2'(w)}] && (slots_tag[{id[6:0], 2'(w)}] == id[19:7])) begin
+            hit_way = w;
+          end
+        end
+        max_latency = $urandom_range(60, 3);
+        if ($urandom_range(99, 0) < 3) begin
+          run_flush(ok);
+          check(ok, "random flush ends with flush_ok");
+        end
+        if (hit_way >= 0) begin
+          hits++;
+          if (update) begin
+            update_hit(id, 2'(hit_way), data);
+          end else begin
+            check(slots_data[{id[6:0], 2'(hit_way)}] == golden_data(id),
+                  $sformatf("hit on %h holds its data", id));
+          end
+        end else begin
+          misses++;
+          way = $urandom_range(3, 0);
+          caddr = context_address(id);
+          if ($urandom_range(99, 0) < 4) begin
+            read_error_lines[caddr[63:5]] = 1'b1;
+          end
+          if (slots_valid[{id[6:0], 2'(way)}] && ($urandom_range(99, 0) < 4)) begin
+            logic [19:0] victim;
+            logic [63:0] vaddr;
+            victim = {slots_tag[{id[6:0], 2'(way)}], id[6:0]};
+            vaddr = context_address(victim);
+            write_error_lines[vaddr[63:5]] = 1'b1;
+          end
+          run_op(id, update, data, 2'(way));
+          if (read_error_lines.size() != 0 || write_error_lines.size() != 0) begin
+            check((op_status == 2'd1) || (op_status == 2'd3),
+                  $sformatf("operation on %h with an injected error answers 1 or 3", id));
+          end else begin
+            check(op_status == 2'd1, $sformatf("miss on %h answers status 1 (%0d)", id,
+                                               op_status));
+          end
+          if (op_status != 2'd1) begin
+            failures++;
+          end else if (!update) begin
+            check(op_response == golden_data(id), $sformatf("miss on %h returns its data", id));
+          end
+          read_error_lines.delete();
+          write_error_lines.delete();
+        end
+      end
+      $display("random: %0d hits, %0d misses, %0d failed operations", hits, misses, failures);
+      check_counter_cache();
+      run_flush(ok);
+      check(ok, "flush after the random run ends with flush_ok");
+      for (int n = 0; n < 64; n++) begin
+        check_chain(ids[n]);
+      end
+    end
+    max_latency = 40;
+
     $display("test final_flush: host memory verifies from the root");
     run_flush(ok);
     check(ok, "final flush ends with flush_ok");
@@ -1066,7 +1150,7 @@ module vi_seq_tb;
       check_chain(spread[k]);
     end
     check_counter_cache();
-    check(errors_logged == 7, $sformatf("seven errors logged (%0d)", errors_logged));
+    check(errors_logged >= 7, $sformatf("errors logged (%0d)", errors_logged));
     check(seq_idle, "sequencer idle at the end");
 
     $display("%0d write checks made", write_checks);

@@ -26,12 +26,10 @@ module vi_ctr_cache (
   output logic         dirty_found,
   output logic [5:0]   dirty_slot,
 
-  // Tag of one slot, one cycle after info_slot
+  // Valid and dirty bits of one slot, one cycle after info_slot
   input  logic [5:0]   info_slot,
   output logic         info_valid,
   output logic         info_dirty,
-  output logic [2:0]   info_level,
-  output logic [16:0]  info_index,
 
   // Tag updates, applied one cycle later
   input  logic [2:0]   tag_op,
@@ -40,7 +38,7 @@ module vi_ctr_cache (
   input  logic [16:0]  tag_index,
   input  logic         invalidate,
 
-  // Node buffer
+  // Node buffer; a node in the macros holds {level, index} in bits 467:448 instead of its MAC
   input  logic [2:0]   buf_op,
   input  logic [5:0]   buf_slot,
   input  logic [255:0] buf_data,
@@ -70,6 +68,7 @@ module vi_ctr_cache (
   localparam logic [2:0] BUF_LOAD_HIGH = 3'd4;
   localparam logic [2:0] BUF_CLEAR = 3'd5;
   localparam logic [2:0] BUF_COUNTER = 3'd6;
+  localparam logic [2:0] BUF_WRITE_NEW = 3'd7;
 
   // Lowest set bit of a 64-bit vector, in two levels of eight
   function automatic logic [6:0] first_set(logic [63:0] vector);
@@ -145,6 +144,8 @@ module vi_ctr_cache (
   // Macro and node buffer control
   logic         sram_ce;
   logic         sram_we;
+  logic         sram_new;
+  logic [255:0] sram_high_wdata;
   logic [5:0]   sram_addr;
   logic [255:0] sram_low_rdata;
   logic [255:0] sram_high_rdata;
@@ -270,18 +271,14 @@ module vi_ctr_cache (
     end
   end
 
-  // Tag of one slot
+  // Valid and dirty bits of one slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_valid <= 1'b0;
       info_dirty <= 1'b0;
-      info_level <= '0;
-      info_index <= '0;
     end else begin
       info_valid <= tag_valid[info_slot];
       info_dirty <= tag_dirty[info_slot];
-      info_level <= tag_levels[info_slot];
-      info_index <= tag_indexes[info_slot];
     end
   end
 
@@ -361,14 +358,16 @@ module vi_ctr_cache (
     if (!rst_n) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
+      sram_new <= 1'b0;
       sram_addr <= '0;
       read_a <= 1'b0;
       read_b <= 1'b0;
       buf_done <= 1'b0;
     end else begin
-      sram_ce <= (buf_op == BUF_READ) || (buf_op == BUF_WRITE);
-      sram_we <= buf_op == BUF_WRITE;
-      if ((buf_op == BUF_READ) || (buf_op == BUF_WRITE)) begin
+      sram_ce <= (buf_op == BUF_READ) || (buf_op == BUF_WRITE) || (buf_op == BUF_WRITE_NEW);
+      sram_we <= (buf_op == BUF_WRITE) || (buf_op == BUF_WRITE_NEW);
+      sram_new <= buf_op == BUF_WRITE_NEW;
+      if ((buf_op == BUF_READ) || (buf_op == BUF_WRITE) || (buf_op == BUF_WRITE_NEW)) begin
         sram_addr <= buf_slot;
       end
       read_a <= buf_op == BUF_READ;
@@ -376,6 +375,10 @@ module vi_ctr_cache (
       buf_done <= read_b || (sram_ce && sram_we);
     end
   end
+
+  // A new node gets its level and index in place of the MAC it was checked with
+  assign sram_high_wdata = sram_new ? {44'd0, update_level, update_index, node[447:256]} :
+                                      node[511:256];
 
   // Node bits 255:0 and 511:256 at one address
   vi_sram_64x256 u_sram_low (
@@ -392,7 +395,7 @@ module vi_ctr_cache (
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (node[511:256]),
+    .wdata (sram_high_wdata),
     .rdata (sram_high_rdata)
   );
 

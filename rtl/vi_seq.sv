@@ -118,6 +118,7 @@ module vi_seq #(
   localparam logic [2:0] BUF_LOAD_HIGH = 3'd4;
   localparam logic [2:0] BUF_CLEAR = 3'd5;
   localparam logic [2:0] BUF_COUNTER = 3'd6;
+  localparam logic [2:0] BUF_WRITE_NEW = 3'd7;
 
   // NoC transaction kinds
   localparam logic [1:0] KIND_CONTEXT = 2'd0;
@@ -202,6 +203,7 @@ module vi_seq #(
     S_WALK_ALLOC,
     S_WALK_ALLOC_WAIT,
     S_WALK_INFO,
+    S_WALK_INFO_WAIT,
     S_WALK_VICTIM,
     S_WALK_UNLINK,
     S_WALK_UNLINK_WAIT,
@@ -260,6 +262,7 @@ module vi_seq #(
     S_FLUSH_NODE,
     S_FLUSH_NODE_WAIT,
     S_FLUSH_NODE_INFO,
+    S_FLUSH_NODE_INFO_WAIT,
     S_FLUSH_NODE_TAKE,
     S_FLUSH_NODE_CLEAN,
     S_FLUSH_END
@@ -382,8 +385,8 @@ module vi_seq #(
   logic [5:0]   info_slot;
   logic         info_valid;
   logic         info_dirty;
-  logic [2:0]   info_level;
-  logic [16:0]  info_index;
+  logic [2:0]   node_level;
+  logic [16:0]  node_index;
   logic [2:0]   tag_op;
   logic [5:0]   tag_slot;
   logic [2:0]   buf_op;
@@ -450,6 +453,10 @@ module vi_seq #(
   logic         noc_busy;
 
   assign noc_busy = reads_busy || writes_busy;
+
+  // Level and index of a node read from the counter-cache macros
+  assign node_level = node[467:465];
+  assign node_index = node[464:448];
 
   // States that write the counter register
   assign counter_write = (state == S_CWB_COUNTER) || (state == S_CWB_SET) ||
@@ -798,12 +805,17 @@ module vi_seq #(
           end
         end
         S_WALK_INFO: begin
-          state <= S_WALK_VICTIM;
+          state <= S_WALK_INFO_WAIT;
+        end
+        S_WALK_INFO_WAIT: begin
+          if (buf_done) begin
+            state <= S_WALK_VICTIM;
+          end
         end
         S_WALK_VICTIM: begin
           nwb_slot <= walk_slot;
-          nwb_level <= info_level;
-          nwb_index <= info_index;
+          nwb_level <= node_level;
+          nwb_index <= node_index;
           nwb_from_flush <= 1'b0;
           if (!info_valid) begin
             state <= S_WALK_SET;
@@ -1096,11 +1108,16 @@ module vi_seq #(
           end
         end
         S_FLUSH_NODE_INFO: begin
-          state <= S_FLUSH_NODE_TAKE;
+          state <= S_FLUSH_NODE_INFO_WAIT;
+        end
+        S_FLUSH_NODE_INFO_WAIT: begin
+          if (buf_done) begin
+            state <= S_FLUSH_NODE_TAKE;
+          end
         end
         S_FLUSH_NODE_TAKE: begin
-          nwb_level <= info_level;
-          nwb_index <= info_index;
+          nwb_level <= node_level;
+          nwb_index <= node_index;
           nwb_from_flush <= 1'b1;
           state <= S_NWB_BEGIN;
         end
@@ -1326,7 +1343,12 @@ module vi_seq #(
           buf_slot = walk_parent;
         end
         S_WALK_BRANCH: buf_op = counter_zero ? BUF_CLEAR : BUF_NONE;
-        S_WALK_STORE: buf_op = BUF_WRITE;
+        S_WALK_INFO: buf_op = BUF_READ;
+        S_WALK_STORE: buf_op = BUF_WRITE_NEW;
+        S_FLUSH_NODE_INFO: begin
+          buf_op = BUF_READ;
+          buf_slot = nwb_slot;
+        end
         S_NWB_PARENT_READ: begin
           buf_op = BUF_READ;
           buf_slot = nwb_parent;
@@ -1368,8 +1390,6 @@ module vi_seq #(
     .info_slot         (info_slot),
     .info_valid        (info_valid),
     .info_dirty        (info_dirty),
-    .info_level        (info_level),
-    .info_index        (info_index),
     .tag_op            (tag_op),
     .tag_slot          (tag_slot),
     .tag_level         (walk_level),

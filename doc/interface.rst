@@ -325,7 +325,9 @@ enabled, ``FLUSH_DONE``      ``ENABLE`` = 0                                disab
                                                                            caches invalidated
 enabled                      ``ENABLE`` = 0, ``DISCARD`` = 1, no flush     disabled, both
                              running                                       caches invalidated,
-                                                                           dirty data dropped
+                                                                           dirty data dropped,
+                                                                           keys and root
+                                                                           cleared
 enabled                      ``ENABLE`` = 0 otherwise                      SLVERR
 enabled, flush running       ``FLUSH`` or ``RESUME``                       SLVERR
 any                          ``FLUSH`` and ``RESUME`` together             SLVERR
@@ -358,12 +360,18 @@ software writes ``RESUME`` (which clears ``FLUSH_DONE`` and ``FLUSH_FAILED``) or
 the block. After a failed flush software can resume, flush again, or disable with
 ``DISCARD``.
 
+A disable with ``DISCARD`` clears the AES key, the hash key and the four root counters, and
+keeps the bases. A dropped dirty line can hold a counter whose write already left the block
+(even one answered with an error), so the old key must never be used with the old tree again.
+``ENABLE`` is then refused until a new hash key is written, and the data in host memory is
+lost.
+
 Keys and root after a core reset. After ``rst_n`` the root is zero. Software must then load a
 new AES key and a new hash key with a zero root, unless it holds a key and root pair that it
-read after a ``FLUSH_DONE`` and before the ``RESUME`` (or disable) that followed, and no
-``RESUME`` has been written since. Once traffic resumes, host memory moves past the saved root,
-so reloading that pair would repeat nonces. The block cannot tell these cases apart after a
-reset; the rule is software's.
+read after a ``FLUSH_DONE`` and the block has not been enabled for traffic since: no
+``RESUME`` and no ``ENABLE`` was written after that ``FLUSH_DONE``. Once traffic runs again,
+host memory moves past the saved root, so reloading that pair would repeat nonces. The block
+cannot tell these cases apart after a reset, so the rule is software's.
 
 Scan
 ----

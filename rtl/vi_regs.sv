@@ -260,6 +260,13 @@ module vi_regs (
   assign write_commit = write_access && write_allowed;
   assign control_commit = write_commit && laddr == ADDR_CTRL;
 
+  // Key and root clear on a discarding disable
+  // Dropped dirty lines may hold counters whose writes already left the block, so the old key must never
+  // be used with this root again: a disable with DISCARD clears both keys and the root.
+  logic discard_clear;
+
+  assign discard_clear = control_commit && control_turn_off && control_discard;
+
   // Clear of the gated registers
   // The reset flag opens every gate in the first cycle after rst_n rises. The gated words and the error
   // log have no hold path, so they clear on the flag as well and keep their reset value in that cycle.
@@ -356,12 +363,19 @@ module vi_regs (
   // is writable only while disabled), and a counter must never move back.
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic        word_write;
+    logic        word_clear;
     logic        word_update;
     logic [31:0] word_next;
     logic        word_clk;
     logic [31:0] value;
 
     assign word_write = write_commit && laddr == WORD_ADDRESS[w];
+
+    if (w < 6 || w >= ROOT_WORD) begin : g_secret
+      assign word_clear = discard_clear;
+    end else begin : g_base
+      assign word_clear = 1'b0;
+    end
 
     if (w >= ROOT_WORD) begin : g_root
       assign word_update = root_write && root_index == 2'((w - ROOT_WORD) / 2);
@@ -377,13 +391,13 @@ module vi_regs (
 
     vi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_write || word_update || rst_active),
+      .enable      (word_write || word_clear || word_update || rst_active),
       .test_enable (scan_en),
       .gclk        (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (clear) begin
+      if (clear || word_clear) begin
         value <= 32'h0;
       end else begin
         value <= word_next & WORD_MASK[w];

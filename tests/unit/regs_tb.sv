@@ -478,6 +478,16 @@ module regs_tb;
     return {stored[int'(ROOT0_LO) + 8 * j + 4][23:0], stored[int'(ROOT0_LO) + 8 * j]};
   endfunction
 
+  // A discarding disable clears both keys and the root
+  task automatic model_discard();
+    for (int a = int'(AES_KEY0); a <= int'(HASH_KEY_HI); a += 4) begin
+      stored[a] = 32'h0;
+    end
+    for (int a = int'(ROOT0_LO); a < int'(ROOT0_LO) + 32; a += 4) begin
+      stored[a] = 32'h0;
+    end
+  endtask
+
   // AXI4-Lite master: offers each channel after its delay in lite_clk cycles and keeps it until taken;
   // it is reset with lite_rst_n and then drops the transfer
   typedef struct {
@@ -916,8 +926,12 @@ module regs_tb;
     starts = invalidate_count;
     control_write(DISCARD, OKAY, "discard while the pipeline is busy");
     model_enabled = 1'b0;
+    model_discard();
     status_expect(32'h0, "disabled, not idle");
     check(!enable, "enable output low at once");
+    check_all_registers("keys and root cleared by discard");
+    control_write(ENABLE, SLVERR, "enable after discard needs a new hash key");
+    write_register(HASH_KEY_LO, 32'h5A5A_0001);
     control_write(ENABLE, OKAY, "enable while the invalidate waits");
     model_enabled = 1'b1;
     repeat (10) @(posedge lite_clk);
@@ -941,6 +955,7 @@ module regs_tb;
     model_enabled = 1'b0;
     model_hold = 1'b0;
     model_failed = 1'b0;
+    model_discard();
     repeat (4) @(posedge lite_clk);
     check(invalidate_count == starts + 1, "discard: one invalidate");
     status_expect(IDLE, "disabled after discard");

@@ -71,8 +71,7 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$lite_outside -max [expr {0.40 * $lite_period}] [get_ports lite_rst_n]
 set_input_delay {*}$lite_outside -min 0 [get_ports lite_rst_n]
 
-# Scan enable, only while the flow leaves it free: 40% of the core period
+# Scan enable, only while the flow leaves it free: a whole core period for its tree, since only shift uses it
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-  set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] [get_ports scan_en]
-  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$clk_outside 0 [get_ports scan_en]
 }

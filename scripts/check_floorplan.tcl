@@ -93,7 +93,7 @@ foreach inst [concat $banks $tags $caches] {
   check {!$bad} "[$inst getName] flush with the core edges or $min_edge_gap um from them"
 }
 
-# Bank pairs: pins face the shared channel; address pins face the central channel
+# Bank pairs: pins face the channel between them; address pins face the central channel
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set west [lindex $banks $quarter]
   set east [lindex $banks [expr {$quarter + 4}]]

@@ -51,13 +51,30 @@
   "bench": {
     "top": "visalia_icc_tb",
     "files": [
+      "tb/vi_tb_crypto.sv",
+      "tb/vi_tb_axi_memory.sv",
+      "tb/vi_tb_lite_master.sv",
+      "tb/vi_tb_packet_driver.sv",
+      "tb/vi_tb_scoreboard.sv",
       "tb/visalia_icc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/aes_vectors.hex",
+      "tests/cases/hash_vectors.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hits",
+      "+test=misses",
+      "+test=integrity",
+      "+test=bus_errors",
+      "+test=flush",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_lengths",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

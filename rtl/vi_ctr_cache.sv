@@ -422,7 +422,12 @@ module vi_ctr_cache (
     end else if (buf_op == BUF_CLEAR) begin
       node <= '0;
     end else if (buf_op == BUF_COUNTER) begin
-      node[56*buf_counter +: 56] <= buf_counter_value;
+      // Constant part-selects: Yosys reads a variable one on the left as its lowest slot only
+      for (int slot = 0; slot < 8; slot++) begin
+        if (buf_counter == 3'(slot)) begin
+          node[56*slot +: 56] <= buf_counter_value;
+        end
+      end
     end
   end
 

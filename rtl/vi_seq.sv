@@ -1507,7 +1507,12 @@ module vi_seq #(
       if (addr_issue) begin
         addr_carry <= 1'b0;
       end else if (addr_adding) begin
-        addr_sum[16*addr_part +: 16] <= addr_part_sum[15:0];
+        // Constant part-selects: Yosys reads a variable one on the left as its lowest quarter only
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          if (addr_part == 2'(quarter)) begin
+            addr_sum[16*quarter +: 16] <= addr_part_sum[15:0];
+          end
+        end
         addr_carry <= addr_part_sum[16];
       end
       if (addr_write) begin

@@ -23,7 +23,7 @@ LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
   asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 LIBS := $(addprefix $(FLOW_DIR)/lib/,$(LIB_NAMES))
 
-.PHONY: flow synth floorplan pdn place check_floorplan check_place clean_flow FORCE
+.PHONY: flow synth floorplan pdn place check_floorplan check_place early clean_flow FORCE
 flow: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -76,6 +76,10 @@ check_floorplan: $(FLOW_DIR)/2_floorplan.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 check_place: $(FLOW_DIR)/4_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/visalia_icc.toml --early $< --out $(FLOW_DIR)/early
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs

@@ -79,8 +79,4 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/4_place_worst.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/4_place_paths.txt
 report_design_area
-
-if {$slvt_share > $slvt_share_max} {
-  error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
-}
 write_db $flow_dir/4_place.odb

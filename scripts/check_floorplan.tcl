@@ -163,6 +163,19 @@ foreach net_name {VDD VSS} {
   check {$pin_layers eq $supply_pin_layer} "$net_name block pins on $pin_layers"
 }
 
+# SLVT share of the standard cells, after repair
+if {$placed} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  }
+  check {$slvt <= $slvt_share_max * $cells} [format "SLVT %d of %d cells (%.1f%%), at most %.0f%%" $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_max}]]
+}
+
 # Chains, once the flops are scan flops
 if {$placed} {
   source scripts/check_chains.tcl

@@ -38,8 +38,8 @@ $(FLOW_DIR)/lib/%.lib:
 # A stage reruns when the content of its inputs changes: its hash file is rewritten only then
 define hash_inputs
 @mkdir -p $(@D) $(LOGS)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # Synthesis
@@ -71,15 +71,18 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
 	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
 	cat $(FLOW_DIR)/reports/4_place_summary.txt
 
-# Floorplan and scan targets
-check_floorplan: $(FLOW_DIR)/2_floorplan.odb
-	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
-check_place: $(FLOW_DIR)/4_place.odb
-	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+# Floorplan and scan targets, on the checkpoints as they stand
+check_floorplan:
+	test -f $(FLOW_DIR)/3_pdn.odb
+	CHECK_DB=$(FLOW_DIR)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl
+check_place:
+	test -f $(FLOW_DIR)/4_place.odb
+	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed design, by the sign-off command
-early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/visalia_icc.toml --early $< --out $(FLOW_DIR)/early
+early:
+	test -f $(FLOW_DIR)/4_place.odb
+	signoff run signoff/visalia_icc.toml --early $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/early
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs

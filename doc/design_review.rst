@@ -5,16 +5,21 @@ The plan of Visalia-ICC was reviewed before any RTL was written, by reviewers wh
 requirements and the plan. Each finding below is a fault shown by a concrete failing case. The
 plan was then fixed, and no requirement was eased. DR-1 to DR-8 come from the first review and
 DR-9 to DR-12 from a second review of the fixed plan, whose decisions are now part of the
-*Visalia-ICC interface*.
+*Visalia-ICC interface*. MC-1 to MC-5 are the faults that the Murphi models found later (page
+*Model check of the ordering and replay rules*, section "What the models found"). Their fixes
+are in the interface and the RTL.
 
 Severity is high where the case breaks a stated requirement, loses data or weakens the
 cryptographic protection. It is medium where the case misses a budget or leaves an outcome
 undefined without loss of data.
 
-The last column names the run that covers each finding. Reference-model cases run with
-``python3 model/test_model.py`` and pass. The testbench and the flow have not been run yet, so
-the bench and flow runs in that column are the intended ones, and the column is to be completed
-with the run names of the testbench once it exists. Only ``+test=workload`` is named so far.
+The last column names the checks that cover each finding. Every check named there passes,
+apart from those named as not run.
+``+test=NAME`` is a run of the top-level testbench on the integrated RTL
+(``make -f tb/bench.mk run TEST=NAME``). "Model" is a case of ``python3 model/test_model.py``.
+"Murphi" is a check of ``make -C model/murphi model``, in which each named broken variant must
+fail. "Unit" is a case of the request pipeline's unit bench (``make -f tests/unit/pipe.mk
+pipe``). Checks that do not exist yet are named as not run.
 
 .. review-table-start
 
@@ -35,8 +40,8 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - Hits are served under a miss. Only requests that must wait enter the four-entry pending
        queue, and responses of other IDs may overtake (matched by ``rsp_id``). Sequencer
        accesses to the tag macro and the banks take slots made by holding ``req_ready`` low.
-     - ``+test=workload`` (``hit_latency_cycles`` at most 5, ``hit_burst_cycles`` at most 68).
-       Intended bench run with hits and misses interleaved at one request a cycle.
+     - ``+test=workload`` (``hit_latency_cycles`` 5, ``hit_burst_cycles`` 68). ``+test=hits``:
+       hits of a set under a miss of that set and under its victim's write-back.
    * - DR-2
      - A flush reads a dirty context while a hit drives the same bank port. An update that hits
        a line during its write-back is marked clean when the write-back ends, and is lost. The
@@ -44,8 +49,8 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - High
      - A flush holds ``req_ready`` low, drains the pipeline and the pending queue, writes back
        contexts and then nodes leaves first, and waits for the last write response.
-     - Model ``flush_image_verifies``. Intended bench run with a flush in mid-traffic and updates
-       to dirty lines, after which the memory image verifies from the root.
+     - ``+test=flush``: a flush in mid-traffic with updates, then the image verifies from the
+       root. Model ``flush_image_verifies``.
    * - DR-3
      - A dirty victim is written back with a new counter, and the next request for it reads the
        old ciphertext before the write lands, since AXI4 does not order a read after an open
@@ -54,16 +59,18 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - A victim stays valid and dirty until its write response is OKAY, an operation ends after
        all its write responses, and no read is issued to an address with a write open. A write
        error answers status 3 and leaves the victim dirty. Counters never go back.
-     - Model ``evict_then_refetch`` and ``write_error_keeps_victim``. Intended bench run with
-       write responses delayed behind reads, and write errors on context, MAC and node writes.
+     - ``+test=misses``: refetch behind held write responses. ``+test=bus_errors``: write errors
+       on context, MAC and node write-backs. Model ``evict_then_refetch``,
+       ``write_error_keeps_victim``. Murphi ``tree``, ``tree_no_write_wait``,
+       ``tree_release_at_issue``.
    * - DR-4
      - Two instances loaded with one key write context 7 at counter 1. They use the same
        keystream and the same MAC mask, which exposes the XOR of the plaintexts and the hash key.
      - High
      - The nonce holds the host address of the context or node, so no two instances or slots
        share one.
-     - Model ``nonce_fields`` and ``moved_ciphertext_fails``. Intended bench run that moves a
-       valid ciphertext and MAC to another context's address and expects status 2.
+     - ``+test=integrity``: a context moved to the address of another with the same counter
+       fails with status 2. Model ``nonce_fields``, ``moved_ciphertext_fails``.
    * - DR-5
      - After a core reset an eviction runs under the zero key and zero bases. A key written in
        four words while dirty data is cached tears an eviction.
@@ -71,8 +78,8 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - An enable bit, cleared by ``rst_n``, keeps ``req_ready`` at 0. Keys, bases and root are
        writable only while disabled. Enable is refused with a zero hash key, and disable needs a
        completed flush and invalidates both caches.
-     - Model ``control_rules``. Intended bench run with writes to every protected register
-       while enabled, enable with a zero hash key, and a request in the first cycle after reset.
+     - ``+test=registers``: protected registers while enabled, enable with a zero hash key, a
+       request in the first cycle after reset. Model ``control_rules``.
    * - DR-6
      - With the register-file clock gate closed, ``rst_n`` does not reach the keys, bases and
        root, which keep their values through reset and into scan shift. Gated AES and hash
@@ -81,9 +88,9 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - Every gate's enable is its functional enable OR a registered reset flag of its domain.
        The minimum reset length counts that cycle. Software pulses ``rst_n`` before and after
        scan shift.
-     - Intended bench run with each reset at its minimum length from a random start with the
-       gates closed. Intended four-state simulation in which no control output is unknown after
-       reset.
+     - ``+test=reset_lengths``: both resets at their minimum lengths from a random start, each
+       alone in mid-traffic, and in each cycle of a register transfer. The four-state
+       simulation after reset is not written yet.
    * - DR-7
      - Each counter-cache macro has 521 signal pins on one edge. Facing the pinless back of a
        bank, the 1,042 nets need at least 21.6 um of channel at 75% track use, and the first
@@ -92,49 +99,94 @@ with the run names of the testbench once it exists. Only ``+test=workload`` is n
      - Both counter-cache macros stand against the east edge with their pins facing west and at
        least 25 um clear in front. The bank address pins face one central channel that holds
        the tag macro.
-     - Intended flow run: trial placement and global route, with no overflow in front of the
-       counter cache.
+     - ``make floorplan`` checks the 25 um clearance (25.0 um found), and ``make place`` places
+       the design. Global routing, which shows the overflow, has not been run.
    * - DR-8
      - Two engines of two round stages each give four blocks in 21 cycles, so the fifth block of
        a fill ends at cycle 42 instead of about 30.
      - Medium
      - Each engine has three round stages and carries three blocks. Two engines carry the five
        blocks of a fill in one pass of 31 cycles, one engine in 62.
-     - Intended bench figure ``fill_crypto_cycles``, reported with ``AES_ENGINES`` = 1 and 2.
+     - ``make -f tb/bench.mk engines``: ``fill_crypto_cycles`` 48 with two engines and 80 with
+       one, the setting in use.
    * - DR-9
      - After an unplanned core reset, software reloads a key and root that it saved at an
        earlier flush, although traffic resumed after that flush. Host memory has moved past the
        saved root, so keystream blocks and MAC masks are used twice.
      - High
      - Software rule in the interface (Keys and root after a core reset). A saved pair is valid
-       only until the next ``RESUME``. The hardware shows root and keys as zero after
+       only until the next ``RESUME`` (extended by MC-1). The hardware shows root and keys as zero after
        ``rst_n``, since it cannot tell the cases apart.
-     - Model ``core_reset_clears``. Intended bench run with a core reset in mid-traffic, after
-       which the root reads 0 and, under a new key, a context written before the reset reads as
-       zeros.
+     - ``+test=resets``: after a core reset in mid-traffic the key is zero and every context
+       reads as zeros, and a pair saved at a flush is reloaded. Model ``core_reset_clears``.
+       Murphi ``tree_reload_after_resume``.
    * - DR-10
      - Nothing was defined for traffic that resumes after a flush, so clearing enable after it
        could discard updates made since the flush.
      - High
      - ``HOLD`` keeps ``req_ready`` low after the flush ends, until ``RESUME`` or disable.
        Disable is accepted only with ``FLUSH_DONE``, or with ``DISCARD``.
-     - Model ``control_rules`` and ``failed_flush_holds``. Intended bench run that offers
-       requests after a flush and checks that none is accepted before ``RESUME``.
+     - ``+test=flush``: the port held after ``FLUSH_DONE`` until ``RESUME``, control writes
+       during a flush. Model ``control_rules``, ``failed_flush_holds``.
    * - DR-11
      - Hits to resident contexts were queued behind a miss of their set, so they missed the
        five-cycle bound.
      - High
      - A request waits only when it misses, when a request with the same ID is queued or being
        served, or when it hits the way being replaced. Order is kept per ID only.
-     - ``+test=workload``. Intended bench run with hits to one set under a miss of that set.
-       Intended model check of the request pipeline.
+     - ``+test=hits`` as for DR-1. ``+test=misses``: back-to-back hits of one set. Murphi
+       ``pipe``, ``pipe_queue3``, ``pipe_no_same_id_wait``.
    * - DR-12
      - A flush had no defined outcome when a dirty context could not be written back.
      - Medium
      - The flush ends with ``FLUSH_FAILED`` and the error logged. That line and every line not
        yet written stay dirty, and ``HOLD`` stays. Software resumes, flushes again or disables
        with ``DISCARD``.
-     - Model ``failed_flush_holds``. Intended bench run with a write error during a flush,
-       followed by a second flush that ends with ``FLUSH_DONE``.
+     - ``+test=flush``: failed flushes of a context and of a node, a second flush that retries
+       the line, then one that ends with ``FLUSH_DONE``. Model ``failed_flush_holds``.
+   * - MC-1
+     - Software flushes, saves the key and root, disables and enables without ``RESUME``, runs
+       traffic, takes a core reset and reloads the pair. The next eviction repeats a nonce.
+     - High
+     - Software rule in the interface (Keys and root after a core reset). A saved pair is valid
+       only while no ``RESUME`` and no ``ENABLE`` was written after its ``FLUSH_DONE``.
+     - Murphi ``tree``, ``tree_reload_as_written``. ``+test=resets`` covers the allowed reload.
+       The bench does not record nonces, so it cannot show a repeat.
+   * - MC-2
+     - ``DISCARD`` drops a dirty leaf whose context write already left the block, even one
+       answered SLVERR. Enabled again under the same key and root, the next write of that
+       context uses the same counter.
+     - High
+     - ``DISCARD`` clears the AES key, the hash key and the root counters, as ``rst_n`` does.
+       ``ENABLE`` is then refused until a new hash key is written.
+     - Murphi ``tree_discard_keeps_key``. ``+test=flush``: the keys and root are cleared and
+       ``ENABLE`` is refused after ``DISCARD``, also after a failed flush. ``+test=registers``,
+       ``+test=stress``.
+   * - MC-3
+     - ``req_ready`` is a register, so its value admits a request at the next edge. Room only
+       for the request in S2 and the two behind it lets the queue overflow, and a request is
+       lost.
+     - High
+     - ``req_ready`` for the next cycle is 1 only if the queue entries, the requests in S0 and S1
+       and the one accepted at this edge add up to at most three.
+     - Murphi ``pipe_ready_as_written``. Unit ``queue_full``: no request reaches S2 with the
+       queue full. ``+test=workload`` (``hit_burst_cycles`` 68), ``+test=stress``.
+   * - MC-4
+     - The victim-way lock starts at S3. An update one cycle behind the probe hits the victim
+       way at S2 and writes the bank after the probe read the line. The write-back sends the
+       old line, and the update is lost.
+     - High
+     - The probe sets the operation's set and victim way at its own S2.
+     - Murphi ``pipe_late_lock``. Unit ``victim_update_behind_probe``,
+       ``victim_update_two_behind``, ``victim_update_ahead_of_probe``. No top-level run aims
+       at this cycle.
+   * - MC-5
+     - The operation counts as over when END_ERROR is taken. A probe of the same queue head
+       is injected before END_ERROR pops it at S2, and the failed request is answered twice.
+     - High
+     - The operation stays active until the END_ERROR slot reaches S2 and pops the head, and
+       no probe is injected while an operation is active.
+     - Murphi ``pipe_probe_after_error``. Unit ``end_error``, ``random``. ``+test=integrity``,
+       ``+test=bus_errors``: each failed request is answered once.
 
 .. review-table-end

@@ -38,9 +38,9 @@ Units
 -----
 
 The block is built from the units below. The top module ``visalia_icc`` holds the registered
-reset flag and the instances. The RTL is in ``rtl/``. Every unit below has been written, but the
-top module holds only its port list so far, so the units have not been connected, simulated or
-synthesized together.
+reset flag and the instances, and it connects every unit. The RTL is in ``rtl/``. The whole
+RTL lints clean in Verilator with ``-Wall``, and the ten runs of the top-level testbench pass on
+it (see `Verification`_).
 
 .. list-table::
    :header-rows: 1
@@ -53,71 +53,149 @@ synthesized together.
    * - Request pipeline
      - ``vi_req_pipe``
      - Stages S0 to S4, the pending queue, ``req_ready``, slot injection and the response port
-     - written
+     - connected, tested at top level
    * - Tag array
      - ``vi_tag``
      - The tag macro, the valid, dirty and PLRU flops, the way compare, the victim choice and the
        lowest dirty slot
-     - written
+     - connected, tested at top level
    * - Data store
      - ``vi_data``
      - Eight data banks, the group select and the line register
-     - written
+     - connected, tested at top level
    * - Counter cache
      - ``vi_ctr_cache``
      - Two macros, tags in flops, lookup, victim and dirty searches, and the node buffer
-     - written
+     - connected, tested at top level
    * - Sequencer
      - ``vi_seq``
-     - Fill, eviction, tree walk, node write-back, flush, the address unit, and the write-back
-       and fill buffers
-     - written
+     - Fill, eviction, tree walk, node write-back, flush, the address unit and the context buffer
+     - connected, tested at top level
    * - AES job scheduler
      - ``vi_seq_crypto``
      - Nonces of a job, and the split of its blocks over one or two engines
-     - written
+     - connected, tested at top level
    * - NoC master
      - ``vi_axi_m``
      - AXI4 reads and writes of contexts, MACs and nodes, with the open transactions in issue order
-     - written
+     - connected, tested at top level
    * - AES engine
      - ``vi_aes``
      - Forward AES-128 with three round stages and three lanes, cycle counter and clock gate
-     - written
+     - connected, tested at top level
    * - AES round
      - ``vi_aes_round``
      - Round datapath and its ring of three registers
-     - written
+     - connected, tested at top level
    * - AES key schedule
      - ``vi_aes_key``
      - Round keys computed on the fly
-     - written
+     - connected, tested at top level
    * - S-box
      - ``vi_sbox_front``, ``vi_sbox_back``, ``vi_sbox_pkg``, ``vi_sbox``
-     - Composite-field S-box in two halves, its field arithmetic, and the whole S-box
-     - written
+     - Composite-field S-box in two halves and its field arithmetic. ``vi_sbox`` joins the
+       halves for the unit bench and is not part of the block.
+     - connected, tested at top level
    * - Hash
      - ``vi_ghash64``
      - GF(2^64) Horner hash, two cycles a word
-     - written
+     - connected, tested at top level
    * - Register interface
      - ``vi_lite``
      - AXI4-Lite channel logic on ``lite_clk``
-     - written
+     - connected, tested at top level
    * - Registers
      - ``vi_regs``
      - Keys, bases, root counters, control, status and the error log, on ``clk``
-     - written
+     - connected, tested at top level
    * - Wrappers
      - ``vi_sram_256x128``, ``vi_sram_64x256``, ``vi_sram_128x64``, ``vi_clock_gate``
      - One wrapper for each macro kind and for the clock gate cell ``ICGx1_ASAP7_75t_R``
-     - written
+     - connected, tested at top level
 
 The request pipeline instantiates the tag array and the data store. The sequencer instantiates
 the counter cache, the NoC master, the AES job scheduler, the AES engines and the hash. The
 scheduler drives the engines through their start and done ports. The number of AES engines is
-the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2, planned 2. The first synthesis sets it
-to come nearest to 52,000 cells.
+the parameter ``AES_ENGINES`` of ``visalia_icc``, 1 or 2. It is 1, for the reasons given in
+`Size`_.
+
+RTL rules
+~~~~~~~~~
+
+The RTL is read by two front ends. Verilator builds the testbench, and Yosys with ``read_slang``
+builds the netlist and the RTL that the sign-off mutant check simulates. The code keeps to
+constructs that both read alike.
+
+Yosys reads a part-select with a variable base on the left of an assignment
+(``x[16*i +: 16] <= y``) as a write of the lowest slice only. Verilator reads it correctly, so
+the bench passed while the netlist issued host addresses with only bits 15:0 set. Such a write
+is coded as a loop over the slices, each a constant part-select under a compare of the index.
+The address sum in ``vi_seq`` and the counter update of the node buffer in ``vi_ctr_cache``
+are written this way. A part-select with a variable base on the right side is read correctly
+by both.
+
+Assertions are immediate assertions inside ``always`` blocks. Synthesis ignores them
+(``--ignore-assertions``).
+
+Size
+----
+
+The requirements plan about 52,000 cells and accept one or two AES engines. The first estimate
+of this plan, made before the RTL, came to about 36,300 cells with two engines. The first
+synthesis of the whole RTL gave 76,336 cells flat with two engines. One engine is about 7,700
+cells, so ``AES_ENGINES`` is 1, the setting nearest 52,000.
+
+The table gives the cells of each unit from ``make synth`` with ``AES_ENGINES`` = 1 (report
+``build/flow/reports/1_synth_units.txt``). For that report each unit is mapped on its own. A
+row gives the unit's own logic, without the units listed below it. The netlist that the flow
+places is mapped flat, across the units, and has 67,983 cells, of which 12,633 are flops
+(``build/flow/reports/1_synth_stat.txt``).
+
+==================================== =================== ================= ========= ========
+Unit                                 Module              Plan estimate     Cells     Flops
+==================================== =================== ================= ========= ========
+AES engine                           ``vi_aes``          6,300             7,685     677
+Hash                                 ``vi_ghash64``      4,600             5,997     129
+Counter cache                        ``vi_ctr_cache``    5,000             13,202    2,445
+Tag array                            ``vi_tag``          3,000             9,211     1,505
+Data store                           ``vi_data``         (in the buffers)  2,733     513
+Request pipeline, own logic          ``vi_req_pipe``     2,000             11,637    3,861
+Sequencer, own logic                 ``vi_seq``          2,000             15,596    1,476
+AES job scheduler                    ``vi_seq_crypto``   (in sequencer)    2,326     502
+NoC master                           ``vi_axi_m``        1,500             2,969     762
+Registers and root                   ``vi_regs``         2,000             3,159     739
+Register interface                   ``vi_lite``         (in registers)    443       94
+Line, response and sequencer buffers (in the units)      3,600             (above)   (above)
+Whole block, one engine              ``visalia_icc``     30,000            74,962    12,704
+==================================== =================== ================= ========= ========
+
+The units' own synthesis scripts in ``tests/unit/`` give close figures. The request pipeline is
+23,519 cells with its children. The sequencer with its children is 52,052 cells with two engines
+and 45,433 with one.
+
+The block is above 52,000 cells because most of its logic is wide state in flops, with a load
+select on every bit. The first estimate counted too little of it.
+
+======================================== ===================================================
+Cause                                    Where and how much
+======================================== ===================================================
+Buffers of 512 bits                      The S0 and S1 request data, the line register, the
+                                         response register, the context buffer and the
+                                         counter-cache node buffer, 3,072 flops.
+Pending-queue entries of 512 bits        Four entries, because an update that waits keeps
+                                         its whole context, 2,048 flops.
+Counter-cache tags and CAM               64 tags of level and index (1,280 flops), compared
+                                         with each lookup in one cycle, with the valid,
+                                         dirty, reference and child-count flops and the
+                                         searches over 64 slots.
+Tag-array state                          512 valid, 512 dirty and 384 PLRU flops, read and
+                                         written by set in S2, and the search for the lowest
+                                         dirty slot of 512.
+======================================== ===================================================
+
+No cell was added to reach a size, and no function was removed to cut it. The 52,000 of the
+requirements is an estimate, and the one setting that they name, the engine count, is already
+at its smaller end.
 
 Hit pipeline
 ------------
@@ -143,8 +221,11 @@ Edge  Stage Work
 The path from the tag macro's output through the compare to the bank address is the one path
 that pipelining cannot remove, because the five-cycle bound fixes the stages. The floorplan
 keeps it short. The line register is the only load of the bank outputs. It feeds the response
-register, the write-back buffer and the keystream XOR, so no bank output drives more than one
-destination.
+register and the sequencer's context buffer, in which the keystream XOR is applied, so no bank
+output drives more than one destination. The bank enables, the row bit and the write enable are
+formed as ORs of the hit bits, each selected early, to shorten this path. In the pipeline's unit
+synthesis and trial placement (``make -f tests/unit/pipe.mk pipe-timing``) the S2 path has
++108.9 ps of slack at 943.4 ps at SS.
 
 Waiting requests
 ~~~~~~~~~~~~~~~~
@@ -156,11 +237,20 @@ is kept per ID only.
 
 The queue is served in order, one request at a time. While no operation is active and no probe
 is in flight, the pipeline injects the queue head as a probe. A probe that hits at S2 is
-answered as a hit with status 1 and leaves the queue. A probe that misses starts an operation
-at S3 and hands the sequencer the victim way, its valid and dirty bits, its tag and the victim
-line from the line register. From then until the operation ends, the pipeline sends to the
-queue every new request with the operation's ID and every request that hits the victim way of
-its set.
+answered as a hit with status 1 and leaves the queue. A probe that misses records its set and
+victim way at its own S2. It starts an operation at S3 and hands the sequencer the victim way,
+its valid and dirty bits, its tag and the victim line from the line register. From the probe's
+S2 until the operation ends, the pipeline sends to the queue every new request with the
+operation's ID and every request that hits the victim way of its set.
+
+This lock must start at the probe's own S2, not at S3. An update that follows the probe by one
+cycle reaches S2 while the probe is in S3. Under a lock set at S3 it would hit the victim way and
+write the bank after the probe had read the victim line, and the write-back would lose the
+update.
+
+The operation ends for the pipeline when its END_OK or END_ERROR slot reaches S2. The END_ERROR
+slot answers and pops the queue head there. No probe is injected while an operation is active,
+so the failed head cannot be probed and served a second time.
 
 ``req_ready`` is registered. It is 1 only while the block is enabled, ``HOLD`` is 0 and the
 sequencer needs no slot, and while the queue has room for every request that may still enter it.
@@ -180,9 +270,10 @@ Command     Effect
 =========== =========================================================================================
 INSTALL     Writes the tag of one way at S1. At S2 it writes the line into the four banks of the group
             when asked, and sets valid, dirty as given and the PLRU bits.
-END_OK      Ends the operation. The queue head is probed again, hits, and is answered with status 1.
-END_ERROR   Ends the operation. The queue head is answered with the given error status and leaves the
-            queue. Nothing else changes.
+END_OK      Ends the operation at its S2. The queue head is probed again, hits, and is answered with
+            status 1.
+END_ERROR   Ends the operation at its S2. The queue head is answered there with the given error status
+            and leaves the queue. Nothing else changes.
 READ_SLOT   Reads the tag and the line of one slot, as the flush needs.
 CLEAN_SLOT  Clears the dirty bit of one slot after its write-back.
 =========== =========================================================================================
@@ -229,7 +320,14 @@ Counter cache
 The counter cache holds 64 nodes, fully associative. Node bits 255:0 are in the first macro and
 bits 511:256 in the second, at the same address. The tags are flops. Each slot has a valid bit,
 a dirty bit, the level (3 bits), the index (17 bits), the number of cached children (4 bits) and
-a reference bit for the allocation.
+a reference bit for the allocation. A lookup compares the level and index of all 64 slots in one
+cycle, and an encoder shared by the three searches gives the slot in the next.
+
+A cached node keeps no MAC on chip. Its MAC is checked when it is read from host memory and
+computed again when it is written back. The macros therefore hold the node's level and index in
+bits 467:448 in place of the MAC, so a node read from a macro brings its own address. This
+replaces a 64-way read multiplexer of the tag flops, and it took the counter cache from 16,654 to
+14,622 cells in its unit synthesis.
 
 Counter tree and host memory
 ----------------------------
@@ -277,6 +375,12 @@ incremented, its MAC is recomputed with that value, and it is written in two bea
 Every write keeps its victim valid and dirty until its response is OKAY. An operation ends only
 after all its write responses, and no read is issued to an address with a write open.
 
+One context buffer of 512 bits serves the victim and the fill. It takes the victim line from the
+line register, and the keystream XOR turns it into ciphertext in place. The fill takes the buffer
+only after the victim's write data has left, and then holds the ciphertext beats and the
+plaintext. A separate write-back buffer and fill buffer were planned at first. Sharing them took
+the sequencer's own logic from 18,238 to 14,927 cells in its unit synthesis.
+
 Flush
 ~~~~~
 
@@ -285,6 +389,12 @@ contexts one at a time, lowest slot first, each with READ_SLOT, a walk, the writ
 CLEAN_SLOT after the OKAY, until no context is dirty. It then writes back the dirty nodes level
 by level from the leaves, so each parent is written after its last child has moved its counter.
 The outcomes and the software rules that follow are in *Visalia-ICC interface*, section "Flush".
+
+A disable with ``DISCARD`` drops the dirty data and clears the AES key, the hash key and the four
+root counters, as ``rst_n`` does. A dropped dirty leaf can hold a counter whose context write has
+already left the block, even one answered with an error. Under the old key and root the next
+write of that context would then repeat its nonce. The message model of the counter tree found
+this case.
 
 AES engines and hash
 --------------------
@@ -308,6 +418,21 @@ blocks (four keystream blocks and one MAC mask). Two engines carry them in one p
 cycles, and one engine needs two passes, 62 cycles. ``vi_seq_crypto`` gives keystream blocks 0 to
 2 to engine 0, and block 3 and the mask to engine 1. With one engine it runs blocks 0 to 2 first,
 then block 3 and the mask. A node needs only its mask.
+
+The testbench measures the fill at the ports as ``fill_crypto_cycles``. It counts from the read
+address handshake of the context to the cycle in which the response is sampled, with reads
+answered one cycle after the request and the leaf cached. The figure includes the two context
+beats and the MAC beat, the AES work not hidden behind the read, the eight hash words, the MAC
+compare, the install and the pass through the hit pipeline.
+
+=============== ======================== ======================================================
+``AES_ENGINES`` ``fill_crypto_cycles``   Run
+=============== ======================== ======================================================
+1               80                       ``+test=workload``, and ``make -f tb/bench.mk engines``
+2               48                       ``make -f tb/bench.mk engines``
+=============== ======================== ======================================================
+
+With one engine the second AES pass adds 32 cycles to the fill.
 
 The reason for three stages is the round delay. A single-cycle round has about 16 levels of
 S-box logic and 5 more for MixColumns, AddRoundKey and the input select. With an XOR2 delay of
@@ -351,7 +476,9 @@ Both resets are synchronous and active low, and every flop resets on the reset o
 The ASAP7 scan flops have no reset pin, so the reset is part of each flop's data logic. A
 registered flag in the top (``rst_active``) is 1 from the second cycle of ``rst_n`` and opens
 every clock gate of the ``clk`` domain, so the flops behind a closed gate also reset.
-``vi_lite`` has a flag of its own on ``lite_clk``.
+``vi_lite`` has no clock gate and no flag of its own. It samples ``rst_n`` directly at each
+``lite_clk`` edge, since the two clocks form one synchronous pair. From the first edge that sees
+``rst_n`` low it holds its ready signals at 0 and answers an open transfer with SLVERR.
 
 The minimum length of each reset, and what it must clear, are in *Visalia-ICC interface*,
 section "Clocks and resets". The length of ``rst_n`` follows from the chain of one cycle for the
@@ -367,29 +494,47 @@ The block has two modes. In functional mode (``func``) ``scan_en`` is 0. In scan
 (``shift``) ``scan_en`` is 1, both clocks run at 100 MHz, and every chain shifts. The constraints
 hold ``scan_en`` by case analysis in each mode.
 
-Every flop becomes a scan flop (``SDFH`` cells of the kit). The flow swaps the flops and stitches
-the chains by location after global placement, with the project's own OpenDB scripts. There are
-eight chains, balanced by length, and no chain mixes ``clk`` and ``lite_clk`` flops. The ``SDFH``
-cells have only an inverted output, so a value shifted through a chain of n flops comes out
-inverted when n is odd. In the RTL ``scan_out`` is tied low until the chains are stitched.
+Every flop becomes a scan flop (``SDFH`` cells of the kit). The flow swaps the flops before
+global placement and stitches the chains by location after it, with the project's own OpenDB
+scripts (``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``). There are eight chains, and no
+chain mixes ``clk`` and ``lite_clk`` flops. The ``clk`` chains are balanced by length. The
+``SDFH`` cells have only an inverted output, so a value shifted through a chain of n flops comes
+out inverted when n is odd. In the RTL ``scan_out`` is tied low, and the stitching connects it.
 Software pulses ``rst_n`` before and after scan shift, which clears the keys.
+
+The placement run of `Floorplan`_ built seven ``clk`` chains of 1,791 or 1,792 flops and one
+``lite_clk`` chain of 94 flops (``build/flow/reports/4_place_chains.txt``). The scan shift
+simulation through every chain has not been written yet.
 
 Clock gating
 ------------
 
 ``vi_clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. Its enable is the group's functional enable OR
 ``rst_active``, and its test enable is ``scan_en``, so every gate is open during reset and shift.
+With one AES engine the block has 30 gates.
 
-============================ ================ ==========================================================
-Gated group                  Module           Functional enable
-============================ ================ ==========================================================
-Each AES engine              ``vi_aes``       busy, or a start
-Hash                         ``vi_ghash64``   the second cycle of a word, a word offered, or a clear
-Write-back buffer            ``vi_seq``       a load of the victim line or of its ciphertext
-Fill buffer                  ``vi_seq``       a context beat from the NoC, or a load of the plaintext
-Counter-cache node buffer    ``vi_ctr_cache`` a node read, or a load of either half
-Register file                ``vi_regs``      a register write, a root write, a flush end or an error
-============================ ================ ==========================================================
+================================ ================ ===== ===============================================
+Gated group                      Module           Gates Functional enable
+================================ ================ ===== ===============================================
+Each AES engine                  ``vi_aes``       1     busy, or a start
+Hash                             ``vi_ghash64``   1     the second cycle of a word, a word offered, or a
+                                                        clear
+Context buffer                   ``vi_seq``       1     a load of the victim or update line, a context
+                                                        beat from the NoC, or the keystream XOR
+Counter-cache node buffer        ``vi_ctr_cache`` 1     a node read, a load of either half, a clear or a
+                                                        counter update
+Pending-queue entry data         ``vi_req_pipe``  4     a request at S2 written into that entry
+Protected register words         ``vi_regs``      20    a write of that word, its root update, or a
+                                                        clear by ``DISCARD``
+Error log                        ``vi_regs``      1     an error report
+Control and interrupt flops      ``vi_regs``      1     a register access, a flush end or an error
+================================ ================ ===== ===============================================
+
+Each queue entry is written at the tail for every request that reaches S2, and only its valid
+bit waits for the hit decision. The gates took the request pipeline from 29,768 to 23,557 cells
+in its unit synthesis. The protected words are the four AES key words, the two hash key words,
+the six base words and the eight root words. A gated word needs no select to hold its value, so
+a gate for each word took ``vi_regs`` and ``vi_lite`` together from 4,452 to 3,562 cells.
 
 Floorplan
 ---------
@@ -397,16 +542,20 @@ Floorplan
 The outline is a rectangle whose height is 1.6 times its width. Utilization is the area of the
 standard cells and macros over the core area, 46% at RTL freeze, because the design is bound by
 its wiring. The core area is (cell area + 14,709 um2) / 0.46, and the width is the square root of
-the area divided by 1.6. The cell area, and so the core size, come from the trial synthesis,
-which has not been run.
+the area divided by 1.6. The cell area counts each flop as its scan flop.
+
+``make floorplan`` sizes the core from the netlist. For the netlist of `Size`_ it found
+8,243.6 um2 of cells, 920.9 um2 more for the scan swap and 14,709.2 um2 of macros. It made the
+core 180.144 x 288.360 um and the die 184.464 x 292.680 um, with 46.0% utilization after the
+scan swap. These figures come from a run before RTL freeze.
 
 .. code-block:: text
 
                              north
       +-----------------------------------------------------+
-      | w |D2>|ch|<D6|   |D3>|ch|<D7|    write-back and     |  top pair-row, flush north,
-      | e |  tag, compare, bank address drivers    fill     |  address pins at the bottom
-    W | s |D0>|ch|<D4|   |D1>|ch|<D5|    buffers, AXI-M     | E  bottom pair-row,
+      | w |D2>|ch|<D6|   |D3>|ch|<D7|    context buffer,    |  top pair-row, flush north,
+      | e |  tag, compare, bank address drivers             |  address pins at the bottom
+    W | s |D0>|ch|<D4|   |D1>|ch|<D5|    AXI-M              | E  bottom pair-row,
       | t  request S0-S1   sequencer           |    |<CC0|     address pins at the top
       |    lite, regs    AES  AES  hash        |    |<CC1|  CC0, CC1 flush east,
       +-----------------------------------------------------+  pins west
@@ -429,12 +578,45 @@ Both counter-cache macros are stacked against the east edge at the south-east co
 pins facing west and at least 25 um clear in front of them, because 1,042 signal pins escape
 there. The stack is 93.6 um tall and takes 33.25 + 25 = 58.25 um of the width. The AES engines,
 the hash and the sequencer sit in the south between the counter cache and the request logic. The
-write-back and fill buffers and the NoC master sit east of the data store, beside the NoC pins.
+context buffer and the NoC master sit east of the data store, beside the NoC pins.
 
 A macro is flush with the core edge or at least 15 um from it, because rows under 14 um get no
 taps. Channels are filled with logic only where the congestion map allows, and hold soft
-blockages otherwise. Every channel width is checked against the trial netlist's core width
-before the first placement. None of this is placed yet.
+blockages otherwise. A soft blockage 8 um deep keeps cells out of the pin escape in front of the
+counter cache. ``flow/floorplan.tcl`` checks every channel and clearance against the core and
+stops when one does not fit. For the core above it reported:
+
+======================================= ======================================= ==========
+Item                                    Required                                Found
+======================================= ======================================= ==========
+West strip                              at least 15 um                          15.0 um
+Pair channel                            at least 15 um                          15.12 um
+Central channel                         at least 25 um and the tag macro        25.2 um
+Clearance in front of the counter cache at least 25 um                          25.0 um
+Bottom pair-row above the south edge    at least 15 um                          95.16 um
+Logic east of the data store            at least 15 um wide                     68.02 um
+Counter cache below the north edge      at least 15 um                          194.76 um
+======================================= ======================================= ==========
+
+``make place`` placed the same netlist with timing-driven global placement, repair and detailed
+placement. The figures below are from that run, before RTL freeze
+(``build/flow/reports/4_place_summary.txt``). Timing is from placement estimates with an ideal
+clock, and the macros have typical views only, so the timing figures are estimates.
+
+=============================== =====================================================
+Figure                          Value
+=============================== =====================================================
+Core                            180.144 x 288.360 um
+Utilization after repair        47.4% (cells, taps and macros over the core)
+Standard cells                  72,246, of which 5 SLVT (0.0%)
+Setup WNS at SS                 -47.8 ps
+Setup TNS at SS                 -87,385.9 ps
+=============================== =====================================================
+
+The repair buffers raise the 46.0% of the floorplan to 47.4%. The worst endpoints are the
+sequencer state, the response register, the hash digest and the counter-cache index flops. Clock
+tree synthesis and global routing have not been run, so the congestion in front of the counter
+cache is not known yet.
 
 ============ ===================================================== ==========
 Edge         Ports                                                 Pins
@@ -447,17 +629,18 @@ North        none                                                  0
 ============ ===================================================== ==========
 
 The power grid is a mesh on M8 and M9, with the block's supply pins on M9. Below M8 there are
-only the cells' M1 and M2 rails, the via stacks and the sparse straps that reach them and the
-macros' M4 pins. Signals and clocks route on M1 to M7. The macros block M1 to M4 only, so M5 to
-M7 run over them. The static drop must stay within 3% on each rail with 5 mW for each data bank,
-3 mW for each counter-cache macro and 2 mW for the tag macro, 48 mW in all.
+only the cells' M1 and M2 rails, M5 straps every 10.8 um that reach them, M5 straps every 5.4 um
+over the macros' M4 pins, and the via stacks. Signals and clocks route on M1 to M7. The macros
+block M1 to M4 only, so M5 to M7 run over them. The static drop must stay within 3% on each rail with 5 mW for each data bank,
+3 mW for each counter-cache macro and 2 mW for the tag macro, 48 mW in all. The static drop has
+not been analysed yet.
 
 Constraints
 -----------
 
-The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, in ps. They are not
-written yet. Setup uncertainty is 3% of each clock's period and hold uncertainty 8 ps. Cells and
-nets have 5% early and late derates, and the SRAMs 10%. Port delays count from the mean clock
+The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, in ps. Setup
+uncertainty is 3% of each clock's period and hold uncertainty 8 ps. Cells and nets have 5% early
+and late derates, and the SRAMs 10%. Port delays count from the mean clock
 arrival at the registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF.
 
 ======== ============ ==================== ===================
@@ -482,6 +665,10 @@ Scan ports in shift            both         40% of 10 ns         4,000 ps
 After the ECO the same shares apply to 909.1 ps and 1,818.2 ps. Every timing exception has a
 written reason, and a multicycle or false path inside one clock also has a proof or a bench
 assertion.
+
+Placement reads ``func.sdc`` with ``scan_en`` left free, so that the scan-enable net is buffered
+like any other. ``scan_en`` then has an input delay of 0, a whole ``clk`` period, because only
+shift mode uses it. The sign-off constraints hold it by case analysis.
 
 Verification
 ------------
@@ -511,19 +698,81 @@ File                              Content
                                   0) and the digest, for n from 1 to 8.
 ================================= ===============================================================
 
-The self-checking testbench and the model check of the request pipeline and the sequencer are
-not written yet. The testbench runs on Verilator with an AXI4 memory model (random latency and
-error injection), an AXI4-Lite master and a packet-pipeline driver, in at most twelve runs and
-40 s. The run ``+test=workload`` prints ``FIGURE hit_latency_cycles N``, the largest distance from
+The self-checking top-level testbench is in ``tb/``. It runs on Verilator with an AXI4 memory
+model (random latency, held write responses and error injection), an AXI4-Lite master, a
+packet-pipeline driver and a scoreboard. The scoreboard checks every response against the last
+update of its ID, its status and, for status 0, its latency of five cycles. Every run also
+verifies the host image from the root with the bench's own AES and hash functions.
+``design.json`` lists the ten runs that sign-off runs. Run one with
+``make -f tb/bench.mk run TEST=NAME`` and all with ``make -f tb/bench.mk all``.
+
+================== ===========================================================================
+Run                Content
+================== ===========================================================================
+``workload``       AES and hash functions against FIPS 197, Appendix C.1 and the vector files,
+                   64 back-to-back hits, a fill with a cached leaf, a mix of 1,500 requests at
+                   one a cycle, a flush and the verification
+``hits``           hits and updates back to back, order per ID, hits of a set under a miss of
+                   that set and under the write-back of its dirty victim
+``misses``         the victim rule and tree-PLRU in every set, clean and dirty victims, a
+                   refetch behind held write responses, 96 dirty leaves, a six-level walk
+``integrity``      tampered ciphertext, MAC, leaf counter and node MAC, a moved context, a
+                   replayed context and a replayed leaf
+``bus_errors``     read errors on nodes, contexts and MACs, write errors on context, MAC and
+                   node write-backs, and a later eviction that verifies
+``flush``          a flush in mid-traffic, ``HOLD`` until ``RESUME``, control writes during a
+                   flush, disable, ``DISCARD``, failed flushes of a context and of a node
+``registers``      reset values, the register map, strobes, protected registers while enabled,
+                   enable with a zero hash key, interrupts, a request after reset
+``resets``         each reset alone in mid-traffic with an access right after it, the zero key
+                   after ``rst_n``, and the reload of a saved key and root
+``reset_lengths``  both resets at their minimum lengths from a random start, each alone in
+                   mid-traffic, and resets in each cycle of a register transfer
+``stress``         random traffic over a few hot sets with held writes, and flushes, disables
+                   and discards between four segments
+================== ===========================================================================
+
+``make -f tb/bench.mk all`` also runs ``+test=counters``, which fills from a tree with large
+counters built by the bench and checks the carries of the 56-bit increment. It is not listed in
+``design.json``, so sign-off does not run it.
+
+The run ``+test=workload`` prints ``FIGURE hit_latency_cycles N``, the largest distance from
 acceptance to ``rsp_valid`` over every response with status 0, and ``FIGURE hit_burst_cycles N``,
 the cycles from the acceptance of the first of 64 back-to-back hit lookups to the response of the
-last.
+last. It also prints ``fill_crypto_cycles`` (see `AES engines and hash`_) and the window of the
+sustained mix for the power analysis.
+
+Results on the integrated RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``make -f tb/bench.mk all``
+     - All eleven runs pass.
+   * - ``signoff run signoff/visalia_icc.toml --only lock,design,bench``
+     - Design and bench pass, with ``bench_hit_latency_cycles`` 5, ``bench_hit_burst_cycles`` 68
+       and ``bench_fill_crypto_cycles`` 80. The lock check reports not run.
+   * - ``signoff run signoff/visalia_icc.toml --only coverage,mutants``
+     - Both pass, with 7 surviving mutants listed as notes.
+   * - ``make -C model/murphi model``
+     - Every check passes (page *Model check of the ordering and replay rules*).
+
+A later run of the mutant check caught 25 of 30 mutants (83.3% against the limit of 85%) and
+failed, so the mutant check is not settled. Its six survivors include five of the seven of the
+passing run. Each survivor still needs a test.
+
+Not run yet: the four-state simulation after reset, the scan shift simulation, gate-level
+simulation, equivalence, and every check after placement.
 
 Design review
 -------------
 
 The plan was reviewed before the RTL, and each finding below was fixed in the plan or in
-*Visalia-ICC interface*. The same table is kept on the page *Design review*.
+*Visalia-ICC interface*. The rows MC-1 to MC-5 are the faults that the model check found later.
+The same table is kept on the page *Design review*.
 
 .. include:: design_review.rst
    :start-after: .. review-table-start

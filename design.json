@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=stress"
+      "+test=stress",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

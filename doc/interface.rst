@@ -118,7 +118,9 @@ any of these holds at stage S2:
 
 - its context is not in the cache (a miss);
 - a request with the same ID is in the queue or is being served by the sequencer;
-- it hits the way that the sequencer is evicting or filling in its set.
+- it hits the way that the sequencer is evicting or filling in its set, counted from stage S2
+  of the queue probe that starts the operation (so an update one cycle behind that probe
+  waits).
 
 Every other request is a hit and is answered with status 0 within the bound, even while the
 sequencer serves another request of the same set. The queue is served in order, one request

@@ -3,7 +3,8 @@ Model check of the ordering and replay rules
 
 Two Murphi models check the rules of Visalia-ICC that order traffic to host memory and
 protect it against replay, and the request pipeline that reads and writes the cache tables.
-They are checked with Rumur before the sequencer and pipeline RTL are written. Each model
+They are checked with Rumur. They were written alongside the sequencer and pipeline RTL, not
+before it, and their findings were then put into the RTL and the interface. Each model
 runs at the smallest size at which requests collide. Each rule that the models check is also
 broken on purpose in a variant of the model, and the check must find that variant.
 

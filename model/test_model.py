@@ -263,7 +263,7 @@ def replayed_version_fails():
     model.memory.poke(host.mac_address(model.bases, context), 8, old_mac)
     assert lookup_fresh(model, context) == (vm.STATUS_INTEGRITY, 0)
     assert model.error_kind == vm.ERROR_CONTEXT_MAC
-    model.write_ctrl(vm.CTRL_DISCARD)
+    flush_and_disable(model)
 
     # the whole old image, tree included, under the current root
     model.memory.beats = old_image
@@ -377,6 +377,8 @@ def control_rules():
     model.request(vm.UPDATE, 1, 1)
     assert model.write_ctrl(vm.CTRL_DISCARD) == vm.OKAY and not model.enabled
     assert model.contexts.dirty_slots() == []
+    assert (model.aes_key, model.hash_key, model.root) == (0, 0, [0] * 4), "discard clears keys and root"
+    assert model.write_ctrl(vm.CTRL_ENABLE) == vm.SLVERR, "a new hash key is needed"
 
 
 @test

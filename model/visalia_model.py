@@ -217,6 +217,11 @@ class VisaliaModel:
             self.flush_failed = False
             self.contexts.invalidate()
             self.counters.invalidate()
+            if discard:
+                # dropped dirty lines may hold counters already used on the bus
+                self.aes_key = 0
+                self.hash_key = 0
+                self.root = [0] * 4
             return OKAY
         return SLVERR
 

@@ -90,6 +90,8 @@ proc dict_args {settings} {
 set place_density 0.62
 set slvt_share_max 0.25
 set setup_margin_ps 0
+set repair_rounds 4
+set repair_passes 10000
 set scan_chains 8
 
 # Routing layers, for estimates before routing

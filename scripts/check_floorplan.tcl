@@ -163,6 +163,18 @@ foreach net_name {VDD VSS} {
   check {$pin_layers eq $supply_pin_layer} "$net_name block pins on $pin_layers"
 }
 
+# Supply pins of every instance on their nets
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+check {[llength $floating] == 0 || !$placed && [$block findNet VDD] eq "NULL"} "supply pins on VDD and VSS ([llength $floating] not: [lrange $floating 0 4])"
+
 # SLVT share of the standard cells, after repair
 if {$placed} {
   set cells 0

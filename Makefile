@@ -86,3 +86,40 @@ early:
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+
+# Back-end stages and the project's own simulations, where written
+-include flow/back.mk
+-include tests/test.mk
+
+# Test command of the README, run by CI on a clean checkout
+# Each step prints its result; the last line counts the steps that passed and failed.
+CI_OUT := build/ci
+CI_STEPS := model units bench_signoff place early check_place
+.PHONY: ci $(addprefix ci_,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci_model:
+	python3 model/test_model.py
+
+ci_units:
+	$(MAKE) -C tests/unit all
+	$(MAKE) -f tests/unit/pipe.mk pipe
+	$(MAKE) -f tests/unit/regs.mk
+	$(MAKE) -C tests/unit/seq bench
+
+ci_bench_signoff:
+	signoff run signoff/visalia_icc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff -j 4
+
+ci_place: place
+
+ci_early: early
+
+ci_check_place: check_place

@@ -2,7 +2,9 @@
 # Draws the die, the macros, the standard cells coloured by unit and the pins from the
 # dump that scripts/dump_layout.tcl writes, and saves a PNG. With --density it draws the
 # standard-cell area per 5 um bin instead, in five shades.
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -80,9 +82,10 @@ def main(dump, png, density=False):
         top.shapes(layer(f"shade{shade}", SHADES[shade])).insert(db.Box(bx * BIN, by * BIN, (bx + 1) * BIN, (by + 1) * BIN))
 
     # Draw through a saved copy, with one layer entry per unit
-    layout.write(png + ".oas")
+    copy = os.path.join(tempfile.mkdtemp(), "picture.oas")
+    layout.write(copy)
     view = lay.LayoutView()
-    view.load_layout(png + ".oas", True)
+    view.load_layout(copy, True)
     view.clear_layers()
     for key, (number, colour) in layers.items():
         props = lay.LayerPropertiesNode()

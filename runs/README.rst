@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at SS (0.63 V, 100 C) with
+placement parasitics and ideal clocks, at 943.4 ps. Hold, overflow and DRC are given only
+from the stages that measure them.
+
+=================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
+Run                 Stage    Cells     WNS (ps)   TNS (ps)   Hold   Overflow DRC   Area (um2)   Record
+=================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
+synth-two-engines   synth    76,336    n/a        n/a        n/a    n/a      n/a   23,420       `synthesis-size.rst`
+place-two-engines   place    80,371    -43.4      -36,659    n/a    n/a      n/a   core 53,709  `placement-repair.rst`
+mutants-baseline    bench    n/a       n/a        n/a        n/a    n/a      n/a   n/a          `yosys-part-select.rst`
+place-one-engine-1  place    72,246    -47.8      -87,386    n/a    n/a      n/a   core 51,946  `placement-repair.rst`
+place-one-engine-2  place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
+=================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
+
+The cells of a placement run include the scan flops, port and repair buffers and taps. The
+area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.
+Its pictures and report excerpts are in ``place/``:
+
+================================= ==========================================================
+File                              Content
+================================= ==========================================================
+``place/layout.png``              Macros (dark) and standard cells coloured by unit
+``place/density.png``             Standard-cell area per 5 um bin, from under 20% (pale) to
+                                  over 80% (dark red)
+``place/worst_paths.txt``         Summary and the ten worst endpoints of each clock
+``place/key_paths.txt``           The S2 tag-to-bank path, the hash loop, the AES stages and
+                                  the response register
+``place/synth_cells.txt``         Cells by unit at synthesis
+``place/scan_chains.txt``         The eight chains after stitching
+================================= ==========================================================
+
+No routing congestion picture is here yet, because no global route has been run on this
+netlist. The clock tree, routing and sign-off runs have not been made.

@@ -25,6 +25,7 @@ pipe: $(PIPE_BUILD)/sim/Vpipe_tb
 # SPECIFYIGN and TIMESCALEMOD come from the kit's cell model (for the clock gate);
 # INITIALDLY from the bench driving the unit's inputs with nonblocking assignments
 $(PIPE_BUILD)/sim/Vpipe_tb: $(PIPE_SOURCES)
+	mkdir -p $(PIPE_BUILD)/sim
 	verilator --binary --timing -j 4 -Wno-INITIALDLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module pipe_tb -Mdir $(PIPE_BUILD)/sim -o Vpipe_tb $(PIPE_SOURCES) $(PIPE_CELLS)
 
 # Unit synthesis and timing at SS; fails if the tag-to-bank path (S2) misses after placement

@@ -452,7 +452,8 @@ module vi_ctr_cache (
           else $error("no node can be evicted");
       end
       if (update_op == TAG_SET) begin
-        automatic logic parent_found = update_level == 3'd6;
+        logic parent_found;
+        parent_found = update_level == 3'd6;
         for (int p = 0; p < 64; p++) begin
           if (tag_valid[p] && (tag_levels[p] == update_level + 3'd1) &&
               (tag_indexes[p] == (update_index >> 3))) begin
@@ -465,7 +466,8 @@ module vi_ctr_cache (
           else $error("node installed over a valid slot %0d", update_slot);
       end
       if (update_op == TAG_INVALIDATE) begin
-        automatic logic child_found = 1'b0;
+        logic child_found;
+        child_found = 1'b0;
         for (int c = 0; c < 64; c++) begin
           if (tag_valid[c] && (tag_levels[c] + 3'd1 == tag_levels[update_slot]) &&
               ((tag_indexes[c] >> 3) == tag_indexes[update_slot])) begin

@@ -90,14 +90,15 @@ module vi_regs (
   logic        invalidate_pending;
 
   // Protected words: keys, bases and root counters, one clock gate each
+  // The address and mask tables are flat vectors, word 0 at the top: Icarus takes no parameter arrays.
   localparam int WORDS = 20;
   localparam int ROOT_WORD = 12;
-  localparam logic [11:0] WORD_ADDRESS [WORDS] = '{
+  localparam logic [WORDS*12-1:0] WORD_ADDRESS = {
     ADDR_AES_KEY0, ADDR_AES_KEY1, ADDR_AES_KEY2, ADDR_AES_KEY3, ADDR_HASH_KEY_LO, ADDR_HASH_KEY_HI,
     ADDR_CTX_BASE_LO, ADDR_CTX_BASE_HI, ADDR_MAC_BASE_LO, ADDR_MAC_BASE_HI, ADDR_TREE_BASE_LO, ADDR_TREE_BASE_HI,
     ADDR_ROOT0_LO, ADDR_ROOT0_HI, ADDR_ROOT1_LO, ADDR_ROOT1_HI, ADDR_ROOT2_LO, ADDR_ROOT2_HI, ADDR_ROOT3_LO, ADDR_ROOT3_HI
   };
-  localparam logic [31:0] WORD_MASK [WORDS] = '{
+  localparam logic [WORDS*32-1:0] WORD_MASK = {
     32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
     32'hFFFF_FFC0, 32'hFFFF_FFFF, 32'hFFFF_FFF8, 32'hFFFF_FFFF, 32'hFFFF_FFC0, 32'hFFFF_FFFF,
     32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF
@@ -369,7 +370,7 @@ module vi_regs (
     logic        word_clk;
     logic [31:0] value;
 
-    assign word_write = write_commit && laddr == WORD_ADDRESS[w];
+    assign word_write = write_commit && laddr == WORD_ADDRESS[(WORDS-1-w)*12 +: 12];
 
     if (w < 6 || w >= ROOT_WORD) begin : g_secret
       assign word_clear = discard_clear;
@@ -400,7 +401,7 @@ module vi_regs (
       if (clear || word_clear) begin
         value <= 32'h0;
       end else begin
-        value <= word_next & WORD_MASK[w];
+        value <= word_next & WORD_MASK[(WORDS-1-w)*32 +: 32];
       end
     end
 

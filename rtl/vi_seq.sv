@@ -553,7 +553,7 @@ module vi_seq #(
         end
         S_OP_FINISH: begin
           if (!noc_busy) begin
-            state <= error_pending ? S_FAIL_LOG : S_OP_INSTALL;
+            state <= state_t'(error_pending ? S_FAIL_LOG : S_OP_INSTALL);
           end
         end
         S_OP_INSTALL: begin
@@ -579,7 +579,7 @@ module vi_seq #(
           end
         end
         S_FAIL_LOG: begin
-          state <= flush_mode ? S_FLUSH_END : S_OP_END_ERROR;
+          state <= state_t'(flush_mode ? S_FLUSH_END : S_OP_END_ERROR);
         end
 
         // Context write-back: addresses
@@ -670,7 +670,7 @@ module vi_seq #(
         end
         S_CWB_DATA_WAIT: begin
           if (!wd_busy) begin
-            state <= cwb_for_flush ? S_FLUSH_CONTEXT_DONE : S_OP_AFTER_WRITE_BACK;
+            state <= state_t'(cwb_for_flush ? S_FLUSH_CONTEXT_DONE : S_OP_AFTER_WRITE_BACK);
           end
         end
 
@@ -715,7 +715,7 @@ module vi_seq #(
         end
         // Fill: the AES job starts here, before the reads
         S_FILL_BRANCH: begin
-          state <= counter_zero ? S_OP_FINISH : S_FILL_READ_CONTEXT;
+          state <= state_t'(counter_zero ? S_OP_FINISH : S_FILL_READ_CONTEXT);
         end
 
         // Fill: read, check, decrypt
@@ -735,7 +735,7 @@ module vi_seq #(
           end
         end
         S_FILL_READ_CHECK: begin
-          state <= read_error ? S_FAIL : S_FILL_HASH_WAIT;
+          state <= state_t'(read_error ? S_FAIL : S_FILL_HASH_WAIT);
         end
         S_FILL_HASH_WAIT: begin
           if (hash_done && job_done) begin
@@ -748,7 +748,7 @@ module vi_seq #(
           state <= S_FILL_CHECK;
         end
         S_FILL_CHECK: begin
-          state <= mismatch ? S_FAIL : S_FILL_DECRYPT;
+          state <= state_t'(mismatch ? S_FAIL : S_FILL_DECRYPT);
         end
         S_FILL_DECRYPT: begin
           state <= S_OP_FINISH;
@@ -770,7 +770,7 @@ module vi_seq #(
             if (lookup_hit) begin
               if (walk_level == 3'd1) begin
                 walk_slot <= lookup_slot;
-                state <= walk_for_fill ? S_FILL_LEAF : S_CWB_LEAF;
+                state <= state_t'(walk_for_fill ? S_FILL_LEAF : S_CWB_LEAF);
               end else begin
                 walk_parent <= lookup_slot;
                 walk_parent_root <= 1'b0;
@@ -828,7 +828,7 @@ module vi_seq #(
 
         // Walk: unlink the evicted node from its parent
         S_WALK_UNLINK: begin
-          state <= (nwb_level == 3'd6) ? S_WALK_DROP : S_WALK_UNLINK_WAIT;
+          state <= state_t'((nwb_level == 3'd6) ? S_WALK_DROP : S_WALK_UNLINK_WAIT);
         end
         S_WALK_UNLINK_WAIT: begin
           if (lookup_done) begin
@@ -872,7 +872,7 @@ module vi_seq #(
           end
         end
         S_WALK_BRANCH: begin
-          state <= counter_zero ? S_WALK_STORE : S_WALK_ADDR_WAIT;
+          state <= state_t'(counter_zero ? S_WALK_STORE : S_WALK_ADDR_WAIT);
         end
 
         // Walk: read and verify the node
@@ -897,7 +897,7 @@ module vi_seq #(
           end
         end
         S_WALK_READ_CHECK: begin
-          state <= read_error ? S_WALK_FAIL : S_WALK_HASH_WAIT;
+          state <= state_t'(read_error ? S_WALK_FAIL : S_WALK_HASH_WAIT);
         end
         S_WALK_HASH_WAIT: begin
           if (hash_done && job_done) begin
@@ -910,7 +910,7 @@ module vi_seq #(
           state <= S_WALK_CHECK;
         end
         S_WALK_CHECK: begin
-          state <= mismatch ? S_WALK_FAIL : S_WALK_STORE;
+          state <= state_t'(mismatch ? S_WALK_FAIL : S_WALK_STORE);
         end
 
         // Walk: store the node, go down a level
@@ -922,7 +922,7 @@ module vi_seq #(
             walk_reserved <= 1'b0;
             walk_set <= 1'b0;
             if (walk_level == 3'd1) begin
-              state <= walk_for_fill ? S_FILL_LEAF : S_CWB_LEAF;
+              state <= state_t'(walk_for_fill ? S_FILL_LEAF : S_CWB_LEAF);
             end else begin
               walk_parent <= walk_slot;
               walk_parent_root <= 1'b0;
@@ -1042,9 +1042,9 @@ module vi_seq #(
         end
         S_NWB_END: begin
           if (node_write_error) begin
-            state <= nwb_from_flush ? S_FAIL : S_WALK_FAIL;
+            state <= state_t'(nwb_from_flush ? S_FAIL : S_WALK_FAIL);
           end else begin
-            state <= nwb_from_flush ? S_FLUSH_NODE_CLEAN : S_WALK_UNLINK;
+            state <= state_t'(nwb_from_flush ? S_FLUSH_NODE_CLEAN : S_WALK_UNLINK);
           end
         end
 
@@ -1074,12 +1074,12 @@ module vi_seq #(
             victim_id <= {slot_tag, flush_slot[8:2]};
             cwb_for_flush <= 1'b1;
             settle_count <= '0;
-            state <= (slot_valid && slot_dirty) ? S_CWB_BEGIN : S_FLUSH_SETTLE;
+            state <= state_t'((slot_valid && slot_dirty) ? S_CWB_BEGIN : S_FLUSH_SETTLE);
           end
         end
         S_FLUSH_CONTEXT_DONE: begin
           if (!writes_busy) begin
-            state <= error_pending ? S_FAIL_LOG : S_FLUSH_CLEAN;
+            state <= state_t'(error_pending ? S_FAIL_LOG : S_FLUSH_CLEAN);
           end
         end
         S_FLUSH_CLEAN: begin

@@ -94,7 +94,7 @@ clean_flow:
 # Test command of the README, run by CI on a clean checkout
 # Each step prints its result; the last line counts the steps that passed and failed.
 CI_OUT := build/ci
-CI_STEPS := model units bench_signoff place early check_place
+CI_STEPS := model units bench_signoff xprop place early check_place scan_flush
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
 ci:
@@ -123,3 +123,7 @@ ci_place: place
 ci_early: early
 
 ci_check_place: check_place
+
+ci_xprop: xprop
+
+ci_scan_flush: scan_flush

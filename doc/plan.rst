@@ -598,25 +598,27 @@ Logic east of the data store            at least 15 um wide                     
 Counter cache below the north edge      at least 15 um                          194.76 um
 ======================================= ======================================= ==========
 
-``make place`` placed the same netlist with timing-driven global placement, repair and detailed
-placement. The figures below are from that run, before RTL freeze
-(``build/flow/reports/4_place_summary.txt``). Timing is from placement estimates with an ideal
+``make place`` placed the same netlist with timing-driven global placement, repair in rounds
+and detailed placement. The figures below are from the run of commit ``939e3a4``, before RTL
+freeze (``runs/place/worst_paths.txt``). Timing is from placement estimates with an ideal
 clock, and the macros have typical views only, so the timing figures are estimates.
 
 =============================== =====================================================
 Figure                          Value
 =============================== =====================================================
 Core                            180.144 x 288.360 um
-Utilization after repair        47.4% (cells, taps and macros over the core)
-Standard cells                  72,246, of which 5 SLVT (0.0%)
-Setup WNS at SS                 -47.8 ps
-Setup TNS at SS                 -87,385.9 ps
+Utilization after repair        47.5% (cells, taps and macros over the core)
+Standard cells                  72,268, of which 108 SLVT (0.1%)
+Setup WNS at SS                 -1.3 ps
+Setup TNS at SS                 -4.8 ps
 =============================== =====================================================
 
-The repair buffers raise the 46.0% of the floorplan to 47.4%. The worst endpoints are the
-sequencer state, the response register, the hash digest and the counter-cache index flops. Clock
-tree synthesis and global routing have not been run, so the congestion in front of the counter
-cache is not known yet.
+The repair buffers raise the 46.0% of the floorplan to 47.5%. Every endpoint that still misses
+is reached from ``rst_n``, which drives the synchronous reset of about 12,600 flip-flops after
+an input delay of 40% of the period. The named paths have margin: the S2 tag-to-bank path
++156 ps, the hash loop +12.9 ps and the AES stages +68 ps (``runs/place/key_paths.txt``).
+Clock tree synthesis and routing have not been completed, so hold and the routed congestion
+are not known yet.
 
 ============ ===================================================== ==========
 Edge         Ports                                                 Pins

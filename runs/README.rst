@@ -13,6 +13,8 @@ place-two-engines   place    80,371    -43.4      -36,659    n/a    n/a      n/a
 mutants-baseline    bench    n/a       n/a        n/a        n/a    n/a      n/a   n/a          `yosys-part-select.rst`
 place-one-engine-1  place    72,246    -47.8      -87,386    n/a    n/a      n/a   core 51,946  `placement-repair.rst`
 place-one-engine-2  place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
+ci-clean-clone      place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
+cts-first           cts      77,482    -41.7      -14,877    +4.7   n/a      n/a   core 51,946  `clock-tree.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -32,5 +34,8 @@ File                              Content
 ``place/scan_chains.txt``         The eight chains after stitching
 ================================= ==========================================================
 
-No routing congestion picture is here yet, because no global route has been run on this
-netlist. The clock tree, routing and sign-off runs have not been made.
+``ci-clean-clone`` is ``make ci`` in a fresh clone with an empty build folder: the placement
+repeated the figures of ``place-one-engine-2`` exactly. Hold is the worst hold slack at FF.
+The clock tree run and its excerpts are in ``cts/``. No routing congestion picture is here yet,
+because no global route of this netlist has finished. Routing and the sign-off run have not
+been made.

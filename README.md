@@ -16,15 +16,15 @@ corner), standard cells coloured by unit, pins in red.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | placed: WNS -1.3 ps, TNS -4.8 ps, ideal clocks | `runs/placement-repair.rst` |
+| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | placed, ideal clocks: WNS -1.3 ps, TNS -4.8 ps; after the tree: WNS -41.7 ps, TNS -14.9 ns | `runs/placement-repair.rst`, `runs/clock-tree.rst` |
 | Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `signoff --only bench` |
 | Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `signoff --only bench` |
 | Size | about 52,000 cells | 67,983 cells synthesized (`AES_ENGINES` = 1) | `runs/synthesis-size.rst` |
 | Outline | rectangle, height 1.6 x width | core 180.144 x 288.360 um (1.601) | `runs/place/worst_paths.txt` |
 | Utilization | 46% at RTL freeze | 46.0% at the floorplan, 47.5% placed | `runs/placement-repair.rst` |
 | SLVT share | at most 35% (25% planned for the base) | 0.1% placed (108 cells) | `runs/placement-repair.rst` |
-| Clock insertion | at most 350 ps at SS | not built | |
-| Hold | 8 ps, also at FF | not run | |
+| Clock insertion | at most 350 ps at SS | 329.0 ps worst sink, skew 72.3 ps (placement parasitics) | `runs/clock-tree.rst` |
+| Hold | 8 ps uncertainty, checked at FF | +4.7 ps at FF after the tree (placement parasitics) | `runs/clock-tree.rst` |
 | Static IR drop | at most 3% per rail | not run | |
 | Signal layers | M1 to M7, M8 and M9 for power | M8/M9 mesh built; not routed | |
 | Coverage | 90% of lines and branches | PASS (99.7% lines, 98.5% branches) | `signoff --only coverage` |
@@ -32,8 +32,9 @@ corner), standard cells coloured by unit, pins in red.
 | 1.10 GHz by ECO | 909.1 ps on the frozen routed database | not started | |
 
 ## Status
-The design is **not signed off**. The figures above come from commit `939e3a4` and the
-runs that `runs/README.rst` lists.
+The design is **not signed off**. The synthesis and placement figures above come from commit
+`939e3a4`, the clock tree figures from commit `05e30e8` on that placement, and the bench,
+coverage and mutant figures from the current RTL; `runs/README.rst` lists the runs.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
@@ -42,8 +43,13 @@ mutants, the constraints of both modes (`signoff --early` passes lock, sdc, cons
 exceptions and the tap rule on the placed database), and the flow through placement with scan
 chains stitched.
 
-Open: the clock tree, routing, fill and the final views; a complete `signoff run` in both
-modes; hold at FF; IR drop; DRC and LVS; RTL freeze; the 1.10 GHz ECO. The synthesized size
+Also closed: the scan flush simulation through all eight chains of the placed netlist
+(`make scan_flush`, 9 passed) and the four-state reset simulation in Icarus (`make xprop`,
+25 passed). A first clock tree is built and meets the insertion limit.
+
+Open: setup after the tree (-41.7 ps), routing, fill and the final views; a complete
+`signoff run` in both modes; IR drop; DRC and LVS; RTL freeze; the 1.10 GHz ECO. The items
+that a full sign-off run would fail are listed in `signoff/pending`. The synthesized size
 is 31% above the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The
 remaining placed setup misses all start at `rst_n`, whose reset tree takes about 510 ps.
 

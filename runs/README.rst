@@ -15,6 +15,7 @@ place-one-engine-1  place    72,246    -47.8      -87,386    n/a    n/a      n/a
 place-one-engine-2  place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
 ci-clean-clone      place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
 cts-first           cts      77,482    -41.7      -14,877    +4.7   n/a      n/a   core 51,946  `clock-tree.rst`
+grt-first           grt      77,526    -117.7     -23,189    n/a    0        n/a   core 51,946  `clock-tree.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -36,6 +37,7 @@ File                              Content
 
 ``ci-clean-clone`` is ``make ci`` in a fresh clone with an empty build folder: the placement
 repeated the figures of ``place-one-engine-2`` exactly. Hold is the worst hold slack at FF.
-The clock tree run and its excerpts are in ``cts/``. No routing congestion picture is here yet,
-because no global route of this netlist has finished. Routing and the sign-off run have not
+The clock tree run and its excerpts are in ``cts/``. The first global route has 0 overflow at 21.7% usage (``grt/congestion.txt``). Its WNS is
+before post-route repair, which was still running when this was written. No congestion
+picture is committed yet. Routing and the sign-off run have not
 been made.

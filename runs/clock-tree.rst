@@ -29,3 +29,9 @@ ideal-clock placement. The worst endpoints are the sequencer state and the respo
 again fed from ``rst_n`` and the line register, which now see the real clock arrival at their
 flops (``cts/worst_paths.txt``). The SRAM clock pins arrive 33 ps ahead of the register mean,
 not the planned 50 ps. The check at TT and FF had not finished when this record was written.
+
+The first global route of this tree (``runs/grt/congestion.txt``) routed 79,491 nets on M2 to
+M7 with 0 overflow at 21.69% usage (M3 highest at 32.31%) and 983,444 um of wire. With
+global-route parasitics the setup WNS before repair is -117.7 ps and the end-point TNS
+-23,189 ps on 1,889 endpoints. Post-route repair and detailed routing had not finished when
+this record was written.

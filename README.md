@@ -26,7 +26,7 @@ corner), standard cells coloured by unit, pins in red.
 | Clock insertion | at most 350 ps at SS | 329.0 ps worst sink, skew 72.3 ps (placement parasitics) | `runs/clock-tree.rst` |
 | Hold | 8 ps uncertainty, checked at FF | +4.7 ps at FF after the tree (placement parasitics) | `runs/clock-tree.rst` |
 | Static IR drop | at most 3% per rail | not run | |
-| Signal layers | M1 to M7, M8 and M9 for power | M8/M9 mesh built; not routed | |
+| Signal layers | M1 to M7, M8 and M9 for power | M8/M9 mesh built; first global route on M2 to M7: 0 overflow, 21.7% usage; detailed route not run | `runs/clock-tree.rst` |
 | Coverage | 90% of lines and branches | PASS (99.7% lines, 98.5% branches) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | PASS (28 of 30, 19 of 20) | `signoff --only mutants` |
 | 1.10 GHz by ECO | 909.1 ps on the frozen routed database | not started | |
@@ -47,7 +47,7 @@ Also closed: the scan flush simulation through all eight chains of the placed ne
 (`make scan_flush`, 9 passed) and the four-state reset simulation in Icarus (`make xprop`,
 25 passed). A first clock tree is built and meets the insertion limit.
 
-Open: setup after the tree (-41.7 ps), routing, fill and the final views; a complete
+Open: setup after the tree (-41.7 ps) and after global route (-117.7 ps before repair), detailed routing, fill and the final views; a complete
 `signoff run` in both modes; IR drop; DRC and LVS; RTL freeze; the 1.10 GHz ECO. The items
 that a full sign-off run would fail are listed in `signoff/pending`. The synthesized size
 is 31% above the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The

@@ -61,8 +61,9 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
+| `make cts`, `make grt` | Clock tree and global route on the placement (detailed route, fill and final are written and not yet run) |
 | `make -f tb/bench.mk all` | Every run of the top-level testbench, with its wall time |
 | `make -C model/murphi model` | The two Murphi models and their broken variants (about five minutes; outside CI) |
 | `python3 model/test_model.py` | The Python reference model's self-test |

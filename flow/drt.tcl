@@ -10,7 +10,8 @@ set_thread_count 8
 if {![grt::have_routes]} { error "6_grt.odb holds no global route" }
 
 # Route M2 to M7; M1 only for pin access, as in global route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
   -output_drc $report_dir/7_drt_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Antennas: the kit's technology LEF has no antenna rules, so the check must find nothing

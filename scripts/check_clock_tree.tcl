@@ -58,7 +58,7 @@ read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraint
 set_wire_estimates
 set_wire_rc -clock -layer M5
 
-# Parasitics: extracted once routed, estimated before
+# Parasitics: extracted once routed, else from the global route or the placement
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -74,6 +74,9 @@ if {$routed} {
   read_spef $spef
   file delete $spef
   puts "parasitics: extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  puts "parasitics: global route estimate"
 } else {
   estimate_parasitics -placement
   puts "parasitics: placement estimate, clock wires on M5"

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist, parasitics and GDS
 
 source flow/config.tcl
-open_views ss
+open_views {ss ff}
 read_db $flow_dir/8_fill.odb
 set block [ord::get_db_block]
 global_connect
@@ -23,6 +23,21 @@ write_verilog $flow_dir/6_final.v -remove_cells $physical
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
+
+# Timing in functional mode as sign-off reads it (scan_en held at 0); the SPEF is read for each corner, after the
+# SDC's loads
+set ::clock_tree_built 1
+read_sdc $func_sdc
+foreach corner {ss ff} { read_spef -corner $corner $flow_dir/6_final.spef }
+set summary [open $report_dir/6_final_summary.txt w]
+puts $summary [format "setup WNS at SS: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup TNS at SS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold WNS at FF: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "hold TNS at FF: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $summary
+report_checks -path_delay max -group_path_count 10 -format end > $report_dir/6_final_worst.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/6_final_worst.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/6_final_paths.txt
 
 # GDS: the DEF merged with the cells' layouts; the fakeram macros have none and stay empty
 set util_dir [file normalize $platform/../../util]

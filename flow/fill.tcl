@@ -4,8 +4,11 @@ source flow/config.tcl
 open_views ss
 read_db $flow_dir/7_drt.odb
 
-# Plain fillers only: decap cells placed after routing can break spacing to the wires
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Plain fillers only, of every threshold flavour, since a gap takes the flavour of its neighbours.
+# Decap cells placed after routing can break spacing to the wires.
+set fillers {}
+foreach tag $vt_tags { lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 report_design_area

@@ -264,10 +264,11 @@ foreach inst [$block getInsts] {
 set summary [open $report_dir/5_cts_summary.txt w]
 puts $summary [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "clock gates after cloning: %d" $gates]
-puts $summary [format "setup WNS at SS: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "setup TNS at SS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold WNS at FF: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $summary [format "hold TNS at FF: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach {label corner side} {setup ss max hold ss min setup ff max hold ff min} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%s WNS at %s: %.1f ps, TNS %.1f ps" $label [string toupper $corner] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
 close $summary
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/5_cts_worst.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/5_cts_worst.txt

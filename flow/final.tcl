@@ -30,10 +30,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/6_final.spef }
 set summary [open $report_dir/6_final_summary.txt w]
-puts $summary [format "setup WNS at SS: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "setup TNS at SS: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold WNS at FF: %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $summary [format "hold TNS at FF: %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach {label corner side} {setup ss max hold ss min setup ff max hold ff min} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%s WNS at %s: %.1f ps, TNS %.1f ps" $label [string toupper $corner] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
 close $summary
 report_checks -path_delay max -group_path_count 10 -format end > $report_dir/6_final_worst.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/6_final_worst.txt

@@ -28,21 +28,22 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; exit 1; }
 	cat $(FLOW_DIR)/reports/6_grt_summary.txt
 
-# Detailed route, about an hour on 8 threads
-$(FLOW_DIR)/7_drt.hash: flow/drt.tcl flow/config.tcl $(FLOW_DIR)/6_grt.odb FORCE
+# Detailed route on 8 threads (30 minutes at 78,000 cells), and the routed parasitics
+$(FLOW_DIR)/7_drt.hash: flow/drt.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/6_grt.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 	$(OPENROAD) flow/drt.tcl > $(LOGS)/7_drt.log 2>&1 || { tail -20 $(LOGS)/7_drt.log; exit 1; }
 	cat $(FLOW_DIR)/reports/7_drt_summary.txt
 
-# Filler cells
-$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_DIR)/7_drt.odb FORCE
+# Threshold swaps on the routed parasitics, and filler cells
+$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/8_fill.odb: $(FLOW_DIR)/8_fill.hash
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/8_fill.log 2>&1 || { tail -20 $(LOGS)/8_fill.log; exit 1; }
+	cat $(FLOW_DIR)/reports/8_fill_summary.txt
 
 # Final database, DEF, netlist, SPEF and GDS, under the names that the sign-off configuration reads
-$(FLOW_DIR)/6_final.hash: flow/final.tcl flow/config.tcl $(FLOW_DIR)/8_fill.odb FORCE
+$(FLOW_DIR)/6_final.hash: flow/final.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/8_fill.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.hash
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

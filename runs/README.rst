@@ -16,6 +16,8 @@ place-one-engine-2  place    72,268    -1.3       -4.8       n/a    n/a      n/a
 ci-clean-clone      place    72,268    -1.3       -4.8       n/a    n/a      n/a   core 51,946  `placement-repair.rst`
 cts-first           cts      77,482    -41.7      -14,877    +4.7   n/a      n/a   core 51,946  `clock-tree.rst`
 grt-first           grt      77,526    -117.7     -23,189    n/a    0        n/a   core 51,946  `clock-tree.rst`
+full-pass-drt       drt      77,878    -78.1      -15,600    -36.2  0        1     core 51,946  `first-full-pass.rst`
+full-pass-final     final    77,878    -16.1      -435       -34.5  0        1     core 51,946  `first-full-pass.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -37,7 +39,7 @@ File                              Content
 
 ``ci-clean-clone`` is ``make ci`` in a fresh clone with an empty build folder: the placement
 repeated the figures of ``place-one-engine-2`` exactly. Hold is the worst hold slack at FF.
-The clock tree run and its excerpts are in ``cts/``. The first global route has 0 overflow at 21.7% usage (``grt/congestion.txt``). Its WNS is
-before post-route repair, which was still running when this was written. No congestion
-picture is committed yet. Routing and the sign-off run have not
-been made.
+The clock tree run and its excerpts are in ``cts/``. The first global route has 0 overflow at 21.7% usage (``grt/congestion.txt``,
+``grt/congestion.png``); its WNS is before post-route repair. The first pass to GDS is in
+``first-full-pass.rst`` and ``final/``. Its timing is from the extracted layout; the
+sign-off run has not been made. 

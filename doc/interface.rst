@@ -27,11 +27,12 @@ Every flip-flop resets synchronously. A reset must stay low for its minimum leng
 ============== =================== ============================================================
 Reset          Minimum low time    What it must clear
 ============== =================== ============================================================
-``rst_n``      16 ``clk`` cycles   The registered reset flag (1 cycle), the gated registers
-                                   behind each clock gate (1 cycle after the flag), the five
-                                   pipeline stages and the pending queue, and the register
-                                   interface's view of the core reset (two ``lite_clk``
-                                   cycles, so four ``clk`` cycles). 16 leaves margin.
+``rst_n``      16 ``clk`` cycles   The port handshake registers and the registered reset flag
+                                   (1 cycle), every other ``clk`` register, gated or not, from
+                                   the flag (1 cycle after it), and the register interface's
+                                   view of the core reset (two ``lite_clk`` cycles, so four
+                                   ``clk`` cycles). The longest of these is 4 cycles, so 16
+                                   leaves 12 cycles of margin.
 ``lite_rst_n`` 8 ``lite_clk``      The register-interface channel logic (1 cycle), its
                cycles              registered reset flag (1 cycle), and the core side of the
                                    request/acknowledge handshake, which must see the request
@@ -53,6 +54,16 @@ What each reset does on its own:
   serving the packet pipeline. A register access that the core side had already taken
   completes inside the core, and its answer is dropped.
 - Both resets together do both.
+
+The ``rst_n`` port drives only the port handshake registers (``req_ready``, ``rsp_valid``,
+``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready``),
+the register interface and a registered reset flag. Every other ``clk`` register resets from
+the flag, so it clears one cycle after the handshake registers at the start of a reset and is
+held one cycle longer at its end. At the first edge that sees ``rst_n`` high the handshake
+registers take their next values from state that is already cleared, so they stay 0. A
+transfer that the port takes at the first edge that sees ``rst_n`` low is dropped at the next
+edge. Every synchronous reset clears a register in one edge, so the pipeline stages and the
+pending queue need no cycles of their own.
 
 After ``rst_n`` rises the block is disabled, so ``req_ready`` stays 0 until software sets the
 enable bit. Once both resets are high, a write offered in the first ``lite_clk`` cycle is

@@ -474,17 +474,25 @@ Resets
 
 Both resets are synchronous and active low, and every flop resets on the reset of its unit.
 The ASAP7 scan flops have no reset pin, so the reset is part of each flop's data logic. A
-registered flag in the top (``rst_active``) is 1 from the second cycle of ``rst_n`` and opens
-every clock gate of the ``clk`` domain, so the flops behind a closed gate also reset.
-``vi_lite`` has no clock gate and no flag of its own. It samples ``rst_n`` directly at each
-``lite_clk`` edge, since the two clocks form one synchronous pair. From the first edge that sees
-``rst_n`` low it holds its ready signals at 0 and answers an open transfer with SLVERR.
+registered flag in the top (``rst_active``) is 1 from the second cycle of ``rst_n`` to the first
+cycle after it rises. Every ``clk`` flop resets from this flag, except the port handshake flops
+whose value the interface fixes while ``rst_n`` is low: ``req_ready`` and ``rsp_valid`` in
+``vi_req_pipe``, and ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``
+and ``m_axi_bready`` in ``vi_axi_m``. These few flops keep ``rst_n``. The port arrives 40% of the
+period into the cycle, and its buffer tree to about 12,600 flops made every setup miss of the
+first routed pass at SS, so the flag keeps the port off the register paths. The flag also opens
+every clock gate of the ``clk`` domain, so the flops behind a closed gate reset at the same edge
+as the others. ``vi_lite`` has no clock gate and no flag of its own. It samples ``rst_n``
+directly at each ``lite_clk`` edge, since the two clocks form one synchronous pair. From the
+first edge that sees ``rst_n`` low it holds its ready signals at 0 and answers an open transfer
+with SLVERR.
 
 The minimum length of each reset, and what it must clear, are in *Visalia-ICC interface*,
-section "Clocks and resets". The length of ``rst_n`` follows from the chain of one cycle for the
-flag, one more for the gated flops, the five stages and the queue, and the two ``lite_clk``
-cycles that ``vi_lite`` needs to see the core in reset. The length of ``lite_rst_n`` follows from
-its channel logic, its own flag and the handshake, whose core side must see the request fall.
+section "Clocks and resets". The length of ``rst_n`` follows from one cycle for the handshake
+flops and the flag, one more for every other ``clk`` flop, and the two ``lite_clk`` cycles that
+``vi_lite`` needs to see the core in reset. That is 4 ``clk`` cycles, and 16 leaves 12 of
+margin. The length of ``lite_rst_n`` follows from its channel logic, its own flag and the
+handshake, whose core side must see the request fall.
 The same section says what each reset does alone and what the ports show while it is low.
 
 Modes and scan

@@ -5,7 +5,6 @@
 // are read in the start cycle only.
 module vi_aes (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         rst_active,
   input  logic         scan_en,
   input  logic [127:0] key,
@@ -39,7 +38,7 @@ module vi_aes (
   assign cycle_next = busy ? cycle + 5'd1 : 5'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       busy <= 1'b0;
       cycle <= '0;
       done <= 1'b0;
@@ -71,7 +70,7 @@ module vi_aes (
   // Stage 3 skips MixColumns in cycle 1 (lane 2's initial AddRoundKey) and in cycles 29
   // and 30 (last round of lanes 0 and 1).
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       mix_bypass <= 1'b0;
       key_update <= 1'b0;
       hold_lane0 <= 1'b0;
@@ -100,7 +99,7 @@ module vi_aes (
 
   vi_aes_key u_key (
     .clk            (gated_clk),
-    .rst_n          (rst_n),
+    .rst_active     (rst_active),
     .load           (!busy),
     .update         (key_update),
     .round_constant (round_constant),
@@ -111,7 +110,7 @@ module vi_aes (
 
   vi_aes_round u_round (
     .clk        (gated_clk),
-    .rst_n      (rst_n),
+    .rst_active (rst_active),
     .load       (!busy),
     .mix_bypass (mix_bypass),
     .hold_lane0 (hold_lane0),

@@ -7,7 +7,7 @@
 // passed on from the XOR and stored at the end of that cycle.
 module vi_aes_key (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_active,
   input  logic         load,
   input  logic         update,
   input  logic [7:0]   round_constant,
@@ -58,7 +58,7 @@ module vi_aes_key (
 
   // Key registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       middle <= '0;
       sub_word <= '0;
       stored_key <= '0;

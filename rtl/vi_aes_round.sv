@@ -6,7 +6,7 @@
 // three are in flight from the first busy cycle.
 module vi_aes_round (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_active,
   input  logic         load,
   input  logic         mix_bypass,
   input  logic         hold_lane0,
@@ -93,7 +93,7 @@ module vi_aes_round (
 
   // Ring registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       state <= '0;
       middle <= '0;
       substituted <= '0;

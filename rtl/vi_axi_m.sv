@@ -3,6 +3,7 @@
 module vi_axi_m (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_active,
 
   // Read requests
   input  logic         rd_req_valid,
@@ -165,22 +166,28 @@ module vi_axi_m (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr <= '0;
-      m_axi_arlen <= '0;
     end else begin
       if (read_accept) begin
         m_axi_arvalid <= 1'b1;
-        m_axi_araddr <= rd_req_addr;
-        m_axi_arlen <= {7'd0, rd_req_two};
       end else if (m_axi_arready) begin
         m_axi_arvalid <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_active) begin
+      m_axi_araddr <= '0;
+      m_axi_arlen <= '0;
+    end else if (read_accept) begin
+      m_axi_araddr <= rd_req_addr;
+      m_axi_arlen <= {7'd0, rd_req_two};
+    end
+  end
+
   // Open read queue
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       for (int i = 0; i < DEPTH; i++) begin
         read_kind[i] <= '0;
         read_two[i] <= 1'b0;
@@ -209,7 +216,7 @@ module vi_axi_m (
 
   // Read beat register; the fields are loaded in every cycle and used only with rd_beat_valid
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       rd_beat_valid <= 1'b0;
       rd_beat_kind <= '0;
       rd_beat_index <= 1'b0;
@@ -239,27 +246,32 @@ module vi_axi_m (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_awvalid <= 1'b0;
-      m_axi_awaddr <= '0;
-      m_axi_awlen <= '0;
     end else begin
       if (write_accept) begin
         m_axi_awvalid <= 1'b1;
-        m_axi_awaddr <= wr_req_addr;
-        m_axi_awlen <= {7'd0, wr_req_two};
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_active) begin
+      m_axi_awaddr <= '0;
+      m_axi_awlen <= '0;
+    end else if (write_accept) begin
+      m_axi_awaddr <= wr_req_addr;
+      m_axi_awlen <= {7'd0, wr_req_two};
+    end
+  end
+
   // Write data stream; a beat is loaded only into an empty register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       data_left <= '0;
       data_kind <= '0;
       data_index <= 1'b0;
       data_strb <= '0;
-      m_axi_wvalid <= 1'b0;
       m_axi_wdata <= '0;
       m_axi_wstrb <= '0;
       m_axi_wlast <= 1'b0;
@@ -274,19 +286,26 @@ module vi_axi_m (
         data_index <= 1'b1;
       end
       if (wd_take) begin
-        m_axi_wvalid <= 1'b1;
         m_axi_wdata <= wd_data;
         m_axi_wstrb <= data_strb;
         m_axi_wlast <= data_left == 2'd1;
-      end else if (m_axi_wready) begin
-        m_axi_wvalid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+    end else if (wd_take) begin
+      m_axi_wvalid <= 1'b1;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= 1'b0;
     end
   end
 
   // Open write queue
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       for (int i = 0; i < DEPTH; i++) begin
         write_kind[i] <= '0;
         write_addr[i] <= '0;
@@ -311,7 +330,7 @@ module vi_axi_m (
 
   // Write response register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       wr_resp_valid <= 1'b0;
       wr_resp_kind <= '0;
       wr_resp_error <= 1'b0;
@@ -326,7 +345,7 @@ module vi_axi_m (
 
   // Ordering checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_active) begin
       if (read_accept) begin
         for (int i = 0; i < DEPTH; i++) begin
           if ({1'b0, 2'(i) - write_head} < write_count) begin

@@ -2,7 +2,6 @@
 
 module vi_ctr_cache (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         rst_active,
   input  logic         scan_en,
 
@@ -190,7 +189,7 @@ module vi_ctr_cache (
   assign alloc_retry = search_c && (search_kind == SEARCH_ALLOC) && !found;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       search_a <= 1'b0;
       search_b <= 1'b0;
       search_c <= 1'b0;
@@ -262,7 +261,7 @@ module vi_ctr_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       hand <= '0;
     end else if (invalidate) begin
       hand <= '0;
@@ -273,7 +272,7 @@ module vi_ctr_cache (
 
   // Valid and dirty bits of one slot
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       info_valid <= 1'b0;
       info_dirty <= 1'b0;
     end else begin
@@ -284,7 +283,7 @@ module vi_ctr_cache (
 
   // Tag updates, registered first; one child count changes at a time
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       update_op <= TAG_NONE;
       update_slot <= '0;
       update_level <= '0;
@@ -301,7 +300,7 @@ module vi_ctr_cache (
                                                     tag_counts[update_slot] - 4'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       tag_valid <= '0;
       tag_dirty <= '0;
       tag_ref <= '0;
@@ -355,7 +354,7 @@ module vi_ctr_cache (
 
   // Macro control, registered one cycle after the request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
       sram_new <= 1'b0;
@@ -411,7 +410,7 @@ module vi_ctr_cache (
   );
 
   always_ff @(posedge node_clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       node <= '0;
     end else if (read_b) begin
       node <= {sram_high_rdata, sram_low_rdata};
@@ -433,7 +432,7 @@ module vi_ctr_cache (
 
   // Selected counter
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       counter_value <= '0;
     end else begin
       counter_value <= node[56*counter_select +: 56];
@@ -442,7 +441,7 @@ module vi_ctr_cache (
 
   // Invariant: every cached node's parent is cached or is the root
   always_ff @(posedge clk) begin
-    if (rst_n && !invalidate) begin
+    if (!rst_active && !invalidate) begin
       if (lookup_done) begin
         assert ((vector_q & (vector_q - 64'd1)) == 64'd0)
           else $error("node cached twice");

@@ -2,7 +2,7 @@
 
 module vi_data (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_active,
 
   // S2 bank access of one group
   input  logic [1:0]   bank_enable,
@@ -31,7 +31,7 @@ module vi_data (
 
   // Group read at S2
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       read_group <= 1'b0;
     end else begin
       read_group <= bank_enable[1];
@@ -40,7 +40,7 @@ module vi_data (
 
   // Line register, one quarter from each bank pair
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       line <= '0;
     end else begin
       for (int quarter = 0; quarter < 4; quarter++) begin

@@ -5,7 +5,6 @@
 // product by x^32 and adds the product with the low 32 bits (Horner order on the digits).
 module vi_ghash64 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        rst_active,
   input  logic        scan_en,
   input  logic [63:0] hash_key,
@@ -39,7 +38,7 @@ module vi_ghash64 (
 
   // Control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       second <= 1'b0;
     end else begin
       second <= take;
@@ -90,7 +89,7 @@ module vi_ghash64 (
 
   // Accumulator and operand
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       accumulator <= '0;
       operand <= '0;
     end else begin

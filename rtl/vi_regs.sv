@@ -2,7 +2,6 @@
 
 module vi_regs (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         rst_active,
   input  logic         scan_en,
 
@@ -268,13 +267,6 @@ module vi_regs (
 
   assign discard_clear = control_commit && control_turn_off && control_discard;
 
-  // Clear of the gated registers
-  // The reset flag opens every gate in the first cycle after rst_n rises. The gated words and the error
-  // log have no hold path, so they clear on the flag as well and keep their reset value in that cycle.
-  logic clear;
-
-  assign clear = !rst_n || rst_active;
-
   // Control and interrupt clock gate
   logic control_clk;
 
@@ -287,7 +279,7 @@ module vi_regs (
 
   // Enable and flush state
   always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       enabled <= 1'b0;
       hold <= 1'b0;
       flush_running <= 1'b0;
@@ -318,7 +310,7 @@ module vi_regs (
 
   // Interrupt status and enable
   always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       irq_status <= 2'b00;
       irq_enable <= 2'b00;
     end else begin
@@ -346,7 +338,7 @@ module vi_regs (
   );
 
   always_ff @(posedge error_clk) begin
-    if (clear) begin
+    if (rst_active) begin
       error_count <= 32'h0;
       error_last_kind <= 3'h0;
       error_logged <= 1'b0;
@@ -398,7 +390,7 @@ module vi_regs (
     );
 
     always_ff @(posedge word_clk) begin
-      if (clear || word_clear) begin
+      if (rst_active || word_clear) begin
         value <= 32'h0;
       end else begin
         value <= word_next & WORD_MASK[(WORDS-1-w)*32 +: 32];
@@ -421,7 +413,7 @@ module vi_regs (
 
   // Handshake to the register channels
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       lack <= 1'b0;
       lerr <= 1'b0;
       lrdata <= 32'h0;
@@ -438,7 +430,7 @@ module vi_regs (
   // A disable is accepted while the pipeline or the sequencer may still be busy, so the invalidate waits
   // for both to be idle, and enable stays low until it has been issued.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       flush_start <= 1'b0;
       invalidate <= 1'b0;
       invalidate_pending <= 1'b0;

@@ -222,7 +222,7 @@ module vi_req_pipe (
 
   // S0 request register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       s0_kind <= KIND_NONE;
       s0_update <= 1'b0;
       s0_id <= '0;
@@ -268,7 +268,7 @@ module vi_req_pipe (
 
   // S1: tag read, same-ID and busy-way precompute
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       s1_kind <= KIND_NONE;
       s1_update <= 1'b0;
       s1_id <= '0;
@@ -322,7 +322,7 @@ module vi_req_pipe (
   // Tag array
   vi_tag u_tag (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_active     (rst_active),
     .access_set     (s0_id[6:0]),
     .access_read    ((s0_kind == KIND_REQUEST) || (s0_kind == KIND_PROBE) || (s0_kind == KIND_READ_SLOT)),
     .access_install (s0_kind == KIND_INSTALL),
@@ -374,7 +374,7 @@ module vi_req_pipe (
   // Data store
   vi_data u_data (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_active  (rst_active),
     .bank_enable (bank_enable),
     .bank_write  (bank_write),
     .bank_row    (bank_row),
@@ -411,7 +411,7 @@ module vi_req_pipe (
     logic [511:0] entry_data;
 
     always_ff @(posedge entry_clk[entry]) begin
-      if (!rst_n) begin
+      if (rst_active) begin
         entry_data <= '0;
       end else begin
         entry_data <= s1_data;
@@ -422,7 +422,7 @@ module vi_req_pipe (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       queue_valid <= '0;
       queue_id <= '0;
       queue_update <= '0;
@@ -446,7 +446,7 @@ module vi_req_pipe (
 
   // Operation state, set at the probe's own S2
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       op_active <= 1'b0;
       op_set <= '0;
       op_way <= '0;
@@ -467,7 +467,7 @@ module vi_req_pipe (
 
   // S2 register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       s2_rsp_valid <= 1'b0;
       s2_rsp_status <= '0;
       s2_rsp_data <= 1'b0;
@@ -492,7 +492,7 @@ module vi_req_pipe (
 
   // S3 register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       s3_rsp_valid <= 1'b0;
       s3_rsp_status <= '0;
       s3_rsp_data <= 1'b0;
@@ -519,11 +519,17 @@ module vi_req_pipe (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= s3_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_active) begin
       rsp_id <= '0;
       rsp_status <= '0;
       rsp_data <= '0;
     end else begin
-      rsp_valid <= s3_rsp_valid;
       rsp_id <= s3_id;
       rsp_status <= s3_rsp_status;
       rsp_data <= line & {512{s3_rsp_data}};

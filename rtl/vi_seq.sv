@@ -479,7 +479,7 @@ module vi_seq #(
 
   // Main state machine
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       state <= S_IDLE;
       op_update_q <= 1'b0;
       op_id_q <= '0;
@@ -1156,7 +1156,7 @@ module vi_seq #(
   assign counter_settled = counter_age == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       group_ones <= '0;
       group_zero <= '0;
       counter_plus <= '0;
@@ -1179,7 +1179,7 @@ module vi_seq #(
 
   // Flags of the current read and node write
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       read_error <= 1'b0;
       node_write_error <= 1'b0;
     end else begin
@@ -1227,7 +1227,7 @@ module vi_seq #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       error_pending <= 1'b0;
       error_kind_q <= '0;
       error_addr_q <= '0;
@@ -1370,7 +1370,6 @@ module vi_seq #(
 
   vi_ctr_cache u_ctr_cache (
     .clk               (clk),
-    .rst_n             (rst_n),
     .rst_active        (rst_active),
     .scan_en           (scan_en),
     .lookup_start      (lookup_start),
@@ -1470,7 +1469,7 @@ module vi_seq #(
   assign addr_busy = addr_stepping || addr_adding || addr_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       addr_stepping <= 1'b0;
       addr_adding <= 1'b0;
       addr_write <= 1'b0;
@@ -1544,7 +1543,7 @@ module vi_seq #(
     .AES_ENGINES (AES_ENGINES)
   ) u_crypto (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_active    (rst_active),
     .job_start     (job_start),
     .job_node      (job_node),
     .job_addr      (job_addr),
@@ -1566,7 +1565,6 @@ module vi_seq #(
       if (e < AES_ENGINES) begin : present
         vi_aes u_aes (
           .clk         (clk),
-          .rst_n       (rst_n),
           .rst_active  (rst_active),
           .scan_en     (scan_en),
           .key         (aes_key),
@@ -1600,7 +1598,7 @@ module vi_seq #(
   assign ghash_word_valid = hash_state == H_WORDS;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       hash_state <= H_IDLE;
       hash_source_q <= '0;
       hash_count <= '0;
@@ -1647,7 +1645,6 @@ module vi_seq #(
 
   vi_ghash64 u_ghash (
     .clk        (clk),
-    .rst_n      (rst_n),
     .rst_active (rst_active),
     .scan_en    (scan_en),
     .hash_key   (hash_key),
@@ -1676,7 +1673,7 @@ module vi_seq #(
   );
 
   always_ff @(posedge line_clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       line <= '0;
     end else if (rd_beat_valid && (rd_beat_kind == KIND_CONTEXT)) begin
       if (rd_beat_index) begin
@@ -1699,7 +1696,7 @@ module vi_seq #(
 
   // MAC read from its lane
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       mac_read <= '0;
     end else if (rd_beat_valid && (rd_beat_kind == KIND_MAC)) begin
       mac_read <= rd_beat_data[64*op_mac_addr[4:3] +: 64];
@@ -1762,6 +1759,7 @@ module vi_seq #(
   vi_axi_m u_axi_m (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_active    (rst_active),
     .rd_req_valid  (rd_req_valid),
     .rd_req_ready  (rd_req_ready),
     .rd_req_addr   (rd_req_addr),
@@ -1820,7 +1818,7 @@ module vi_seq #(
 
   // Ordering checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_active) begin
       if (op_start) begin
         assert (state == S_IDLE)
           else $error("operation started while the sequencer is busy");

@@ -4,7 +4,7 @@ module vi_seq_crypto #(
   parameter int AES_ENGINES = 2
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_active,
 
   // Job: four keystream blocks and a context mask, or a node mask alone
   input  logic         job_start,
@@ -56,7 +56,7 @@ module vi_seq_crypto #(
 
   // Job parameters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       node_job <= 1'b0;
       addr <= '0;
       counter <= '0;
@@ -84,7 +84,7 @@ module vi_seq_crypto #(
       assign mask = engine_out[575:512];
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (rst_active) begin
           state <= IDLE;
           pending_0 <= 1'b0;
           pending_1 <= 1'b0;
@@ -131,7 +131,7 @@ module vi_seq_crypto #(
       assign mask = engine_out[191:128];
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (rst_active) begin
           state <= IDLE;
           keystream_low <= '0;
         end else begin
@@ -173,7 +173,7 @@ module vi_seq_crypto #(
 
   // Jobs are started only between jobs
   always_ff @(posedge clk) begin
-    if (rst_n && job_start) begin
+    if (!rst_active && job_start) begin
       assert ((state == IDLE) || (state == DONE))
         else $error("AES job started while one is running");
     end

@@ -2,7 +2,7 @@
 
 module vi_tag (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_active,
 
   // S1 access, from the S0 register
   input  logic [6:0]  access_set,
@@ -78,7 +78,7 @@ module vi_tag (
   // Only the operation's own install writes a tag row, so the row read by
   // its probe stays current until then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       saved_row <= '0;
     end else if (save_row) begin
       saved_row <= tag_row;
@@ -87,7 +87,7 @@ module vi_tag (
 
   // Valid and dirty bits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       valid_bits <= '0;
       dirty_bits <= '0;
     end else if (invalidate) begin
@@ -101,7 +101,7 @@ module vi_tag (
 
   // Tree-PLRU bits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       plru_bits <= '0;
     end else if (state_write) begin
       plru_bits[compare_set] <= next_plru;
@@ -112,7 +112,7 @@ module vi_tag (
   // The slot in S2 writes its set at the same edge, so its written row is
   // kept and replaces the flop read when the sets are equal.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       read_valid <= '0;
       read_dirty <= '0;
       read_plru <= '0;
@@ -190,7 +190,7 @@ module vi_tag (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       dirty_any <= 1'b0;
       dirty_slot <= '0;
     end else begin

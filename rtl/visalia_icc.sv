@@ -90,7 +90,8 @@ module visalia_icc #(
   output logic         irq
 );
 
-  // Registered reset flags
+  // Registered reset flag
+  // It resets every register but the port handshake flops, to keep the reset port off the register paths.
   logic rst_active;
 
   always_ff @(posedge clk) begin
@@ -300,7 +301,6 @@ module visalia_icc #(
   // Register file on the core clock
   vi_regs u_regs (
     .clk           (clk),
-    .rst_n         (rst_n),
     .rst_active    (rst_active),
     .scan_en       (scan_en),
     .lreq          (lreq),

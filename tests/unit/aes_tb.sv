@@ -50,7 +50,6 @@ module aes_tb;
 
   vi_aes dut (
     .clk         (clk),
-    .rst_n       (rst_n),
     .rst_active  (rst_active),
     .scan_en     (1'b0),
     .key         (key),
@@ -259,7 +258,7 @@ module aes_tb;
     @(posedge clk);
     #1;
 
-    // Reset in mid-pass, then a pass in the first cycle after reset
+    // Reset in mid-pass, then a pass in the first cycle after the flag falls
     $display("reset in mid-pass");
     @(posedge clk);
     #1;
@@ -276,6 +275,12 @@ module aes_tb;
     #1;
     check("reset clears the outputs", blocks_out[255:0] == '0 && !done && ready);
     rst_n = 1'b1;
+    start = 1'b1;
+    start_lanes = 3'b111;
+    @(posedge clk);
+    #1;
+    start = 1'b0;
+    check("start ignored while the flag is set", ready && !done);
     random_key = {$urandom, $urandom, $urandom, $urandom};
     random_blocks = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     run_pass(random_key, 3'b111, random_blocks, "after reset");

@@ -31,7 +31,6 @@ module ghash_tb;
 
   vi_ghash64 dut (
     .clk        (clk),
-    .rst_n      (rst_n),
     .rst_active (rst_active),
     .scan_en    (1'b0),
     .hash_key   (hash_key),
@@ -180,26 +179,22 @@ module ghash_tb;
     clear = 1'b0;
     check("clear while busy not taken", ready && digest == gf64_mul(held ^ word, hash_key));
 
-    // Reset while idle: the gate opens only through rst_active, so the digest clears at the
-    // second reset edge
+    // Reset while idle: one rst_n cycle sets the flag, which opens the gate and clears the
+    // digest at the next edge
     $display("reset while idle");
     check("digest not zero before reset", digest != '0);
     rst_n = 1'b0;
     @(posedge clk);
     #1;
     rst_n = 1'b1;
+    check("first reset edge leaves the gated digest", digest != '0);
     @(posedge clk);
     #1;
-    check("one reset cycle leaves the gated digest", digest != '0);
-    rst_n = 1'b0;
-    repeat (2) @(posedge clk);
-    #1;
-    rst_n = 1'b1;
-    check("two reset cycles clear the digest", digest == '0 && ready);
+    check("one reset cycle clears the digest at the flag", digest == '0 && ready);
     @(posedge clk);
     #1;
 
-    // Reset in mid-word, then a hash in the first cycle after reset
+    // Reset in mid-word, then a hash in the first cycle after the flag falls
     $display("reset in mid-word");
     word_valid = 1'b1;
     @(posedge clk);
@@ -210,6 +205,12 @@ module ghash_tb;
     #1;
     check("reset clears the digest", digest == '0 && ready);
     rst_n = 1'b1;
+    word_valid = 1'b1;
+    word = {$urandom, $urandom};
+    @(posedge clk);
+    #1;
+    word_valid = 1'b0;
+    check("word ignored while the flag is set", digest == '0 && ready);
     key = {$urandom, $urandom};
     for (int i = 0; i < 8; i++) words[i] = {$urandom, $urandom};
     run_hash(key, words, 8, 0, 1'b1, "after reset");

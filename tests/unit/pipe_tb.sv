@@ -12,6 +12,7 @@ module pipe_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         rst_active = 1'b1;
   logic         enable = 1'b0;
   logic         hold = 1'b0;
   logic         invalidate = 1'b0;
@@ -55,10 +56,15 @@ module pipe_tb;
   logic         dirty_any;
   logic [8:0]   dirty_slot;
 
+  // Registered reset flag, as in the top
+  always @(posedge clk) begin
+    rst_active <= !rst_n;
+  end
+
   vi_req_pipe dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .rst_active      (!rst_n),
+    .rst_active      (rst_active),
     .scan_en         (1'b0),
     .enable          (enable),
     .hold            (hold),

@@ -200,7 +200,6 @@ module regs_tb;
 
   vi_regs u_regs (
     .clk           (clk),
-    .rst_n         (rst_n),
     .rst_active    (rst_active),
     .scan_en       (1'b0),
     .lreq          (lreq),
@@ -257,7 +256,7 @@ module regs_tb;
   int          flush_age = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       flush_busy <= 1'b0;
       flush_end <= 1'b0;
       flush_ok <= 1'b0;
@@ -350,7 +349,7 @@ module regs_tb;
   // Monitor: four-phase request and acknowledge between the units, seen on clk
   logic        lreq_last = 1'b0;
   logic        lack_last = 1'b0;
-  logic        rst_n_last = 1'b0;
+  logic        rst_active_last = 1'b1;
   logic [48:0] request_last = '0;
   logic [32:0] answer_last = '0;
 
@@ -365,7 +364,7 @@ module regs_tb;
       if (lack && !lack_last && !lreq_last) begin
         violation(handshake_violations, "lack raised without lreq");
       end
-      if (!lack && lack_last && lreq_last && rst_n_last) begin
+      if (!lack && lack_last && lreq_last && !rst_active_last) begin
         violation(handshake_violations, "lack dropped while lreq high");
       end
       if (lack && lack_last && {lerr, lrdata} != answer_last) begin
@@ -377,7 +376,7 @@ module regs_tb;
     end
     lreq_last <= lreq;
     lack_last <= lack;
-    rst_n_last <= rst_n;
+    rst_active_last <= rst_active;
     request_last <= {lwrite, laddr, lwdata, lwstrb};
     answer_last <= {lerr, lrdata};
   end

@@ -475,7 +475,7 @@ module vi_seq_tb;
   logic [8:0]   slot_response_slot;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       cmd_ready <= 1'b0;
       slot_rsp_valid <= 1'b0;
       slot_response_delay = 0;
@@ -561,7 +561,7 @@ module vi_seq_tb;
   bit           flush_result;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_active) begin
       for (int j = 0; j < 4; j++) begin
         root[j] <= '0;
       end

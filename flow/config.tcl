@@ -62,6 +62,7 @@ set pair_channel 15.12
 set central_channel 25.2
 set cache_clearance 25.0
 set cache_escape 8.0
+set cache_gap 4.32
 set macro_halo 0.54
 set min_edge_gap 15.0
 

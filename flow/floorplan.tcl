@@ -83,7 +83,7 @@ set top_row_y [expr {$core_height - $bank_height}]
 set bottom_row_y [expr {$top_row_y - $central_channel - $bank_height}]
 set store_east [expr {$west_strip + 2 * $pair_width}]
 set cache_front [expr {$core_width - $cache_width - $cache_clearance}]
-set cache_top [expr {2 * $cache_height}]
+set cache_top [expr {2 * $cache_height + $cache_gap}]
 
 # Check every channel against the core
 proc require {condition message} {
@@ -133,9 +133,10 @@ foreach quarter {0 1 2 3} {
 set tag_y [expr {$bottom_row_y + $bank_height + ($central_channel - $tag_height) / 2}]
 place_at [lindex $tags 0] $west_strip $tag_y MY
 
-# Counter cache stacked in the south-east corner, pins west
+# Counter cache stacked in the south-east corner, pins west. The gap between the two gives the pins at the
+# lower macro's north end room: stacked flush, one of them broke M4 spacing to the upper macro after routing.
 foreach cache $caches index {0 1} {
-  place_at $cache [expr {$core_width - $cache_width}] [expr {$index * $cache_height}] R0
+  place_at $cache [expr {$core_width - $cache_width}] [expr {$index * ($cache_height + $cache_gap)}] R0
 }
 
 # Soft placement blockage: the pin escape in front of the counter cache

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on a floorplan or placed database
+# Floorplan and scan targets on a floorplan, placed or final database
 
 source flow/config.tcl
 read_lef $tech_lef
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}]; continue }
   if {[string match SDFH* $name]} { set placed 1 }
-  if {[string match TAPCELL* $name]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
   set cell_area [expr {$cell_area + $area}]
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -129,6 +129,8 @@ foreach inst $caches {
   set cache_top [expr {max($cache_top, $y2)}]
 }
 check {[tcl::mathfunc::min {*}[lmap inst $caches { lindex [box $inst] 1 }]] < 0.05} "counter cache at the south edge"
+lassign [lsort -real -index 1 [lmap inst $caches { box $inst }]] lower upper
+check {[lindex $upper 1] - [lindex $lower 3] >= $cache_gap - 0.05} [format "counter-cache macros %.2f um apart >= %.2f um" [expr {[lindex $upper 1] - [lindex $lower 3]}] $cache_gap]
 foreach inst [concat $banks $tags] {
   lassign [box $inst] x1 y1 x2 y2
   check {$y1 >= $cache_top || $x2 <= $front - 25 + 0.01} "[$inst getName] clear of the 25 um in front of the counter cache"
@@ -181,7 +183,7 @@ if {$placed} {
   set slvt 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
   }

@@ -22,14 +22,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Via cut pitches that keep V6 and V8 arrays at the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: M5 straps over their M4 supply pins, joined to the M8 mesh
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 {*}[dict_args $macro_m5_strap]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
 check_power_grid -net VDD

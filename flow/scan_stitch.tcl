@@ -99,15 +99,21 @@ proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+    set net [odb::dbNet_create $::block [plain_name "[$inst getName]_$pin"]]
     $iterm connect $net
   }
   return $net
 }
 
+# A name without brackets for a new instance or net. A bus bit's brackets in a name made here are escaped in
+# the SPEF, and the timer then finds neither the cell nor its nets.
+proc plain_name {name} {
+  return [string map {[ _ ] ""} $name]
+}
+
 # A port buffer beside a scan port
 proc port_buffer {name} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] [plain_name $name]_buffer]
   set box [[$::block findBTerm $name] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -124,7 +130,7 @@ proc port_input_net {name} {
   }
   set buffer [port_buffer $name]
   [$buffer findITerm A] connect $net
-  set driven [odb::dbNet_create $::block ${name}_buffered]
+  set driven [odb::dbNet_create $::block [plain_name $name]_buffered]
   [$buffer findITerm Y] connect $driven
   return $driven
 }

@@ -168,7 +168,7 @@ NoC master (east edge)
 
 An AXI4 master with 256-bit data, 64-bit addresses and all five channels. Every transaction
 uses ID 0, burst INCR (``2'b01``) and size 32 bytes (``3'b101``). ``*_id`` inputs are
-ignored. The block accepts read data and write responses whenever it has a transaction open
+ignored, and so is ``m_axi_rlast``, because the block counts the beats of its own requests. The block accepts read data and write responses whenever it has a transaction open
 (``m_axi_rready`` and ``m_axi_bready`` may be held low only while nothing is open). Byte k of
 a beat is ``data[8k+7:8k]``, and the byte at the lowest address is byte 0 of the first beat.
 

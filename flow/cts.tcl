@@ -87,10 +87,12 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Clock gates after cloning: $gates"
 
-# Register trees of both clocks
+# Register trees of both clocks. Leaf clusters span at most 30 um: at 60 um, a leaf buffer of the line
+# register's gated tree reached its 8 registers over 37 x 40 um, and they read 75.6 ps of clock slew at TT
+# (limit 60) and arrived 54 ps after the register mean in the first routed run.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none -sink_clustering_levels 2 -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -apply_ndr none -sink_clustering_levels 2 -sink_clustering_size 30 -sink_clustering_max_diameter 30
 
 # Remove the tree builder's delay buffers and its buffers that drive a single tree buffer.
 # It pads the gate tree against the register tree with up to three buffers and overshoots, which set the

@@ -44,8 +44,9 @@ puts "After global route"
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew, capacitance and fanout, then the moved cells again
-repair_design
+# Slew, capacitance and fanout, then the moved cells again. The first routed run read 352 pins over the
+# 320 ps slew limit after extraction, up to 1.6 times what this estimate gave, so the repair aims 25% lower.
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

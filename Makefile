@@ -89,6 +89,7 @@ clean_flow:
 
 # Back-end stages and the project's own simulations, where written
 -include flow/back.mk
+-include flow/views.mk
 -include tests/test.mk
 
 # Test command of the README, run by CI on a clean checkout

@@ -1,9 +1,10 @@
 # Back end: clock tree, routing, fill, final database and GDS
 
-.PHONY: cts grt drt fill final check_clock_tree
+.PHONY: cts grt drt eco fill final check_clock_tree
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 drt: $(FLOW_DIR)/7_drt.odb
+eco: $(FLOW_DIR)/8_eco.odb
 fill: $(FLOW_DIR)/8_fill.odb
 final: $(FLOW_DIR)/6_final.gds
 
@@ -35,8 +36,15 @@ $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 	$(OPENROAD) flow/drt.tcl > $(LOGS)/7_drt.log 2>&1 || { tail -20 $(LOGS)/7_drt.log; exit 1; }
 	cat $(FLOW_DIR)/reports/7_drt_summary.txt
 
-# Threshold swaps on the routed parasitics, and filler cells
-$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
+# Slew and hold buffers on the routed parasitics, routed again, and the parasitics after them
+$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
+	cat $(FLOW_DIR)/reports/8_eco_summary.txt
+
+# Threshold swaps on the parasitics after the ECO, and filler cells
+$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/8_eco.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/8_fill.odb: $(FLOW_DIR)/8_fill.hash
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/8_fill.log 2>&1 || { tail -20 $(LOGS)/8_fill.log; exit 1; }
@@ -55,3 +63,47 @@ CLOCK_CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/7_d
 check_clock_tree: $(TT_LIBS)
 	test -n "$(CLOCK_CHECK_DB)"
 	CHECK_DB=$(CLOCK_CHECK_DB) $(OPENROAD) scripts/check_clock_tree.tcl
+
+# Floorplan and scan targets on the final database
+.PHONY: check_final scan_flush_final signoff
+check_final:
+	test -f $(FLOW_DIR)/6_final.odb
+	CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan flush of the final netlist
+scan_flush_final:
+	test -f $(FLOW_DIR)/6_final.v
+	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(FLOW_DIR)/6_final.v TEST_BUILD=build/tests_final
+
+# Sign-off: the layout to GDS, the project's own checks, then the sign-off command on every group in both modes.
+# Each step prints its result; the last line counts the steps that passed and failed.
+SIGNOFF_STEPS := check_final check_clock_tree scan_flush_final xprop signoff_run
+signoff: $(FLOW_DIR)/6_final.gds
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The sign-off command; its verdict is the last line of its output
+.PHONY: signoff_run
+signoff_run:
+	signoff run signoff/visalia_icc.toml | tee $(FLOW_DIR)/signoff.txt
+	tail -1 $(FLOW_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
+
+# Pictures for runs/: the final layout by unit, its cell density, and the global-route congestion
+PICTURE_DIR ?= $(FLOW_DIR)/pictures
+.PHONY: pictures
+pictures:
+	test -f $(FLOW_DIR)/6_final.odb -a -f $(FLOW_DIR)/6_grt.odb
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$(FLOW_DIR)/6_final.odb PICTURE_DUMP=$(PICTURE_DIR)/final_dump.txt $(OPENROAD) scripts/dump_layout.tcl \
+	  > $(PICTURE_DIR)/dump.log 2>&1 || { tail -5 $(PICTURE_DIR)/dump.log; exit 1; }
+	$$PYTHON_EXE scripts/layout_picture.py $(PICTURE_DIR)/final_dump.txt $(PICTURE_DIR)/layout.png
+	$$PYTHON_EXE scripts/layout_picture.py $(PICTURE_DIR)/final_dump.txt $(PICTURE_DIR)/density.png --density
+	PICTURE_DB=$(FLOW_DIR)/6_grt.odb PICTURE_DUMP=$(PICTURE_DIR)/congestion.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit scripts/congestion_heatmap.tcl > $(PICTURE_DIR)/congestion.log 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/congestion.log; exit 1; }
+	$$PYTHON_EXE scripts/congestion_picture.py $(PICTURE_DIR)/congestion.csv $(PICTURE_DIR)/congestion.png
+	ls -l $(PICTURE_DIR)/*.png

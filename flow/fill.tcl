@@ -1,15 +1,15 @@
-# Threshold swaps on the routed parasitics, then filler cells in every free site of the rows
+# Threshold swaps on the parasitics extracted after the ECO, then filler cells in every free site of the rows
 
 source flow/config.tcl
 open_views {ss ff}
-read_db $flow_dir/7_drt.odb
+read_db $flow_dir/8_eco.odb
 set block [ord::get_db_block]
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Routed parasitics, extracted by the detailed route stage, read for each corner after the SDC's loads
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/7_drt.spef }
+# Routed parasitics, extracted by the ECO stage, read for each corner after the SDC's loads
+foreach corner {ss ff} { read_spef -corner $corner $flow_dir/8_eco.spef }
 
 # Setup and hold slack at each corner
 proc report_slack {label} {

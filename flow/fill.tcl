@@ -23,12 +23,17 @@ report_slack "Routed"
 
 # Cells that drive a pin of the paths to the failing endpoints, with the setup slack at that pin:
 # {instance slack}, the database instance as key, since names hold brackets that patterns would read.
-# The pins are taken from the paths first: a slack query frees the paths.
+# The pins are taken from the paths first: a slack query frees the paths. A path starts at the clock
+# source, and its clock tree cells are left as built: on the first run at RTL freeze, hold swaps slowed
+# tree buffers that launch one path and so clock others late, which moved SS hold from +19.0 to -14.4 ps.
 proc path_cells {ends} {
   set pins {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] eq "output"} { lappend pins $pin }
+      if {[get_property $pin direction] ne "output"} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [$db_pin getNet] ne "NULL" && [[$db_pin getNet] getSigType] eq "CLOCK"} continue
+      lappend pins $pin
     }
   }
   set cells {}

@@ -552,10 +552,11 @@ standard cells and macros over the core area, 46% at RTL freeze, because the des
 its wiring. The core area is (cell area + 14,709 um2) / 0.46, and the width is the square root of
 the area divided by 1.6. The cell area counts each flop as its scan flop.
 
-``make floorplan`` sizes the core from the netlist. For the netlist of `Size`_ it found
-8,243.6 um2 of cells, 920.9 um2 more for the scan swap and 14,709.2 um2 of macros. It made the
-core 180.144 x 288.360 um and the die 184.464 x 292.680 um, with 46.0% utilization after the
-scan swap. These figures come from a run before RTL freeze.
+``make floorplan`` sizes the core from the netlist. For the netlist at RTL freeze (commit
+``6ad8f7b``) it found 8,271.1 um2 of cells, 920.9 um2 more for the scan swap (9,192.0 um2 of
+standard cells in all) and 14,709.2 um2 of macros. It made the core 180.252 x 288.630 um
+(52,026 um2) and the die 184.572 x 292.950 um (54,070 um2), with 45.9% utilization after the
+scan swap.
 
 .. code-block:: text
 
@@ -584,7 +585,9 @@ of the quarters beside them.
 
 Both counter-cache macros are stacked against the east edge at the south-east corner, with their
 pins facing west and at least 25 um clear in front of them, because 1,042 signal pins escape
-there. The stack is 93.6 um tall and takes 33.25 + 25 = 58.25 um of the width. The AES engines,
+there. A gap of 4.32 um between the two macros gives the pins at the north end of the lower one
+room to escape. The stack is 2 x 46.8 + 4.32 = 97.92 um tall and takes 33.25 + 25 = 58.25 um of
+the width. The AES engines,
 the hash and the sequencer sit in the south between the counter cache and the request logic. The
 context buffer and the NoC master sit east of the data store, beside the NoC pins.
 
@@ -601,32 +604,34 @@ West strip                              at least 15 um                          
 Pair channel                            at least 15 um                          15.12 um
 Central channel                         at least 25 um and the tag macro        25.2 um
 Clearance in front of the counter cache at least 25 um                          25.0 um
-Bottom pair-row above the south edge    at least 15 um                          95.16 um
-Logic east of the data store            at least 15 um wide                     68.02 um
-Counter cache below the north edge      at least 15 um                          194.76 um
+Bottom pair-row above the south edge    at least 15 um                          95.43 um
+Logic east of the data store            at least 15 um wide                     68.13 um
+Counter cache below the north edge      at least 15 um                          190.71 um
 ======================================= ======================================= ==========
 
 ``make place`` placed the same netlist with timing-driven global placement, repair in rounds
-and detailed placement. The figures below are from the run of commit ``939e3a4``, before RTL
-freeze (``runs/place/worst_paths.txt``). Timing is from placement estimates with an ideal
-clock, and the macros have typical views only, so the timing figures are estimates.
+and detailed placement. The figures below are from the run at RTL freeze (commit ``77c399b`` of
+the flow on the RTL of ``6ad8f7b``, ``build/flow/reports/4_place_summary.txt``). Timing is from
+placement estimates with an ideal clock, and the macros have typical views only, so the timing
+figures are estimates.
 
 =============================== =====================================================
 Figure                          Value
 =============================== =====================================================
-Core                            180.144 x 288.360 um
-Utilization after repair        47.5% (cells, taps and macros over the core)
-Standard cells                  72,268, of which 108 SLVT (0.1%)
-Setup WNS at SS                 -1.3 ps
-Setup TNS at SS                 -4.8 ps
+Core                            180.252 x 288.630 um
+Utilization after repair        47.1% (cells, taps and macros over the core)
+Standard cells                  71,648, of which 2 SLVT
+Setup WNS at SS                 +1.0 ps
+Setup TNS at SS                 0 ps
 =============================== =====================================================
 
-The repair buffers raise the 46.0% of the floorplan to 47.5%. Every endpoint that still misses
-is reached from ``rst_n``, which drives the synchronous reset of about 12,600 flip-flops after
-an input delay of 40% of the period. The named paths have margin: the S2 tag-to-bank path
-+156 ps, the hash loop +12.9 ps and the AES stages +68 ps (``runs/place/key_paths.txt``).
-Clock tree synthesis and routing have not been completed, so hold and the routed congestion
-are not known yet.
+The repair buffers raise the 45.9% of the floorplan to 47.1%. Before RTL freeze every
+endpoint that missed at placement was reached from ``rst_n``, which then drove the synchronous
+reset of about 12,600 flip-flops after an input delay of 40% of the period. Every register but
+the port handshake flops now resets from the registered flag (`Resets`_), and placement meets
+setup with two SLVT cells. On the placement of commit ``939e3a4`` the named paths had margin:
+the S2 tag-to-bank path +156 ps, the hash loop +12.9 ps and the AES stages +68 ps
+(``runs/place/key_paths.txt``).
 
 ============ ===================================================== ==========
 Edge         Ports                                                 Pins

@@ -18,6 +18,14 @@ cts-first           cts      77,482    -41.7      -14,877    +4.7   n/a      n/a
 grt-first           grt      77,526    -117.7     -23,189    n/a    0        n/a   core 51,946  `clock-tree.rst`
 full-pass-drt       drt      77,878    -78.1      -15,600    -36.2  0        1     core 51,946  `first-full-pass.rst`
 full-pass-final     final    77,878    -16.1      -435       -34.5  0        1     core 51,946  `first-full-pass.rst`
+signoff-first       signoff  77,878    -23.0      -1,053     -28.7  0        127   core 51,946  `signoff-first.rst`
+freeze-synth        synth    68,548    n/a        n/a        n/a    n/a      n/a   22,657       `freeze-pass.rst`
+freeze-place        place    71,648    +1.0       0          n/a    n/a      n/a   core 52,026  `freeze-pass.rst`
+freeze-cts          cts      76,713    -1.8       -8.9       +4.3   n/a      n/a   core 52,026  `freeze-pass.rst`
+freeze-grt          grt      77,224    -1.2       -1.3       +10.0  0        n/a   core 52,026  `freeze-pass.rst`
+freeze-drt          drt      77,224    -74.8      -2,297     -4.1   0        0     core 52,026  `freeze-pass.rst`
+freeze-eco          eco      n/a       -51.1      -1,782     -3.0   0        0     core 52,026  `freeze-pass.rst`
+freeze-final        final    79,423    +2.1       0          +0.7   0        0     core 52,026  `freeze-pass.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -41,5 +49,11 @@ File                              Content
 repeated the figures of ``place-one-engine-2`` exactly. Hold is the worst hold slack at FF.
 The clock tree run and its excerpts are in ``cts/``. The first global route has 0 overflow at 21.7% usage (``grt/congestion.txt``,
 ``grt/congestion.png``); its WNS is before post-route repair. The first pass to GDS is in
-``first-full-pass.rst`` and ``final/``. Its timing is from the extracted layout; the
-sign-off run has not been made. 
+``first-full-pass.rst`` and ``final/``. Its timing is from the extracted layout. The first
+complete sign-off run on it is ``signoff-first.rst``: its row gives the sign-off figures at SS
+(setup) and FF (hold), and its DRC count is the markers of the decks in 114 of 570 windows plus
+the router's one.
+
+The pass at RTL freeze (RTL of commit ``6ad8f7b``, flow of commit ``64029bf``) is
+``freeze-pass.rst``, with its excerpts and pictures in ``freeze/``; its sign-off run is
+``signoff-freeze.rst``. From the detailed route on, its timing is from the flow's own extraction.

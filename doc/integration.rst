@@ -1,14 +1,16 @@
 Visalia-ICC integration notes
 =============================
 
-Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.464 x
-292.68 um in ASAP7. You get its layout, an abstract, a timing model for each corner, two
+Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.572 x
+292.95 um in ASAP7. You get its layout, an abstract, a timing model for each corner, two
 netlists, its parasitics, its constraints for each mode and the order of its pins. Every view
 is written by ``make`` from the routed database of the final stage, so the views always
 describe the same layout.
 
-Figures in these notes come from one run of ``make views`` on the routed database of the
-first pass to GDS (see the run record of that name). They change when the layout changes.
+Figures in these notes come from one run of ``make views`` on the routed database of commit
+``64029bf``, the run at RTL freeze (see the run record *Pass to GDS at RTL freeze*). That
+database holds the RTL of commit ``6ad8f7b`` after the post-route ECO and fill stages. The
+figures change when the layout changes.
 
 Views
 -----
@@ -52,7 +54,8 @@ Variable            Default           Meaning
 
 A target fails when its input is missing or when OpenROAD stops or prints an error. The
 OpenROAD sessions run one at a time on 4 threads, so do not call the targets with ``-j``.
-The whole set took 12 minutes beside other runs on the build machine. ``views_check`` lists
+The whole set took 13 minutes beside a sign-off run on the build machine, including the
+unpacking of the cell libraries into an empty ``FLOW_DIR``. ``views_check`` lists
 every file with its size, verifies the GDS checksum, and fails unless the LEF, the pin order
 and the netlist have the same number of signal ports.
 
@@ -66,7 +69,7 @@ no layout, so their cells in the GDS are empty. Compare the checksum file after 
 Abstract
 --------
 
-The LEF is a ``CLASS BLOCK`` macro of 184.464 x 292.68 um. Every routing layer that the block
+The LEF is a ``CLASS BLOCK`` macro of 184.572 x 292.95 um. Every routing layer that the block
 uses is obstructed over the whole block, so you must not route across it. Signals and clocks
 are routed on M1 to M7 inside the block, and its grid has straps on M5, M8 and M9.
 
@@ -81,7 +84,7 @@ M9       ``VDD`` and ``VSS`` pins only, without an obstruction
 
 The threshold implant layers (``LVTN`` to ``SLVTP``) are obstructed over the block as well.
 
-The supply pins are nine straps of each net, 1.6 um wide, from y = 2.151 to 290.529 um.
+The supply pins are nine straps of each net, 1.6 um wide, from y = 2.151 to 290.799 um.
 ``VSS`` straps start at x = 3.36 um and ``VDD`` straps at x = 6.56 um, each net at a pitch of
 21.6 um. Your M9 grid must land on these straps with the same net. The build opens M9 only
 where a query of the database finds nothing on it but the supply pins, and the log prints
@@ -108,14 +111,14 @@ Column         Content
 Rows are grouped by edge in the order west, east, south, north. Along the west and east edges
 the index counts from south to north, and along the south and north edges from west to east.
 
-======== ====== =======================================================
-Edge     Pins   Ports
-======== ====== =======================================================
-West     1,070  Packet pipeline, ``req_*`` and ``rsp_*``
-East     730    NoC master, ``m_axi_*``
-South    128    ``s_axil_*``, ``irq``, clocks, resets and scan
+======== ====== ================ =============================================
+Edge     Pins   Pins by layer    Ports
+======== ====== ================ =============================================
+West     1,070  M4 1,070         Packet pipeline, ``req_*`` and ``rsp_*``
+East     730    M4 451, M6 279   NoC master, ``m_axi_*``
+South    128    M5 86, M7 42     ``s_axil_*``, ``irq``, clocks, resets and scan
 North    0
-======== ====== =======================================================
+======== ====== ================ =============================================
 
 The 1,928 rows equal the 1,928 signal pins of the LEF and the 1,928 port bits of the netlist.
 
@@ -141,14 +144,14 @@ FF       ``_ff.lib``    0.77 V      ASAP7 ``*_FF_*`` NLDM, LVT, RVT and SLVT
 Each model is built from ``constraints/func.sdc`` with the clocks propagated and the final
 stage's parasitics. ``set_driving_cell`` is removed from a copy of the SDC first, because
 ``write_timing_model`` adds the clock port's driver to every arc. At SS that driver added
-16.1 to 16.4 ps to the clock to output of ``rsp_valid``, ``rsp_data[0]`` and ``irq``, and 13
-to 16 ps to the clock insertion. Your own driver of ``clk`` and ``lite_clk`` is then timed
+15.8 to 16.0 ps to every clock to output arc at 5.76 fF, and 13.0 to 16.0 ps to the clock
+insertion of the rising edge. Your own driver of ``clk`` and ``lite_clk`` is then timed
 at the top.
 
 The arcs are nominal. ``write_timing_model`` leaves out the SDC's derates (5% on cells and
 nets, 10% on the SRAMs), so apply your own derates to the block's instance. Each arc has one
 table, taken from the latest path. A timing session at FF without derates, with 5.76 fF on
-the port, gave ``rsp_valid`` 282.8 ps from ``clk`` on its latest path and 273.8 ps on its
+the port, gave ``rsp_valid`` 301.5 ps from ``clk`` on its latest path and 291.2 ps on its
 earliest, so allow for that spread when you check hold at the top.
 
 Each model holds the same arcs at every corner:
@@ -168,7 +171,7 @@ Clock insertion                   4       ``min_clock_tree_path`` and ``max_cloc
 ``scan_en`` is held at 0 by the functional
 constraints, so the models describe functional mode only. Time scan shift on the netlist with
 the shift constraints. The models list ``VDD`` and ``VSS`` as inputs without arcs. Their
-``area`` is 24,840.6 um2, the sum of the cells' and macros' Liberty areas. Take the outline
+``area`` is 24,918.6 um2, the sum of the cells' and macros' Liberty areas. Take the outline
 from the LEF.
 
 The clock insertion as the models give it, for the rising edge. The earliest and latest
@@ -177,12 +180,12 @@ figures are the first and last arrival at the registers' clock pins, without der
 ============ ======== ================ ================
 Clock        Corner   Earliest (ps)    Latest (ps)
 ============ ======== ================ ================
-``clk``      SS       221.4            330.0
-``clk``      TT       180.2            270.7
-``clk``      FF       156.7            239.9
-``lite_clk`` SS       263.3            275.0
-``lite_clk`` TT       195.9            204.6
-``lite_clk`` FF       156.9            163.6
+``clk``      SS       215.9            301.5
+``clk``      TT       170.7            242.9
+``clk``      FF       146.2            212.1
+``lite_clk`` SS       268.3            284.8
+``lite_clk`` TT       200.8            214.3
+``lite_clk`` FF       162.1            174.1
 ============ ======== ================ ================
 
 Balance your tree against these figures. The clock to output of ``rsp_valid`` shows how far
@@ -191,9 +194,9 @@ the corners differ, at a load of 5.76 fF:
 ======== =========== ===========
 Corner   Rise (ps)   Fall (ps)
 ======== =========== ===========
-SS       460.3       447.2
-TT       344.8       342.2
-FF       281.2       281.8
+SS       497.3       482.6
+TT       369.4       366.4
+FF       299.6       300.1
 ======== =========== ===========
 
 Parasitics
@@ -201,10 +204,10 @@ Parasitics
 
 The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``, one process corner).
 The three SPEF files are therefore the same extraction, under the name of each corner.
-In the database of these figures, the 16 scan port buffers (``scan_in[N]_buffer`` and
-``scan_out[N]_buffer``) carry brackets in their names, which OpenSTA does not match on
-reading the SPEF (``STA-1648`` and ``STA-1650``). Those nets are timed without wire
-parasitics.
+The 16 scan port buffers and their nets are named without brackets (``scan_in_0_buffer``,
+``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The five
+sessions that read it for these views (three timing models and two SDC files) printed no
+``STA-1648`` or ``STA-1650`` warning.
 
 Constraints by mode
 -------------------
@@ -218,10 +221,10 @@ every corner. The driving cell and the load of each port are kept as written.
 ================== ============ ============ ======================================
 File               Clock        Period       Mean arrival at SS, TT, FF (ps)
 ================== ============ ============ ======================================
-``_func.sdc``      ``clk``      943.4 ps     285.2, 229.0, 198.7
-``_func.sdc``      ``lite_clk`` 1,886.8 ps   284.3, 210.3, 167.3
-``_shift.sdc``     ``clk``      10,000 ps    280.8, 226.4, 197.2
-``_shift.sdc``     ``lite_clk`` 10,000 ps    284.3, 210.3, 167.3
+``_func.sdc``      ``clk``      943.4 ps     291.2, 231.8, 199.8
+``_func.sdc``      ``lite_clk`` 1,886.8 ps   291.7, 218.0, 175.6
+``_shift.sdc``     ``clk``      10,000 ps    296.2, 236.6, 204.5
+``_shift.sdc``     ``lite_clk`` 10,000 ps    291.7, 218.0, 175.6
 ================== ============ ============ ======================================
 
 Netlists

@@ -26,6 +26,7 @@ freeze-grt          grt      77,224    -1.2       -1.3       +10.0  0        n/a
 freeze-drt          drt      77,224    -74.8      -2,297     -4.1   0        0     core 52,026  `freeze-pass.rst`
 freeze-eco          eco      n/a       -51.1      -1,782     -3.0   0        0     core 52,026  `freeze-pass.rst`
 freeze-final        final    79,423    +2.1       0          +0.7   0        0     core 52,026  `freeze-pass.rst`
+signoff-freeze      signoff  79,423    +2.1       0          +0.7   0        0     core 52,026  `signoff-freeze.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The

@@ -8,53 +8,51 @@ host address and a write counter. The counters form an 8-ary tree in host memory
 root counters stay on chip. The block is one flat ASAP7 design, from SystemVerilog RTL to GDS,
 for 1.06 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/final/layout.png" width="300" alt="Routed layout">
+<img src="runs/freeze/layout.png" width="300" alt="Routed layout at RTL freeze">
 
-Routed layout: the eleven SRAM macros in dark grey (eight data banks in two pair-rows, the tag
-macro at the west end of the central channel, the two counter-cache macros in the south-east
-corner), standard cells coloured by unit, pins in red.
+Routed layout at RTL freeze: the eleven SRAM macros in dark grey (eight data banks in two
+pair-rows, the tag macro at the west end of the central channel, the two counter-cache macros
+in the south-east corner), standard cells coloured by unit, pins in red.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | placed, ideal clocks: WNS -1.3 ps; routed and extracted: WNS -16.1 ps, TNS -0.435 ns | `runs/placement-repair.rst`, `runs/first-full-pass.rst` |
-| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `signoff --only bench` |
-| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `signoff --only bench` |
-| Size | about 52,000 cells | 67,983 cells synthesized (`AES_ENGINES` = 1) | `runs/synthesis-size.rst` |
-| Outline | rectangle, height 1.6 x width | core 180.144 x 288.360 um (1.601) | `runs/place/worst_paths.txt` |
-| Utilization | 46% at RTL freeze | 46.0% at the floorplan, 47.5% placed | `runs/placement-repair.rst` |
-| SLVT share | at most 35% (25% planned for the base) | 5.6% routed (4,392 cells) | `runs/first-full-pass.rst` |
-| Clock insertion | at most 350 ps at SS | 339.1 ps worst sink, skew 84.3 ps (extracted) | `runs/first-full-pass.rst` |
-| Hold | 8 ps uncertainty, checked at FF | -34.5 ps at FF, 19 endpoints (extracted) | `runs/first-full-pass.rst` |
-| Static IR drop | at most 3% per rail | not run | |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 1 router marker (M4 spacing at the stacked counter-cache macros) | `runs/first-full-pass.rst` |
-| Coverage | 90% of lines and branches | PASS (99.7% lines, 98.5% branches) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | PASS (28 of 30, 19 of 20) | `signoff --only mutants` |
+| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | setup +2.1 ps at SS, +165.2 ps at TT, +236.4 ps at FF, TNS 0 (extracted, 5% OCV, func mode); shift mode +4.97 ns | `runs/signoff-freeze.rst` |
+| Hold | 8 ps uncertainty, checked at FF as well | +0.7 ps at FF, +11.6 ps at SS, +12.0 ps at TT, in both modes | `runs/signoff-freeze.rst` |
+| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `runs/signoff-freeze.rst` |
+| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `runs/signoff-freeze.rst` |
+| Size | about 52,000 cells | 68,548 cells synthesized (`AES_ENGINES` = 1), 79,423 routed | `runs/synthesis-size.rst`, `runs/freeze-pass.rst` |
+| Outline | rectangle, height 1.6 x width | core 180.252 x 288.630 um (1.601), die 184.572 x 292.950 um | `runs/freeze-pass.rst` |
+| Utilization | 46% at RTL freeze | 45.9% at the floorplan, 48.5% routed | `runs/freeze-pass.rst` |
+| SLVT share | at most 35% (25% in this revision) | 2.6% routed (2,074 cells) | `runs/freeze-pass.rst` |
+| Clock insertion | at most 350 ps at SS | 310.8 ps worst register, skew 60.9 ps, SRAM pins 50.9 ps ahead (extracted) | `runs/freeze-pass.rst` |
+| Slew and load | Liberty's limits (320 ps slew) | 1 load pin at 331.7 ps at SS (open) | `runs/signoff-freeze.rst` |
+| Static IR drop | at most 3% per rail | **over**: 4.28% on VDD, 3.87% on VSS, at the east core edge (open) | `runs/signoff-freeze.rst` |
+| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | `runs/freeze-pass.rst` |
+| DRC and LVS | no class of error beyond a stock block's | DRC: 0 judged markers in 114 of 570 windows; LVS: pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `runs/signoff-freeze.rst` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | `runs/signoff-freeze.rst` |
+| Mutants | at the bars of `signoff` | pass: 90% of all mutants, 95% of control mutants | `runs/signoff-freeze.rst` |
 | 1.10 GHz by ECO | 909.1 ps on the frozen routed database | not started | |
 
 ## Status
-The design is **not signed off**. The synthesis and placement figures above come from commit
-`939e3a4`, the routed figures from the back-end stages of commits `05e30e8` to `d9a9311` on
-that placement, and the bench, coverage and mutant figures from the current RTL;
-`runs/README.rst` lists the runs.
+The design is **not signed off**. The complete `signoff run` at RTL freeze ended `SIGNOFF FAIL` with 23 checks passed. `ir` failed on the static drop. `slack`, `clocks` and `drc` failed only on rows of `signoff/pending` written before the run, and every item of theirs passed. `electrical` was open on one pin.
+
+RTL freeze is declared at commit `6ad8f7b`. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message. The figures above come from
+`make final` at commit `64029bf` on that RTL, and from the complete sign-off run on its
+database (`runs/signoff-freeze.rst`); `runs/README.rst` lists every run.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
-full size, the self-checking testbench (eleven runs, all passing under `signoff`), coverage and
-mutants, the constraints of both modes (`signoff --early` passes lock, sdc, constrained,
-exceptions and the tap rule on the placed database), and the flow through placement with scan
-chains stitched.
+full size, the self-checking testbench (eleven runs), coverage and mutants, the constraints of
+both modes, scan (eight chains, flushed through on the final netlist), the clock tree, routing
+to GDS with a post-route ECO stage, the project's own checks on the final database, and the
+hand-off views (`doc/integration.rst`).
 
-Also closed: the scan flush simulation through all eight chains of the placed netlist
-(`make scan_flush`, 9 passed) and the four-state reset simulation in Icarus (`make xprop`,
-25 passed). A first pass to GDS exists: clock tree, global and detailed route, fill and the final
-database and GDS (`runs/first-full-pass.rst`).
-
-Open: setup (-16.1 ps, 63 endpoints) and hold at FF (-34.5 ps, 19 endpoints) on the routed
-layout; one router marker at the stacked counter-cache macros; a complete `signoff run` in
-both modes; IR drop; DRC and LVS; the hand-off views; RTL freeze; the 1.10 GHz ECO. The items
-that a full sign-off run would fail are listed in `signoff/pending`. The synthesized size
-is 31% above the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The
-remaining placed setup misses all start at `rst_n`, whose reset tree takes about 510 ps.
+Open: the static IR drop (4.28% on VDD and 3.87% on VSS against 3%, at the east core edge, where the last M5 strap lies 7 um inside the core; the fix changes the power grid and reruns the flow) and one load pin at 331.7 ps of slew against 320 ps. Both stand in `signoff/pending`. The 1.10 GHz ECO has not started. The synthesized size is 32% above
+the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The locked size limit
+names 104,000 cells as the plan, twice the specification's 52,000; `signoff` passes the size
+check at either figure, and the item is listed here because the limit misstates the
+specification.
 
 ## Using the repository
 
@@ -66,7 +64,10 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 |---|---|
 | `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, fill, and the final database and GDS (`make check_clock_tree` reads the tree at SS, TT and FF) |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 3 hours on 8 cores from synthesis |
+| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; fails unless every step passes and the verdict is SIGNOFF PASS |
+| `make views` | The hand-off views from the final database: GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF, SDC for each mode and the pin order (`doc/integration.rst`) |
+| `make pictures` | The layout, density and congestion pictures of `runs/` |
 | `make -f tb/bench.mk all` | Every run of the top-level testbench, with its wall time |
 | `make -C model/murphi model` | The two Murphi models and their broken variants (about five minutes; outside CI) |
 | `python3 model/test_model.py` | The Python reference model's self-test |
@@ -80,6 +81,7 @@ content of its inputs changes.
 |---|---|
 | `doc/plan.rst` | The specification: units, pipeline, memories, counter tree, clocks, resets, scan, floorplan |
 | `doc/interface.rst` | Ports, registers, host memory format and the outcome wherever requests meet |
+| `doc/integration.rst` | The hand-off views and how a top uses them |
 | `doc/design_review.rst` | The review findings, their fixes and the tests that cover them |
 | `doc/model_check.rst` | What the Murphi models check and what they found |
 | `runs/` | Records of the runs that decided something, with pictures and report excerpts |

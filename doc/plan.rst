@@ -647,8 +647,12 @@ The power grid is a mesh on M8 and M9, with the block's supply pins on M9. Below
 only the cells' M1 and M2 rails, M5 straps every 10.8 um that reach them, M5 straps every 5.4 um
 over the macros' M4 pins, and the via stacks. Signals and clocks route on M1 to M7. The macros
 block M1 to M4 only, so M5 to M7 run over them. The static drop must stay within 3% on each rail with 5 mW for each data bank,
-3 mW for each counter-cache macro and 2 mW for the tag macro, 48 mW in all. The static drop has
-not been analysed yet.
+3 mW for each counter-cache macro and 2 mW for the tag macro, 48 mW in all. At RTL freeze the
+sign-off run read 4.28% on VDD and 3.87% on VSS, at 106 mW for the whole block, over the limit
+(``runs/signoff-freeze.rst``). The worst point lies at the east core edge, where the last M5
+strap of the 10.8 um pitch is 7 um inside the core and the cells beyond it hang on the M1 and M2
+rails alone. The M5 straps must reach within half a pitch of both core edges, and the pitch may
+have to be shorter. This changes the grid, so the flow is rerun from the power grid.
 
 Constraints
 -----------

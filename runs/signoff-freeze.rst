@@ -10,7 +10,7 @@ failed. Three of the four (``slack``, ``clocks``, ``drc``) failed only on their 
 ``signoff/pending``, written before the run from the first pass: every item of theirs passed,
 and the rows are gone. The fourth, ``ir``, failed on the drop, which had no row. A run of
 ``ir`` and ``electrical`` alone with the new rows (``--only``, output in
-``signoff-freeze/pending.txt``) shows both open, and the verdict `SIGNOFF PARTIAL` that `--only` gives.
+``signoff-freeze/pending.txt``) shows both open, and the verdict ``SIGNOFF PARTIAL`` that ``--only`` gives.
 
 Two items are open:
 

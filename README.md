@@ -49,8 +49,8 @@ to GDS with a post-route ECO stage, the project's own checks on the final databa
 hand-off views (`doc/integration.rst`).
 
 Open: the static IR drop (4.28% on VDD and 3.87% on VSS against 3%, at the east core edge, where the last M5 strap lies 7 um inside the core; the fix changes the power grid and reruns the flow) and one load pin at 331.7 ps of slew against 320 ps. Both stand in `signoff/pending`. The 1.10 GHz ECO has not started. The synthesized size is 32% above
-the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The locked size limit
-names 104,000 cells as the plan, twice the specification's 52,000; `signoff` passes the size
+the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The size limit in
+`signoff/visalia_icc.limits.toml` names 104,000 cells as the plan, twice the specification's 52,000; `signoff` passes the size
 check at either figure, and the item is listed here because the limit misstates the
 specification.
 

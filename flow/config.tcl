@@ -75,8 +75,10 @@ set tap_distance 25
 # Power grid
 set supply_pin_layer M9
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+# M5 straps at 5.4 um: each core edge within 1.05 um of a strap, and a strap in every macro channel
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
+# M8 straps at 10.8 um: an M5 strap runs at most 10.8 um between feeds
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 

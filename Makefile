@@ -79,6 +79,21 @@ check_place:
 	test -f $(FLOW_DIR)/4_place.odb
 	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Placement record: instance count, digest of every place, placed timing; compared with the record of
+# the reference build in tests/cases, so that a second build shows that the flow repeats at 4 threads
+PLACE_RECORD := tests/cases/place_record.txt
+.PHONY: place_record check_place_repeat
+place_record:
+	test -f $(FLOW_DIR)/4_place.odb
+	RECORD_DB=$(FLOW_DIR)/4_place.odb RECORD_SUMMARY=$(FLOW_DIR)/reports/4_place_summary.txt \
+	  RECORD_OUT=$(FLOW_DIR)/reports/4_place_record.txt $(OPENROAD) scripts/place_record.tcl \
+	  > $(LOGS)/place_record.log 2>&1 || { tail -5 $(LOGS)/place_record.log; exit 1; }
+	cat $(FLOW_DIR)/reports/4_place_record.txt
+
+check_place_repeat: place_record
+	grep -v '^#' $(PLACE_RECORD) | diff - $(FLOW_DIR)/reports/4_place_record.txt
+	@echo "placement repeats the reference build's record"
+
 # Constraints and taps of the placed design, by the sign-off command
 early:
 	test -f $(FLOW_DIR)/4_place.odb
@@ -95,7 +110,7 @@ clean_flow:
 # Test command of the README, run by CI on a clean checkout
 # Each step prints its result; the last line counts the steps that passed and failed.
 CI_OUT := build/ci
-CI_STEPS := model units bench_signoff xprop place early check_place scan_flush
+CI_STEPS := model units bench_signoff xprop place place_repeat early check_place scan_flush
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
 ci:
@@ -124,6 +139,8 @@ ci_place: place
 ci_early: early
 
 ci_check_place: check_place
+
+ci_place_repeat: check_place_repeat
 
 ci_xprop: xprop
 

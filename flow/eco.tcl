@@ -9,7 +9,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
-# Routed parasitics, extracted by the detailed route stage, read for each corner after the SDC's loads
+# Routed parasitics, extracted by the detailed route stage, read for each corner after the SDC's loads.
+# Placement estimates come first, so that the repairs re-estimate each net they change; the routed
+# values then replace them on every net. On the freeze database the repairs read cut nets with their
+# old routed load; after the route the SI pin of aes_key[30] arrived 11.6 ps earlier (a hold buffer
+# took a far load off its net), and that of keystream[174] 18.9 ps earlier (behind a slew buffer).
+set_wire_estimates
+estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/7_drt.spef }
 
 # Setup and hold slack at each corner
@@ -21,6 +27,22 @@ proc report_slack {label} {
   }
 }
 report_slack "Routed"
+
+# Worst load slew of each net over both corners (SS), in ps
+proc load_slews {} {
+  set worst [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set name [get_full_name $net]
+    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
+  }
+  return $worst
+}
+set routed_slews [load_slews]
+if {![dict size $routed_slews]} { error "No load slews read on the routed database" }
 
 # Each cell's master, place and nets, to find what the repair changes
 proc signature {inst} {
@@ -63,20 +85,52 @@ dict for {net pins} $slow {
   insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list [um $x] [um $y]] -buffer_name slew_buffer
 }
 
-# Remaining slew and capacitance on the estimate, then hold with a margin at both corners.
-# New nets read no wire until the next extraction. On the first routed database a margin of 10 ps
-# left -1.6 ps at FF after the ECO, from cells that legalization moved.
-set hold_margin_ps 15
+# Remaining slew and capacitance, then hold with a margin at both corners.
+# Margin: at FF the flow's hold equals sign-off's on register-launched paths (0.0 ps on the 300 worst
+# endpoints of the freeze database) and reads up to 7.5 ps more on port-launched ones, whose input
+# delay refers to a register chosen for both corners. 7.5 ps and a 2.5 ps guard make 10 ps.
+set hold_margin_ps 10
+set hold_cells_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
 repair_design
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
-detailed_placement
+set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]] - $hold_cells_before}]
 
-# Nets of new, moved or rewired cells lose their wires and are routed again
+# Legalize only the new and changed cells. On the freeze database legalization shifted 2,969 cells,
+# and each of their nets was routed anew: net19462 moved off M7 for one 0.054 um shift of a load
+# (163 to 235 um, 3.1 to 6.0 kOhm), and its load slew at SS went from 158 to 332 ps.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [signature $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
+}
+puts "Legalization: [llength $locked] unchanged cells held in place"
+set legal [expr {![catch { detailed_placement } message]}]
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {!$legal} {
+  puts "Legalization of the new cells alone failed ($message): all cells may move"
+  detailed_placement
+}
+
+# Nets of new or moved cells, and nets that gained or lost a pin, lose their wires and are routed again.
+# A cell rewired in place keeps its other nets. On the freeze database the old rule routed 15,614 nets
+# anew, 565 of them clock nets, for 11,073 whose pins changed; net _005878_ was routed anew because
+# another input of one of its loads moved to a slew buffer, and its load slew went from 135 to 219 ps.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [signature $inst]
   if {[info exists before($name)] && $before($name) eq $now} {
+    unset before($name)
+    continue
+  }
+  if {[info exists before($name)] && [lrange $before($name) 0 3] eq [lrange $now 0 3]} {
+    foreach old [lrange $before($name) 4 end] new [lrange $now 4 end] {
+      if {$old eq $new} continue
+      foreach net [list $old $new] { if {$net ne ""} { dict set touched $net 1 } }
+    }
     unset before($name)
     continue
   }
@@ -97,10 +151,8 @@ foreach name [dict keys $touched] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
-set_thread_count 8
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
-set_thread_count 4
 
 # Router violations left, from its report
 set violations 0
@@ -121,9 +173,28 @@ write_spef $flow_dir/8_eco.spef
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/8_eco.spef }
 report_slack "After the ECO"
 
+# Nets whose worst load slew grew by more than half, and nets with a load over the limit, on the new extraction
+set grown {}
+set over 0
+set worst_slew 0
+set eco_slews [load_slews]
+if {![dict size $eco_slews]} { error "No load slews read after the ECO" }
+dict for {name slew} $eco_slews {
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > 320} { incr over }
+  if {[dict exists $routed_slews $name] && $slew > 1.5 * [dict get $routed_slews $name]} {
+    lappend grown [list $name [dict get $routed_slews $name] $slew]
+  }
+}
+set file [open $report_dir/8_eco_slew_growth.txt w]
+puts $file "net\trouted_ps\teco_ps"
+foreach row [lsort -real -decreasing -index 2 $grown] { puts $file [format "%s\t%.1f\t%.1f" {*}$row] }
+close $file
+
 # Reports
 set summary [open $report_dir/8_eco_summary.txt w]
-puts $summary "slew nets buffered: [dict size $slow], nets routed again: $rerouted"
+puts $summary "slew nets buffered: [dict size $slow], hold buffers: $hold_buffers, nets routed again: $rerouted"
+puts $summary [format "worst load slew at SS: %.1f ps, nets with a load over 320 ps: %d, nets whose slew grew by half: %d" $worst_slew $over [llength $grown]]
 puts $summary "router violations: $violations"
 foreach {label corner side} {setup ss max hold ss min setup ff max hold ff min} {
   set scene [sta::find_scene $corner]

@@ -79,7 +79,7 @@ check_place:
 	test -f $(FLOW_DIR)/4_place.odb
 	CHECK_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# Placement record: instance count, digest of every place, placed timing; compared with the record of
+# Placement record: instance counts and placed timing; compared with the record of
 # the reference build in tests/cases, so that a second build shows that the flow repeats at 4 threads
 PLACE_RECORD := tests/cases/place_record.txt
 .PHONY: place_record check_place_repeat
@@ -105,6 +105,7 @@ clean_flow:
 # Back-end stages and the project's own simulations, where written
 -include flow/back.mk
 -include flow/views.mk
+-include eco/eco.mk
 -include tests/test.mk
 
 # Test command of the README, run by CI on a clean checkout

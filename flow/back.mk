@@ -1,10 +1,10 @@
 # Back end: clock tree, routing, fill, final database and GDS
 
-.PHONY: cts grt drt eco fill final check_clock_tree
+.PHONY: cts grt drt route_eco fill final check_clock_tree
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 drt: $(FLOW_DIR)/7_drt.odb
-eco: $(FLOW_DIR)/8_eco.odb
+route_eco: $(FLOW_DIR)/8_eco.odb
 fill: $(FLOW_DIR)/8_fill.odb
 final: $(FLOW_DIR)/6_final.gds
 

@@ -52,3 +52,29 @@ eco_outlook: $(LIBS)
 	    $(OPENROAD) eco/outlook.tcl > $(ECO_DIR)/outlook_$$mode.log 2>&1 || { tail -20 $(ECO_DIR)/outlook_$$mode.log; exit 1; }; \
 	done
 	cat $(ECO_DIR)/outlook/outlook_func.txt $(ECO_DIR)/outlook/outlook_shift.txt
+
+# Own checks on the ECO's final database: floorplan rules, clock tree at SS, TT and FF, scan flush of its netlist
+.PHONY: eco_check_final eco_check_clock_tree eco_scan_flush signoff_eco_run signoff_eco
+eco_check_final: $(ECO_DIR)/final.odb
+	CHECK_DB=$(ECO_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+eco_check_clock_tree: $(ECO_DIR)/final.odb $(TT_LIBS)
+	CHECK_DB=$(ECO_DIR)/final.odb CHECK_SDC_DIR=constraints/eco $(OPENROAD) scripts/check_clock_tree.tcl
+
+eco_scan_flush: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(ECO_DIR)/final.v TEST_BUILD=build/tests_eco
+
+# The sign-off command on the ECO level; its verdict is the last line of its output
+signoff_eco_run:
+	signoff run signoff/visalia_icc_eco.toml $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.txt
+	tail -1 $(ECO_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
+
+# The ECO level's sign-off steps, as the base's: each prints its result, the last line counts them
+ECO_SIGNOFF_STEPS := eco_check eco_check_final eco_check_clock_tree eco_scan_flush signoff_eco_run
+signoff_eco: $(ECO_DIR)/final.gds
+	@passed=0; failed=0; for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "signoff_eco: $$passed passed, $$failed failed"; test $$failed -eq 0

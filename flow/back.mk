@@ -75,9 +75,10 @@ scan_flush_final:
 	test -f $(FLOW_DIR)/6_final.v
 	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(FLOW_DIR)/6_final.v TEST_BUILD=build/tests_final
 
-# Sign-off: the layout to GDS, the project's own checks, then the sign-off command on every group in both modes.
-# Each step prints its result; the last line counts the steps that passed and failed.
-SIGNOFF_STEPS := check_final check_clock_tree scan_flush_final xprop signoff_run
+# Sign-off: the layout to GDS, the project's own checks, then the sign-off command on every group in both modes;
+# then the same for the 1.10 GHz ECO level (eco/eco.mk). Each step prints its result; the last line counts them.
+SIGNOFF_BASE_STEPS := check_final check_clock_tree scan_flush_final xprop signoff_run
+SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS) signoff_eco
 signoff: $(FLOW_DIR)/6_final.gds
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -86,10 +87,12 @@ signoff: $(FLOW_DIR)/6_final.gds
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The sign-off command; its verdict is the last line of its output
+# The sign-off command; its verdict is the last line of its output.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff_run
 signoff_run:
-	signoff run signoff/visalia_icc.toml | tee $(FLOW_DIR)/signoff.txt
+	signoff run signoff/visalia_icc.toml $(SIGNOFF_ARGS) | tee $(FLOW_DIR)/signoff.txt
 	tail -1 $(FLOW_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
 # Pictures for runs/: the final layout by unit, its cell density, and the global-route congestion

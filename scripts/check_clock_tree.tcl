@@ -54,7 +54,7 @@ open_views $corner
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+read_sdc [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]/$mode.sdc
 set_wire_estimates
 set_wire_rc -clock -layer M5
 

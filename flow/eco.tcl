@@ -95,13 +95,16 @@ repair_design
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0
 set hold_buffers [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]] - $hold_cells_before}]
 
-# Legalize only the new and changed cells. On the freeze database legalization shifted 2,969 cells,
+# Legalize only the new and resized cells. On the freeze database legalization shifted 2,969 cells,
 # and each of their nets was routed anew: net19462 moved off M7 for one 0.054 um shift of a load
 # (163 to 235 um, 3.1 to 6.0 kOhm), and its load slew at SS went from 158 to 332 ps.
+# Cells only rewired (a hold buffer at an input) stay too: on the rebuilt grid one such flop moved
+# to a place where its SE pin had no access point, and the router stopped (DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [signature $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists before($name)] && [lrange $before($name) 0 3] eq [lrange [signature $inst] 0 3]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend locked $inst
   }

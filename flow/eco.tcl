@@ -122,6 +122,7 @@ if {!$legal} {
 # anew, 565 of them clock nets, for 11,073 whose pins changed; net _005878_ was routed anew because
 # another input of one of its loads moved to a slew buffer, and its load slew went from 135 to 219 ps.
 set touched {}
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [signature $inst]
@@ -141,8 +142,40 @@ foreach inst [$block getInsts] {
   if {[info exists before($name)]} {
     foreach net [lrange $before($name) 4 end] { if {$net ne ""} { dict set touched $net 1 } }
     unset before($name)
+  } else {
+    lappend new_cells $inst
   }
 }
+
+# Signal nets of the cells beside a new cell in its row are routed again as well. A new cell can take
+# the last access point of a neighbour's pin: on the rebuilt grid the router stopped (DRT-1231) on the
+# SE pin of a flop whose net it had not been asked to route.
+set reach [ord::microns_to_dbu 0.5]
+set bucket [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lappend rows([$box yMin],[expr {[$box xMin] / $bucket}]) $inst
+}
+set neighbours {}
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set b [expr {$x0 / $bucket - 1}]} {$b <= $x1 / $bucket} {incr b} {
+    if {![info exists rows([$box yMin],$b)]} continue
+    foreach other $rows([$box yMin],$b) {
+      set obox [$other getBBox]
+      if {$other eq $cell || [$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+      dict set neighbours [$other getName] 1
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+puts "ECO: [dict size $neighbours] cells beside new cells"
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -154,6 +187,8 @@ foreach name [dict keys $touched] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
+# Keep the database before the router, for a look at what it stops on
+write_db $flow_dir/8_eco_preroute.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 

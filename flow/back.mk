@@ -39,8 +39,18 @@ $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 # Slew and hold buffers on the routed parasitics, routed again, and the parasitics after them
 $(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
+# Where the router stops on a pin without an access point (DRT-1231), the stage runs again with that
+# pin's net routed anew as well, at most three times; each attempt's log is kept. Pins known to stop it
+# may be given at the start in the environment variable ECO_FREE_PINS.
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
+	pins="$${ECO_FREE_PINS:-}"; for attempt in 1 2 3; do \
+	  if ECO_FREE_PINS="$$pins" $(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1; then break; fi; \
+	  cp $(LOGS)/8_eco.log $(LOGS)/8_eco_attempt$$attempt.log; \
+	  stop=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/8_eco.log); \
+	  if [ -z "$$stop" ] || [ $$attempt = 3 ]; then tail -20 $(LOGS)/8_eco.log; exit 1; fi; \
+	  echo "eco: attempt $$attempt stopped on $$stop"; \
+	  pins="$$pins $$stop"; \
+	done
 	cat $(FLOW_DIR)/reports/8_eco_summary.txt
 
 # Threshold swaps on the parasitics after the ECO, and filler cells

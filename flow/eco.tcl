@@ -176,6 +176,16 @@ foreach cell $new_cells {
   }
 }
 puts "ECO: [dict size $neighbours] cells beside new cells"
+
+# Pins on which an earlier attempt's router stopped without an access point (DRT-1231), from make:
+# their nets are routed again too. A second router run in the same session left 9,346 markers.
+set free_pins [lsearch -all -inline -not [split [expr {[info exists ::env(ECO_FREE_PINS)] ? $::env(ECO_FREE_PINS) : ""}] " "] ""]
+foreach pin $free_pins {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: pin $pin not found" }
+  dict set touched [[$iterm getNet] getName] 1
+  puts "ECO: net [[$iterm getNet] getName] of $pin routed again"
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -190,29 +200,7 @@ global_connect
 # Keep the database before the router, for a look at what it stops on
 write_db $flow_dir/8_eco_preroute.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Route; where the router stops on a pin without an access point (DRT-1231), that pin's net loses its
-# wires too and the router runs again, at most five times
-proc route_changed_nets {log} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch { tee -file $log "detailed_route -output_drc $::report_dir/8_eco_drc.rpt -verbose 1" } message]} {
-      return
-    }
-    set file [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins]} { error "detailed route failed: $message" }
-    foreach {line pin} $pins {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm eq "NULL"} { set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]] }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "detailed route: pin $pin not found" }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "ECO: attempt $attempt stopped on $pin; its net [[$iterm getNet] getName] is routed again"
-    }
-  }
-  error "detailed route failed five times"
-}
-route_changed_nets $report_dir/8_eco_route.log
+detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 
 # Router violations left, from its report
 set violations 0

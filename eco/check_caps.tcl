@@ -164,8 +164,10 @@ if {$mode eq "func" && $corner eq "ss"} {
 
 # Timing of the mode at the corner, from the extracted parasitics
 set ::clock_tree_built 1
-read_sdc $sdc
 read_spef [dict get $spef $corner]
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
+# arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
+read_sdc $sdc
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 say [format "%s %s: setup WNS %.1f ps" $mode [string toupper $corner] $setup]

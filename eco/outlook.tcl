@@ -26,8 +26,10 @@ open_views {ss ff}
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $sdc
 dict for {corner file} $spef { read_spef -corner $corner $file }
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
+# arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
+read_sdc $sdc
 puts "outlook: $::env(ECO_DB), mode $mode, [clock format [clock seconds] -format %H:%M:%S]"
 
 # Name the unit of a pin: the first part of its instance name, or port

@@ -25,8 +25,10 @@ read_db $::env(ECO_IN_DB)
 set block [ord::get_db_block]
 set ::scan_en_free 1
 set ::clock_tree_built 1
-read_sdc $eco_sdc
 dict for {corner file} $spef { read_spef -corner $corner $file }
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
+# arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
+read_sdc $eco_sdc
 stamp "read $::env(ECO_IN_DB)"
 
 # Setup and hold slack at each corner

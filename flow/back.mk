@@ -37,11 +37,11 @@ $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 	cat $(FLOW_DIR)/reports/7_drt_summary.txt
 
 # Slew and hold buffers on the routed parasitics, routed again, and the parasitics after them
-$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
+$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
 # Where the router stops on a pin without an access point (DRT-1231), the stage runs again with that
 # pin's net routed anew as well, at most three times; each attempt's log is kept. Pins known to stop it
-# may be given at the start in the environment variable ECO_FREE_PINS.
+# are listed in flow/eco_free_pins.txt.
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
 	pins="$${ECO_FREE_PINS:-}"; for attempt in 1 2 3; do \
 	  if ECO_FREE_PINS="$$pins" $(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1; then break; fi; \

@@ -6,10 +6,9 @@ read_db $flow_dir/7_drt.odb
 set block [ord::get_db_block]
 set ::scan_en_free 1
 set ::clock_tree_built 1
-read_sdc $func_sdc
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
-# Routed parasitics, extracted by the detailed route stage, read for each corner after the SDC's loads.
+# Routed parasitics, extracted by the detailed route stage, read for each corner.
 # Placement estimates come first, so that the repairs re-estimate each net they change; the routed
 # values then replace them on every net. On the freeze database the repairs read cut nets with their
 # old routed load; after the route the SI pin of aes_key[30] arrived 11.6 ps earlier (a hold buffer
@@ -17,6 +16,9 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 set_wire_estimates
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/7_drt.spef }
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
+# arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
+read_sdc $func_sdc
 
 # Setup and hold slack at each corner
 proc report_slack {label} {
@@ -177,9 +179,15 @@ foreach cell $new_cells {
 }
 puts "ECO: [dict size $neighbours] cells beside new cells"
 
-# Pins on which an earlier attempt's router stopped without an access point (DRT-1231), from make:
-# their nets are routed again too. A second router run in the same session left 9,346 markers.
+# Pins on which the router stopped without an access point (DRT-1231): those listed in
+# flow/eco_free_pins.txt, and those of an earlier attempt, from make. Their nets are routed again too.
+# A second router run in the same session left 9,346 markers, so make runs the stage again instead.
 set free_pins [lsearch -all -inline -not [split [expr {[info exists ::env(ECO_FREE_PINS)] ? $::env(ECO_FREE_PINS) : ""}] " "] ""]
+set file [open flow/eco_free_pins.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne "" && ![string match "#*" $line]} { lappend free_pins [string trim $line] }
+}
+close $file
 foreach pin $free_pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: pin $pin not found" }

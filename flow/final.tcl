@@ -24,11 +24,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
 
-# Timing in functional mode as sign-off reads it (scan_en held at 0); the SPEF is read for each corner, after the
-# SDC's loads
+# Timing in functional mode as sign-off reads it (scan_en held at 0), with the SPEF for each corner
 set ::clock_tree_built 1
-read_sdc $func_sdc
 foreach corner {ss ff} { read_spef -corner $corner $flow_dir/6_final.spef }
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
+# arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
+read_sdc $func_sdc
 set summary [open $report_dir/6_final_summary.txt w]
 foreach {label corner side} {setup ss max hold ss min setup ff max hold ff min} {
   set scene [sta::find_scene $corner]

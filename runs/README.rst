@@ -27,6 +27,13 @@ freeze-drt          drt      77,224    -74.8      -2,297     -4.1   0        0  
 freeze-eco          eco      n/a       -51.1      -1,782     -3.0   0        0     core 52,026  `freeze-pass.rst`
 freeze-final        final    79,423    +2.1       0          +0.7   0        0     core 52,026  `freeze-pass.rst`
 signoff-freeze      signoff  79,423    +2.1       0          +0.7   0        0     core 52,026  `signoff-freeze.rst`
+closure-place       place    71,648    +1.0       0          n/a    n/a      n/a   core 52,026  `closure.rst`
+closure-cts         cts      76,713    -1.8       -8.9       +4.3   n/a      n/a   core 52,026  `closure.rst`
+closure-grt         grt      77,897    -7.4       -18.2      +8.1   0        n/a   core 52,026  `closure.rst`
+closure-drt         drt      77,897    -52.6      -1,503     -4.8   0        0     core 52,026  `closure.rst`
+closure-eco         eco      n/a       -60.6      -1,083     +9.7   0        0     core 52,026  `closure.rst`
+closure-final       final    78,212    +1.6       0          +9.7   0        0     core 52,026  `closure.rst`
+signoff-closure     signoff  78,212    +1.6       0          -10.9  0        0     core 52,026  `closure.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -58,3 +65,9 @@ the router's one.
 The pass at RTL freeze (RTL of commit ``6ad8f7b``, flow of commit ``64029bf``) is
 ``freeze-pass.rst``, with its excerpts and pictures in ``freeze/``; its sign-off run is
 ``signoff-freeze.rst``. From the detailed route on, its timing is from the flow's own extraction.
+
+The closure build (flow of commit ``7755325``, a clean clone with an empty build folder) is
+``closure.rst``, with its excerpts, pictures and drop maps in ``closure/``; its power-grid trials
+are ``closure/grid.rst`` and the findings on the post-route ECO stage ``closure/eco-stage.rst``.
+Its hold in the stage rows is the flow's own, which read the SDC before the parasitics and so
+missed sign-off's port hold (``signoff-closure``, -10.9 ps at FF).

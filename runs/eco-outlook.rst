@@ -73,6 +73,40 @@ tag macro the access is its clock-to-output, 239.8 ps. The launch clock arrives 
 than the capture clock, since the capture registers sit on gated branches. A faster cell flavour
 on these paths is therefore the first lever, and it needs no new instance.
 
+Timing of the first closure build at 909.1 ps
+---------------------------------------------
+
+``make eco_outlook`` ran on the first closure build (``closure.rst``, flow of commit
+``7755325``) with its extracted SPEF. The build is not the frozen base: it failed sign-off on
+port hold and clock-pin slew. The outlook script then still read the SDC before the parasitics,
+so its port paths count from another reference register than sign-off's (21 ps later at FF);
+register-to-register figures are not affected.
+
+============== ============ ============ ========= ============ =========== =========
+Mode           Setup WNS    Setup TNS    Failing   Hold WNS     Hold WNS    Failing
+               SS (ps)      SS (ps)      endpoints SS (ps)      FF (ps)     (hold)
+============== ============ ============ ========= ============ =========== =========
+func           -31.7        -2,202.2     211       +26.8        +9.7        0
+shift          +4,988.6     0            0         +8.8         -13.5       35 (ports)
+============== ============ ============ ========= ============ =========== =========
+
+========== ========== ========== ============
+Unit       Endpoints  WNS (ps)   TNS (ps)
+========== ========== ========== ============
+``u_seq``  125        -30.9      -1,234.7
+``top``    50         -31.7      -619.0
+``u_pipe`` 34         -23.5      -326.4
+``u_regs`` 2          -11.3      -22.1
+========== ========== ========== ============
+
+By kind: 156 register-to-register endpoints, 25 of the hash loop, 29 behind a macro's output
+and 1 port path (``m_axi_bvalid``, -7.3 ps). The cells on the worst paths to the 211 endpoints
+number 1,126: 3 SLVT, 345 LVT and 778 RVT. The design has 78,212 standard cells, 1,682 (2.2%)
+SLVT. The tag-to-bank path is met by 32.1 ps at SS. The worst path, ``queue_head[1]`` to
+``cmd_line[267]``, has 13 cells for 644.4 ps and 99.9 ps of wire, launched at 316.1 ps and
+captured at 265.7 ps. Against the stand-in, the failing set grew from 161 to 211 endpoints at
+about the same WNS; the plan of rounds below stands, with Vt swaps on about 1,100 cells first.
+
 First round on the stand-in
 ---------------------------
 

@@ -5,15 +5,15 @@ visalia_icc,bench_hit_burst_cycles,68
 visalia_icc,bench_hit_latency_cycles,5
 visalia_icc,bench_mix_end_ns,14898
 visalia_icc,bench_mix_start_ns,5053
-visalia_icc,cell_area_um2,10534
+visalia_icc,cell_area_um2,10413.1
 visalia_icc,core_area_um2,52026.1
 visalia_icc,die_area_um2,54070.4
 visalia_icc,excepted_endpoints,0
 visalia_icc,exceptions,2
-visalia_icc,hold_slack_ns,0.000736
+visalia_icc,hold_slack_ns,-0.010861
 visalia_icc,period_ns,0.9434
-visalia_icc,power_mw,105.957
-visalia_icc,setup_slack_ns,0.002069
+visalia_icc,power_mw,105.97
+visalia_icc,setup_slack_ns,0.001599
 visalia_icc,synth_cells,68537
 visalia_icc,timed_endpoints,56252
-visalia_icc,wire_length_um,841617
+visalia_icc,wire_length_um,841779

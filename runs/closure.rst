@@ -1,0 +1,133 @@
+Closure pass of the 1.06 GHz base
+=================================
+
+This pass rebuilt the layout of the RTL freeze (RTL of commit ``6ad8f7b``) with a new power grid
+and a new post-route ECO stage, and ran the complete sign-off on it. It did not reach
+``SIGNOFF PASS``: hold at FF and TT on ``req_data`` port paths (25 endpoints at FF), and the
+clock-pin slew at TT, failed.
+The cause of the hold miss is found and fixed in the flow (commit ``a4e7819``); the build with
+that fix did not finish in this pass. The clock-pin slew is open.
+
+The build
+---------
+
+The first closure build ran ``make final`` in a clean clone with an empty build folder, at 4
+threads. It started at commit ``84bb487`` (the power grid) and was brought to commit
+``7755325`` before its post-route ECO stage; the stages before that one have the same inputs at
+both commits, as their content hashes show. The ECO stage's router stopped twice with DRT-1231
+on the SE pin of ``u_pipe.g_entry[2].entry_data[501]``, a flop that the stage had not changed
+(see ``closure/eco-stage.rst``). The recorded stage ran with that pin given in
+``ECO_FREE_PINS``; commit ``a4e7819`` lists it in ``flow/eco_free_pins.txt`` instead, so that a
+plain ``make`` does the same.
+
+Stage summaries are in ``closure/stages.txt``. Against the pass at RTL freeze:
+
+=========================== ====================== ======================
+Figure (flow's own timing)  RTL freeze (64029bf)   closure build (7755325)
+=========================== ====================== ======================
+Global route                0 overflow, 21.33%     0 overflow, 21.71%
+Setup WNS after detailed    -74.8 ps               -52.6 ps
+route, SS
+ECO stage: hold buffers     2,108                  199
+ECO stage: nets routed      15,614                 2,066
+again
+ECO stage: slew buffers     91                     115
+Worst load slew after ECO   331.7 ps               270.7 ps, none over 320
+Final setup WNS, SS         +2.1 ps                +1.6 ps
+Final hold WNS, SS / FF     +19.0 / +0.7 ps        +26.8 / +9.7 ps
+Cells (standard, with taps) 79,423                 78,212
+SLVT                        2,074 (2.6%)           1,682 (2.2%)
+=========================== ====================== ======================
+
+The sign-off run
+----------------
+
+``signoff run signoff/visalia_icc.toml --record`` ran whole on that build (``make
+signoff_run SIGNOFF_ARGS=--record``), beside the project's own steps of ``make signoff``
+(``check_final``, ``check_clock_tree``, ``scan_flush_final``, ``xprop``), which all passed. The
+check lines are in ``closure/verdict.txt``.
+
+The run took 41 minutes and wrote ``runs/signoff.csv``. The verdict was ``SIGNOFF FAIL``: 23
+checks passed and four failed. Two of the four, ``ir`` and ``electrical``, failed only on their
+rows in ``signoff/pending``, written before the run from the freeze pass: every item of theirs
+passed, and the rows are gone. ``slack`` failed on hold at FF and TT, and ``clocks`` on the
+clock-pin slew at TT, in both modes. ``lock`` was not applicable in the clone, which holds no
+reference copy of the locked limits; ``signoff lock`` in the working repository passes.
+
+Before and after, from the two complete sign-off runs:
+
+==================================== ================================ ================================
+Item                                 RTL freeze (``signoff-freeze``)  closure build
+==================================== ================================ ================================
+Static drop, VDD / VSS               4.28% / 3.87% (fail)             1.83% / 1.81% (pass)
+Load slew, worst pin at SS           331.7 ps (fail)                  pass
+Setup WNS, func SS / TT / FF         +2.1 / +165.2 / +236.4 ps         +1.6 / +161.3 / +233.2 ps
+Hold WNS, func FF                    +0.7 ps                          -10.9 ps (fail, 25 endpoints)
+Hold WNS, func TT                    +12.0 ps                         -1.3 ps (fail, 3 endpoints)
+Clock-pin slew at TT                 58.9 ps (limit 60)               68.2 ps (fail, 17 pins)
+Power at the workload                106.0 mW                         106.0 mW
+==================================== ================================ ================================
+
+Drop maps: ``closure/drop_VDD_freeze.png`` and ``closure/drop_VSS_freeze.png`` before,
+``closure/drop_VDD_closure.png`` and ``closure/drop_VSS_closure.png`` after (shades in steps of
+0.5% of 0.7 V; no bin reaches 2.5% after). The worst pin on both rails is now the tag SRAM's.
+Layout, density and congestion pictures of the build: ``closure/layout.png``,
+``closure/density.png``, ``closure/congestion.png``.
+
+What each class came to
+-----------------------
+
+============== ================================================================================
+Class          Result
+============== ================================================================================
+Static drop    Fixed at its cause: M5 straps every 5.4 um from 1.0 um, so that each core edge
+               and each macro channel has a strap within 1.05 um, and M8 straps every 10.8 um,
+               so that an M5 strap runs at most 10.8 um between feeds. The trials that chose it
+               are in ``closure/grid.rst``; sign-off read the trial's figures exactly.
+Slew           Fixed at its cause in the post-route ECO: the stage no longer moves or reroutes
+               cells and nets that it does not change (``closure/eco-stage.rst``). No net grew by
+               half through the stage; the worst load slew after it is 270.7 ps.
+Hold buffers   199, from 2,108: the margin is 10 ps, set from the measured difference between the
+               flow and sign-off at FF (``closure/eco-stage.rst``). The chain-order cause of the
+               scan class remains (placement stage).
+Hold at ports  Failed: five ``req_data`` inputs to ``u_pipe.s0_data`` read -10.9 ps at FF and
+               -1.3 ps at TT at sign-off, +10.2 ps in the flow. The flow read the SDC before the
+               parasitics, so its port delays counted from a register chosen on unextracted
+               timing, which arrives 21 ps later at FF than the one sign-off chooses. With the
+               SPEF read first, the flow reads -10.9 ps on the same database. Commit
+               ``a4e7819`` reads the SDC after the SPEF in every stage and ECO script; the
+               build with it had not finished when this pass ended.
+Clock slew     Failed: 17 register clock pins at up to 68.2 ps at TT (limit 60), the worst
+               ``u_pipe.g_entry[2].entry_data[64]``, against 58.9 ps at freeze with the same
+               tree. Insertion at SS rose from 310.8 to 325.7 ps and register skew from 60.9 to
+               74.3 ps (``closure/clock_tree.txt``). The tree's cells and places are those of the
+               freeze pass; its wires are routed on the new grid, whose M5 straps and via stacks
+               are twice as dense on the clock layers (M4 to M7). That is the likely cause; it was
+               not traced net by net.
+Setup          Positive at SS in both modes (table above). The flow's final SS figure was +1.6 ps.
+============== ================================================================================
+
+Repeat of the build
+-------------------
+
+A second build of synthesis to placement in another folder of the same machine (4 threads)
+gave the same instance count (79,504), cell count (71,648) and placed WNS (+1.0 ps) as the
+clean-clone build, and two cells in another orientation. A third build in a third folder gave
+the second build's placement exactly. The clean-clone build in ``build/flow`` gave the freeze
+pass's placement exactly. So the placement repeats exactly for a given build folder name, and
+two cells flip with another name; the cause was not traced. ``make check_place_repeat``, a CI
+step, compares a build's instance counts and placed timing with ``tests/cases/place_record.txt``.
+
+Outlook at 1.10 GHz
+-------------------
+
+``make eco_outlook`` on this build is in ``eco-outlook.rst``. It ran before the SDC order was
+fixed, so its port paths carry the same offset as the flow's hold did.
+
+Left for the next pass
+----------------------
+
+- The build of commit ``a4e7819`` (or later) to sign-off, for the port hold.
+- The clock-pin slew at TT: trace the 17 pins' leaf nets against the freeze routing, and fix at
+  the tree (leaf size or drive) or at the grid's use of M5, with the drop kept under 2.5%.
+- The chain order, which crosses gated clocks on 1,570 of 1,912 hold-critical scan hops.

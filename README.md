@@ -8,51 +8,54 @@ host address and a write counter. The counters form an 8-ary tree in host memory
 root counters stay on chip. The block is one flat ASAP7 design, from SystemVerilog RTL to GDS,
 for 1.06 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/freeze/layout.png" width="300" alt="Routed layout at RTL freeze">
+<img src="runs/closure/layout.png" width="300" alt="Routed layout of the closure build">
 
-Routed layout at RTL freeze: the eleven SRAM macros in dark grey (eight data banks in two
+Routed layout of the closure build (flow of commit `7755325`): the eleven SRAM macros in dark grey (eight data banks in two
 pair-rows, the tag macro at the west end of the central channel, the two counter-cache macros
 in the south-east corner), standard cells coloured by unit, pins in red.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | setup +2.1 ps at SS, +165.2 ps at TT, +236.4 ps at FF, TNS 0 (extracted, 5% OCV, func mode); shift mode +4.97 ns | `runs/signoff-freeze.rst` |
-| Hold | 8 ps uncertainty, checked at FF as well | +0.7 ps at FF, +11.6 ps at SS, +12.0 ps at TT, in both modes | `runs/signoff-freeze.rst` |
+| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | setup +1.6 ps at SS, +161.3 ps at TT, +233.2 ps at FF (extracted, 5% OCV, func mode); shift mode +5.27 ns | `runs/closure.rst` |
+| Hold | 8 ps uncertainty, checked at FF as well | **over**: -10.9 ps at FF (25 endpoints), -1.3 ps at TT (3), in both modes, on `req_data` inputs; cause found and fixed in the flow at `a4e7819`, not yet rebuilt (open) | `runs/closure.rst` |
 | Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `runs/signoff-freeze.rst` |
 | Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `runs/signoff-freeze.rst` |
-| Size | about 52,000 cells | 68,548 cells synthesized (`AES_ENGINES` = 1), 79,423 routed | `runs/synthesis-size.rst`, `runs/freeze-pass.rst` |
-| Outline | rectangle, height 1.6 x width | core 180.252 x 288.630 um (1.601), die 184.572 x 292.950 um | `runs/freeze-pass.rst` |
-| Utilization | 46% at RTL freeze | 45.9% at the floorplan, 48.5% routed | `runs/freeze-pass.rst` |
-| SLVT share | at most 35% (25% in this revision) | 2.6% routed (2,074 cells) | `runs/freeze-pass.rst` |
-| Clock insertion | at most 350 ps at SS | 310.8 ps worst register, skew 60.9 ps, SRAM pins 50.9 ps ahead (extracted) | `runs/freeze-pass.rst` |
-| Slew and load | Liberty's limits (320 ps slew) | 1 load pin at 331.7 ps at SS (open) | `runs/signoff-freeze.rst` |
-| Static IR drop | at most 3% per rail | **over**: 4.28% on VDD, 3.87% on VSS, at the east core edge (open) | `runs/signoff-freeze.rst` |
-| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | `runs/freeze-pass.rst` |
-| DRC and LVS | no class of error beyond a stock block's | DRC: 0 judged markers in 114 of 570 windows; LVS: pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `runs/signoff-freeze.rst` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.4% of branches | `runs/signoff-freeze.rst` |
-| Mutants | at the bars of `signoff` | pass: 90% of all mutants, 95% of control mutants | `runs/signoff-freeze.rst` |
-| 1.10 GHz by ECO | 909.1 ps on the frozen routed database | not started | |
+| Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,212 routed | `runs/synthesis-size.rst`, `runs/closure.rst` |
+| Outline | rectangle, height 1.6 x width; die at most 54,100 um2 | core 180.252 x 288.630 um (1.601), die 184.572 x 292.950 um (54,070 um2) | `runs/closure.rst` |
+| Utilization | 46% at RTL freeze | 45.9% at the floorplan, 48.3% routed | `runs/closure.rst` |
+| SLVT share | at most 35% (25% in this revision) | 2.2% routed (1,682 cells) | `runs/closure.rst` |
+| Clock insertion | at most 350 ps at SS; clock-pin slew at most 60 ps at TT | 325.7 ps worst register, skew 74.3 ps, SRAM pins 49.5 ps ahead; **over**: clock-pin slew 68.2 ps at TT on 17 pins (open) | `runs/closure.rst` |
+| Slew and load | Liberty's limits (320 ps slew) | pass; worst load slew 270.7 ps in the flow | `runs/closure.rst` |
+| Static IR drop | at most 3% per rail | pass: 1.83% on VDD, 1.81% on VSS (was 4.28% and 3.87%) | `runs/closure.rst` |
+| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | `runs/closure.rst` |
+| DRC and LVS | no class of error beyond a stock block's | pass: DRC judged on a sample of windows; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | `runs/closure.rst` |
+| Coverage | 90% of lines and branches | pass | `runs/closure.rst` |
+| Mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | `runs/closure.rst` |
+| 1.10 GHz by ECO | 909.1 ps on the frozen routed database | level, constraints, round and caps scripts written; one trial round on the freeze database (-31.2 to +5.1 ps at SS); no round on a frozen base yet | `runs/eco-outlook.rst` |
 
 ## Status
-The design is **not signed off**. The complete `signoff run` at RTL freeze ended `SIGNOFF FAIL` with 23 checks passed. `ir` failed on the static drop. `slack`, `clocks` and `drc` failed only on rows of `signoff/pending` written before the run, and every item of theirs passed. `electrical` was open on one pin.
+The design is **not signed off**. The complete `signoff run --record` on the closure build (flow of commit `7755325`, RTL of commit `6ad8f7b`) ended `SIGNOFF FAIL` with 23 checks passed in 41 minutes. `ir` and `electrical` failed only on their rows in `signoff/pending`, written before the run: every item of theirs passed, and the rows are gone. `slack` and `clocks` failed. The static drop and the slew pin of the RTL-freeze run are fixed at their causes (`runs/closure.rst`): the drop is 1.83% on VDD and 1.81% on VSS, and no load pin is over its limit. Two items are open and stand in `signoff/pending`:
+
+- Hold at FF (-10.9 ps) and TT (-1.3 ps) on `req_data` inputs. The flow read its SDC before the parasitics, so its port delays counted from another reference register than sign-off's. Commit `a4e7819` fixes the order in every stage; the rebuild with it has not been signed off.
+- Clock-pin slew at TT, 68.2 ps on 17 register pins against 60 ps, on the same tree cells as at freeze (58.9 ps). The likely cause is the denser M5 grid on the clock layers; it is not traced.
 
 RTL freeze is declared at commit `6ad8f7b`. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. The figures above come from
-`make final` at commit `64029bf` on that RTL, and from the complete sign-off run on its
-database (`runs/signoff-freeze.rst`); `runs/README.rst` lists every run.
+`make final` of the closure build and from the complete sign-off run on its database
+(`runs/closure.rst`); `runs/README.rst` lists every run. The routed database is not frozen yet:
+it is frozen once the base signs off.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
 full size, the self-checking testbench (eleven runs), coverage and mutants, the constraints of
-both modes, scan (eight chains, flushed through on the final netlist), the clock tree, routing
+both modes, scan (eight chains, flushed through on the final netlist), the power grid, routing
 to GDS with a post-route ECO stage, the project's own checks on the final database, and the
-hand-off views (`doc/integration.rst`).
+hand-off views of the RTL-freeze database (`doc/integration.rst`).
 
-Open: the static IR drop (4.28% on VDD and 3.87% on VSS against 3%, at the east core edge, where the last M5 strap lies 7 um inside the core; the fix changes the power grid and reruns the flow) and one load pin at 331.7 ps of slew against 320 ps. Both stand in `signoff/pending`. The 1.10 GHz ECO has not started. The synthesized size is 32% above
-the planned 52,000 cells for the reasons in `runs/synthesis-size.rst`. The size limit in
-`signoff/visalia_icc.limits.toml` names 104,000 cells as the plan, twice the specification's 52,000; `signoff` passes the size
-check at either figure, and the item is listed here because the limit misstates the
-specification.
+Open: the two items above; the 1.10 GHz ECO level (`signoff/visalia_icc_eco.toml`, `eco/`),
+whose scripts ran once on the RTL-freeze database but not on a frozen base. The synthesized size
+is 68,548 cells; the specification's figure of about 52,000 was an estimate, corrected at trial
+synthesis for the reasons in `runs/synthesis-size.rst`, and the limits now name 68,500.
 
 ## Using the repository
 

@@ -102,8 +102,11 @@ Clock slew     Failed: 17 register clock pins at up to 68.2 ps at TT (limit 60),
                tree. Insertion at SS rose from 310.8 to 325.7 ps and register skew from 60.9 to
                74.3 ps (``closure/clock_tree.txt``). The tree's cells and places are those of the
                freeze pass; its wires are routed on the new grid, whose M5 straps and via stacks
-               are twice as dense on the clock layers (M4 to M7). That is the likely cause; it was
-               not traced net by net.
+               are twice as dense on the clock layers (M4 to M7). The extractions show longer
+               clock wires: 1,098 clock nets hold 4,965.1 fF against 4,898.8 fF at freeze
+               (+1.4%), the trunk net ``clknet_2_0_0_clk_regs`` 19.91 fF against 8.71 fF, and
+               the ``g_entry[2]`` leaf net ``..._gclk_5`` 16.15 fF against 12.80 fF. The
+               pins' own nets were not traced one by one.
 Setup          Positive at SS in both modes (table above). The flow's final SS figure was +1.6 ps.
 ============== ================================================================================
 

@@ -65,10 +65,12 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database, the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 3 hours on 8 cores from synthesis |
-| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; fails unless every step passes and the verdict is SIGNOFF PASS |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 2 hours 15 minutes at 4 threads from an empty build folder (closure build: 94 minutes to detailed route, 37 for the post-route ECO, 4 for fill and final) |
+| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; then the same for the 1.10 GHz ECO level (`make signoff_eco`); fails unless every step passes and each verdict is SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_STEPS="..."` runs some steps only |
+| `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
+| `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |
 | `make views` | The hand-off views from the final database: GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF, SDC for each mode and the pin order (`doc/integration.rst`) |
 | `make pictures` | The layout, density and congestion pictures of `runs/` |
 | `make -f tb/bench.mk all` | Every run of the top-level testbench, with its wall time |

@@ -34,6 +34,9 @@ closure-drt         drt      77,897    -52.6      -1,503     -4.8   0        0  
 closure-eco         eco      n/a       -60.6      -1,083     +9.7   0        0     core 52,026  `closure.rst`
 closure-final       final    78,212    +1.6       0          +9.7   0        0     core 52,026  `closure.rst`
 signoff-closure     signoff  78,212    +1.6       0          -10.9  0        0     core 52,026  `closure.rst`
+closure2-eco        eco      n/a       -59.2      -1,120     +9.8   0        0     core 52,026  `closure.rst`
+closure2-final      final    78,272    +2.2       0          +9.7   0        0     core 52,026  `closure.rst`
+signoff-closure2    timing   78,272    +2.2       0          +9.8   n/a      n/a   core 52,026  `closure.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -71,3 +74,6 @@ The closure build (flow of commit ``7755325``, a clean clone with an empty build
 are ``closure/grid.rst`` and the findings on the post-route ECO stage ``closure/eco-stage.rst``.
 Its hold in the stage rows is the flow's own, which read the SDC before the parasitics and so
 missed sign-off's port hold (``signoff-closure``, -10.9 ps at FF).
+The second closure build (``closure2-*``, flow of commit ``a4e7819``) redid the post-route ECO,
+fill and final stages of the first with the SDC read after the parasitics; ``signoff-closure2``
+is ``signoff run --only timing`` on it.

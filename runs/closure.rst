@@ -5,8 +5,8 @@ This pass rebuilt the layout of the RTL freeze (RTL of commit ``6ad8f7b``) with 
 and a new post-route ECO stage, and ran the complete sign-off on it. It did not reach
 ``SIGNOFF PASS``: hold at FF and TT on ``req_data`` port paths (25 endpoints at FF), and the
 clock-pin slew at TT, failed.
-The cause of the hold miss is found and fixed in the flow (commit ``a4e7819``); the build with
-that fix did not finish in this pass. The clock-pin slew is open.
+The cause of the hold miss was found and fixed in the flow (commit ``a4e7819``); a second build
+with that fix passed sign-off's timing checks, hold included. The clock-pin slew is open.
 
 The build
 ---------
@@ -90,13 +90,13 @@ Slew           Fixed at its cause in the post-route ECO: the stage no longer mov
 Hold buffers   199, from 2,108: the margin is 10 ps, set from the measured difference between the
                flow and sign-off at FF (``closure/eco-stage.rst``). The chain-order cause of the
                scan class remains (placement stage).
-Hold at ports  Failed: five ``req_data`` inputs to ``u_pipe.s0_data`` read -10.9 ps at FF and
+Hold at ports  Failed in the first build: ``req_data`` inputs to ``u_pipe.s0_data`` read -10.9 ps at FF and
                -1.3 ps at TT at sign-off, +10.2 ps in the flow. The flow read the SDC before the
                parasitics, so its port delays counted from a register chosen on unextracted
                timing, which arrives 21 ps later at FF than the one sign-off chooses. With the
                SPEF read first, the flow reads -10.9 ps on the same database. Commit
                ``a4e7819`` reads the SDC after the SPEF in every stage and ECO script; the
-               build with it had not finished when this pass ended.
+               second build with it passed hold at every corner (+9.8 ps at FF, below).
 Clock slew     Failed: 17 register clock pins at up to 68.2 ps at TT (limit 60), the worst
                ``u_pipe.g_entry[2].entry_data[64]``, against 58.9 ps at freeze with the same
                tree. Insertion at SS rose from 310.8 to 325.7 ps and register skew from 60.9 to
@@ -121,6 +121,29 @@ pass's placement exactly. So the placement repeats exactly for a given build fol
 two cells flip with another name; the cause was not traced. ``make check_place_repeat``, a CI
 step, compares a build's instance counts and placed timing with ``tests/cases/place_record.txt``.
 
+Second closure build: the port hold fix
+---------------------------------------
+
+The first build's folder was copied into a clean clone of commit ``a4e7819``, and ``make
+final`` redid the post-route ECO, fill and final stages, whose scripts now read the SDC after the
+parasitics (``closure/stages2.txt``). The ECO stage added 259 hold buffers (199 in the first
+build) and routed 2,229 nets again, with no router stop and 0 violations. Final flow figures:
+setup +2.2 ps at SS, hold +23.2 ps at SS and +9.7 ps at FF, 78,272 cells, 1,688 SLVT (2.2%).
+
+``signoff run signoff/visalia_icc.toml --only timing`` on it (``SIGNOFF PARTIAL`` by nature of
+``--only``) passed ``parasitics``, ``electrical``, ``corners`` and every item of ``slack``;
+``slack`` failed only on its row in ``signoff/pending``, which is now removed:
+
+====== =========== =========== =========== =========== =========== ===========
+Mode   Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+====== =========== =========== =========== =========== =========== ===========
+func   +2.2 ps     +161.5 ps   +233.5 ps   +23.2 ps    +16.6 ps    +9.8 ps
+shift  +5,274.5 ps +5,392.9 ps +5,458.5 ps +23.2 ps    +16.6 ps    +9.8 ps
+====== =========== =========== =========== =========== =========== ===========
+
+The flow's FF hold (+9.7 ps) now equals sign-off's (+9.8 ps). ``clocks`` stayed open on its row: 68.3 ps at TT on the same 17 pins. The run's verdict line is ``SIGNOFF FAIL`` on the stale ``slack`` row (``closure/verdict2.txt``). No complete sign-off
+run was made on this build.
+
 Outlook at 1.10 GHz
 -------------------
 
@@ -130,7 +153,8 @@ fixed, so its port paths carry the same offset as the flow's hold did.
 Left for the next pass
 ----------------------
 
-- The build of commit ``a4e7819`` (or later) to sign-off, for the port hold.
+- A complete sign-off run on a build with the port hold fix (only the timing group ran on the
+  second build).
 - The clock-pin slew at TT: trace the 17 pins' leaf nets against the freeze routing, and fix at
   the tree (leaf size or drive) or at the grid's use of M5, with the drop kept under 2.5%.
 - The chain order, which crosses gated clocks on 1,570 of 1,912 hold-critical scan hops.

@@ -17,7 +17,7 @@ in the south-east corner), standard cells coloured by unit, pins in red.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | setup +1.6 ps at SS, +161.3 ps at TT, +233.2 ps at FF (extracted, 5% OCV, func mode); shift mode +5.27 ns | `runs/closure.rst` |
-| Hold | 8 ps uncertainty, checked at FF as well | **over**: -10.9 ps at FF (25 endpoints), -1.3 ps at TT (3), in both modes, on `req_data` inputs; cause found and fixed in the flow at `a4e7819`, not yet rebuilt (open) | `runs/closure.rst` |
+| Hold | 8 ps uncertainty, checked at FF as well | +9.8 ps at FF, +16.6 ps at TT, +23.2 ps at SS, both modes, on the second closure build (flow of `a4e7819`, timing checks only); the first build missed by -10.9 ps at FF on `req_data` inputs | `runs/closure.rst` |
 | Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `runs/signoff-freeze.rst` |
 | Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `runs/signoff-freeze.rst` |
 | Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,212 routed | `runs/synthesis-size.rst`, `runs/closure.rst` |
@@ -34,10 +34,10 @@ in the south-east corner), standard cells coloured by unit, pins in red.
 | 1.10 GHz by ECO | 909.1 ps on the frozen routed database | level, constraints, round and caps scripts written; one trial round on the freeze database (-31.2 to +5.1 ps at SS); no round on a frozen base yet | `runs/eco-outlook.rst` |
 
 ## Status
-The design is **not signed off**. The complete `signoff run --record` on the closure build (flow of commit `7755325`, RTL of commit `6ad8f7b`) ended `SIGNOFF FAIL` with 23 checks passed in 41 minutes. `ir` and `electrical` failed only on their rows in `signoff/pending`, written before the run: every item of theirs passed, and the rows are gone. `slack` and `clocks` failed. The static drop and the slew pin of the RTL-freeze run are fixed at their causes (`runs/closure.rst`): the drop is 1.83% on VDD and 1.81% on VSS, and no load pin is over its limit. Two items are open and stand in `signoff/pending`:
+The design is **not signed off**. The complete `signoff run --record` on the closure build (flow of commit `7755325`, RTL of commit `6ad8f7b`) ended `SIGNOFF FAIL` with 23 checks passed in 41 minutes. `ir` and `electrical` failed only on their rows in `signoff/pending`, written before the run: every item of theirs passed, and the rows are gone. `slack` and `clocks` failed. The static drop and the slew pin of the RTL-freeze run are fixed at their causes (`runs/closure.rst`): the drop is 1.83% on VDD and 1.81% on VSS, and no load pin is over its limit. Two items failed:
 
-- Hold at FF (-10.9 ps) and TT (-1.3 ps) on `req_data` inputs. The flow read its SDC before the parasitics, so its port delays counted from another reference register than sign-off's. Commit `a4e7819` fixes the order in every stage; the rebuild with it has not been signed off.
-- Clock-pin slew at TT, 68.2 ps on 17 register pins against 60 ps, on the same tree cells as at freeze (58.9 ps). The likely cause is the denser M5 grid on the clock layers; it is not traced.
+- Hold at FF (-10.9 ps) and TT (-1.3 ps) on `req_data` inputs failed in that run. The flow read its SDC before the parasitics, so its port delays counted from another reference register than sign-off's. Commit `a4e7819` fixes the order in every stage. A second build with it passed `signoff run --only timing` with hold +9.8 ps at FF, so the row is gone; no complete run was made on it.
+- Clock-pin slew at TT, 68.2 ps on 17 register pins against 60 ps, on the same tree cells as at freeze (58.9 ps). The likely cause is the denser M5 grid on the clock layers; it is not traced. It stands in `signoff/pending`.
 
 RTL freeze is declared at commit `6ad8f7b`. From then on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. The figures above come from

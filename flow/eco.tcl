@@ -55,6 +55,65 @@ foreach inst [$block getInsts] { set before([$inst getName]) [signature $inst] }
 set_dont_use [concat $dont_use *_ASAP7_75t_SL]
 global_route -start_incremental
 
+# Clock leaves with a slow register clock pin at SS lose their far half of sinks to a copy of their driver,
+# fed from the same net, so that the sinks keep the same depth. On the closure build two gated leaves of
+# 10 registers, spread over 39 x 44 and 39 x 20 um, read 68.3 and 65.1 ps of clock-pin slew at TT (limit
+# 60) and 71.7 and 68.9 ps at SS; their wires had taken M4 and M5 beside dense signal routing
+# (9.9 and 11.5 fF of coupling), where neighbours of the same size took M6 and read 35 to 45 ps.
+# At SS those leaves read about 5% over TT: a target of 50 ps at SS keeps 12 ps below the TT limit.
+set clock_slew_target_ps 50
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_target_ps} { dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] $slew }
+}
+set split_leaves 0
+dict for {name slew} $slow_leaves {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isInputSignal]} { lappend sinks [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    error "ECO: clock leaf $name ([format %.1f $slew] ps) has no buffer to copy"
+  }
+  # Halves along the longer side of the sinks' box; the copy takes the half whose centre lies farther from the driver
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  set far_distance -1
+  foreach part $halves {
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 0 }]] / [llength $part]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance > $far_distance} { set far [list $part $cx $cy]; set far_distance $distance }
+  }
+  lassign $far part cx cy
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set leaf [odb::dbNet_create $block "[$net getName]_split"]
+  $leaf setSigType CLOCK
+  [$copy findITerm Y] connect $leaf
+  foreach sink $part {
+    [lindex $sink 2] disconnect
+    [lindex $sink 2] connect $leaf
+  }
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  incr split_leaves
+  puts [format "Clock leaf %s: %.1f ps at SS; %d of %d sinks moved to %s" $name $slew [llength $part] [llength $sinks] [$copy getName]]
+}
+puts "Clock leaves split: $split_leaves"
+
 # Slew. repair_design reads its own wire estimate, which on the first routed database left 352 load pins over
 # the 320 ps limit after extraction (up to 514 ps, on nets of 5 to 76 loads). Here the loads of a data net
 # that read over the target get a buffer of their own, halfway between the driver and their centre.
@@ -249,7 +308,7 @@ close $file
 
 # Reports
 set summary [open $report_dir/8_eco_summary.txt w]
-puts $summary "slew nets buffered: [dict size $slow], hold buffers: $hold_buffers, nets routed again: $rerouted"
+puts $summary "clock leaves split: $split_leaves, slew nets buffered: [dict size $slow], hold buffers: $hold_buffers, nets routed again: $rerouted"
 puts $summary [format "worst load slew at SS: %.1f ps, nets with a load over 320 ps: %d, nets whose slew grew by half: %d" $worst_slew $over [llength $grown]]
 puts $summary "router violations: $violations"
 foreach {label corner side} {setup ss max hold ss min setup ff max hold ff min} {

@@ -23,7 +23,7 @@ LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
   asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 LIBS := $(addprefix $(FLOW_DIR)/lib/,$(LIB_NAMES))
 
-.PHONY: flow synth floorplan pdn place check_floorplan check_place early clean_flow FORCE
+.PHONY: flow synth floorplan pdn place check_floorplan check_place early early_eco clean_flow FORCE
 flow: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -99,6 +99,11 @@ early:
 	test -f $(FLOW_DIR)/4_place.odb
 	signoff run signoff/visalia_icc.toml --early $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/early
 
+# The same for the 1.10 GHz ECO level, so that its constraints are held to the placed design too
+early_eco:
+	test -f $(FLOW_DIR)/4_place.odb
+	signoff run signoff/visalia_icc_eco.toml --early $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/early_eco
+
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 
@@ -111,7 +116,7 @@ clean_flow:
 # Test command of the README, run by CI on a clean checkout
 # Each step prints its result; the last line counts the steps that passed and failed.
 CI_OUT := build/ci
-CI_STEPS := model units bench_signoff xprop place place_repeat early check_place scan_flush
+CI_STEPS := model units bench_signoff xprop place place_repeat early early_eco check_place scan_flush
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
 ci:
@@ -138,6 +143,8 @@ ci_bench_signoff:
 ci_place: place
 
 ci_early: early
+
+ci_early_eco: early_eco
 
 ci_check_place: check_place
 

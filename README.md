@@ -65,7 +65,7 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database, the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database at both levels (1.06 GHz base and 1.10 GHz ECO), the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 2 hours 15 minutes at 4 threads from an empty build folder (closure build: 94 minutes to detailed route, 37 for the post-route ECO, 4 for fill and final) |
 | `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; then the same for the 1.10 GHz ECO level (`make signoff_eco`); fails unless every step passes and each verdict is SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_STEPS="..."` runs some steps only |

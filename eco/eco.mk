@@ -78,3 +78,17 @@ signoff_eco: $(ECO_DIR)/final.gds
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
 	echo "signoff_eco: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views of both revisions, each in a folder of its own: the 1.06 GHz base from the frozen database
+# with the base's constraints, the 1.10 GHz revision from the ECO's final database with the ECO's constraints
+VIEWS_ROOT ?= build/views
+.PHONY: views views_base views_eco views_check
+views: views_base views_eco
+views_base: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views_one views_one_check VIEWS_DIR=$(VIEWS_ROOT)/base
+views_eco: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory views_one views_one_check VIEWS_DB=$(ECO_DIR)/final VIEWS_SDC_DIR=constraints/eco \
+	  VIEWS_DIR=$(VIEWS_ROOT)/eco
+views_check:
+	$(MAKE) --no-print-directory views_one_check VIEWS_DIR=$(VIEWS_ROOT)/base
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(ECO_DIR)/final VIEWS_SDC_DIR=constraints/eco VIEWS_DIR=$(VIEWS_ROOT)/eco

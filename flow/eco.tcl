@@ -113,6 +113,13 @@ dict for {name slew} $slow_leaves {
   puts [format "Clock leaf %s: %.1f ps at SS; %d of %d sinks moved to %s" $name $slew [llength $part] [llength $sinks] [$copy getName]]
 }
 puts "Clock leaves split: $split_leaves"
+# The split nets were edited in the database after the parasitics were read, and the estimator then stops
+# (EST-0104, on the first buffer of the slew step): estimate and read the routed values again, then the SDC.
+if {$split_leaves} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} { read_spef -corner $corner $flow_dir/7_drt.spef }
+  read_sdc $func_sdc
+}
 
 # Slew. repair_design reads its own wire estimate, which on the first routed database left 352 load pins over
 # the 320 ps limit after extraction (up to 514 ps, on nets of 5 to 76 loads). Here the loads of a data net

@@ -1,14 +1,17 @@
-# Hand-off views of the routed block
+# Hand-off views of one revision of the routed block (make views, in eco/eco.mk, builds both revisions)
 
-.PHONY: views views_gds views_lef views_netlist views_liberty views_spef views_sdc views_pins views_check
+.PHONY: views_one views_gds views_lef views_netlist views_liberty views_spef views_sdc views_pins views_one_check
 
-# Inputs from the final stage, outputs for chip integration
+# Inputs from the final stage, outputs for chip integration. VIEWS_DB is the path of the final database
+# without its suffix (.odb, .gds, .spef); VIEWS_SDC_DIR holds the revision's func.sdc and shift.sdc.
 VIEWS_DB_DIR ?= $(FLOW_DIR)
+VIEWS_DB ?= $(VIEWS_DB_DIR)/6_final
+VIEWS_SDC_DIR ?= constraints
 VIEWS_DIR ?= build/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
-export VIEWS_DB_DIR VIEWS_DIR
+export VIEWS_DB VIEWS_SDC_DIR VIEWS_DIR
 
 VIEW_GDS = $(VIEWS_DIR)/gds/visalia_icc.gds
 VIEW_LEF = $(VIEWS_DIR)/lef/visalia_icc.lef
@@ -18,7 +21,7 @@ VIEW_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/visalia_icc_$(c
 VIEW_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/visalia_icc_$(mode).sdc)
 VIEW_PINS = $(VIEWS_DIR)/pins/visalia_icc_pins.csv
 
-views: views_gds views_lef views_netlist views_liberty views_spef views_sdc views_pins
+views_one: views_gds views_lef views_netlist views_liberty views_spef views_sdc views_pins
 views_gds: $(VIEW_GDS)
 views_lef: $(VIEW_LEF)
 views_netlist: $(VIEW_NETLISTS)
@@ -28,7 +31,7 @@ views_sdc: $(VIEW_SDCS)
 views_pins: $(VIEW_PINS)
 
 # One OpenROAD session at a time, as each takes 4 threads
-.NOTPARALLEL: views views_liberty views_spef views_sdc
+.NOTPARALLEL: views_one views_liberty views_spef views_sdc
 
 # Run an OpenROAD script with its log; an error line in the log fails the step too
 define views_openroad
@@ -39,21 +42,21 @@ $(3) $(OPENROAD) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/
 endef
 
 # GDS as the final stage streamed it
-$(VIEW_GDS): $(VIEWS_DB_DIR)/6_final.gds
+$(VIEW_GDS): $(VIEWS_DB).gds
 	@mkdir -p $(@D)
 	cp $< $@
 	cd $(@D) && sha256sum $(@F) > $(@F).sha256
 	cat $@.sha256
 
 # Abstract and both netlists, in one session on the database
-$(VIEW_LEF) $(VIEW_NETLISTS) &: flow/views_lef.tcl $(VIEWS_DB_DIR)/6_final.odb
+$(VIEW_LEF) $(VIEW_NETLISTS) &: flow/views_lef.tcl $(VIEWS_DB).odb
 	@mkdir -p $(VIEWS_DIR)/lef $(VIEWS_DIR)/netlist
 	$(call views_openroad,flow/views_lef.tcl,lef)
 	grep -E '^(LEF|Netlist|Obstructions|Signal)' $(VIEWS_LOGS)/lef.log
 
 # Functional constraints for the timing models, without the input driving cell: write_timing_model adds the
 # clock port's driver to every arc
-$(VIEWS_DIR)/work/func_model.sdc: constraints/func.sdc
+$(VIEWS_DIR)/work/func_model.sdc: $(VIEWS_SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
 	grep -q '^set_driving_cell ' $<
 	sed '/^set_driving_cell /d' $< > $@
@@ -61,28 +64,28 @@ $(VIEWS_DIR)/work/func_model.sdc: constraints/func.sdc
 
 # Timing model, one session for each corner with only that corner's Liberty loaded
 $(VIEW_LIBS): $(VIEWS_DIR)/lib/visalia_icc_%.lib: flow/views_liberty.tcl flow/config.tcl $(VIEWS_DIR)/work/func_model.sdc \
-  $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final.spef $(LIBS) $(TT_LIBS)
+  $(VIEWS_DB).odb $(VIEWS_DB).spef $(LIBS) $(TT_LIBS)
 	$(call views_openroad,flow/views_liberty.tcl,liberty_$*,VIEWS_CORNER=$*)
 	grep -E '^(Liberty|Clock)' $(VIEWS_LOGS)/liberty_$*.log
 
 # Parasitics: the kit has one extraction rule set, so each corner's file is the final stage's extraction
-$(VIEW_SPEFS): $(VIEWS_DIR)/spef/visalia_icc_%.spef: $(VIEWS_DB_DIR)/6_final.spef
+$(VIEW_SPEFS): $(VIEWS_DIR)/spef/visalia_icc_%.spef: $(VIEWS_DB).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Constraints of each mode as read on the final layout, with the clocks propagated
-$(VIEW_SDCS): $(VIEWS_DIR)/sdc/visalia_icc_%.sdc: flow/views_sdc.tcl flow/config.tcl constraints/%.sdc \
-  $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final.spef $(LIBS) $(TT_LIBS)
+$(VIEW_SDCS): $(VIEWS_DIR)/sdc/visalia_icc_%.sdc: flow/views_sdc.tcl flow/config.tcl $(VIEWS_SDC_DIR)/%.sdc \
+  $(VIEWS_DB).odb $(VIEWS_DB).spef $(LIBS) $(TT_LIBS)
 	$(call views_openroad,flow/views_sdc.tcl,sdc_$*,VIEWS_MODE=$*)
 	grep -E '^(SDC|Clock)' $(VIEWS_LOGS)/sdc_$*.log
 
 # Port positions along each edge
-$(VIEW_PINS): scripts/pin_order.tcl $(VIEWS_DB_DIR)/6_final.odb
-	$(call views_openroad,scripts/pin_order.tcl,pins,PIN_ORDER_DB=$(VIEWS_DB_DIR)/6_final.odb PIN_ORDER_CSV=$@)
+$(VIEW_PINS): scripts/pin_order.tcl $(VIEWS_DB).odb
+	$(call views_openroad,scripts/pin_order.tcl,pins,PIN_ORDER_DB=$(VIEWS_DB).odb PIN_ORDER_CSV=$@)
 	grep -E '^(Pins|Edge|Supply)' $(VIEWS_LOGS)/pins.log
 
 # Files and sizes, and the port count of the LEF, the pin order and the netlist, which must agree
-views_check:
+views_one_check:
 	ls -lL $(VIEW_GDS) $(VIEW_GDS).sha256 $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_PINS)
 	cd $(dir $(VIEW_GDS)) && sha256sum -c $(notdir $(VIEW_GDS)).sha256
 	@lef=$$(awk '/^  PIN /{pin=1} pin && /USE SIGNAL/{n++; pin=0} /^  END /{pin=0} END{print n+0}' $(VIEW_LEF)); \

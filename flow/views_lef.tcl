@@ -1,7 +1,7 @@
 # Abstract and netlists of the routed block
 
 set_thread_count 4
-read_db $::env(VIEWS_DB_DIR)/6_final.odb
+read_db $::env(VIEWS_DB).odb
 set block [ord::get_db_block]
 set top [$block getName]
 set lef $::env(VIEWS_DIR)/lef/$top.lef

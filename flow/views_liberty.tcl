@@ -6,12 +6,14 @@ set views_dir $::env(VIEWS_DIR)
 
 # Only this corner's Liberty: with several corners loaded, the fast model gets the slow clock-to-output
 open_views $corner
-read_db $::env(VIEWS_DB_DIR)/6_final.odb
+read_db $::env(VIEWS_DB).odb
 
-# Functional constraints with the tree built, then the final stage's parasitics
+# The final stage's parasitics, then the functional constraints with the tree built. The SDC comes after
+# the parasitics: its port delays count from the register nearest the mean clock arrival, chosen when it
+# is read, and read before them that choice is made on unextracted timing.
+read_spef $::env(VIEWS_DB).spef
 set ::clock_tree_built 1
 read_sdc $views_dir/work/func_model.sdc
-read_spef $::env(VIEWS_DB_DIR)/6_final.spef
 
 set lib $views_dir/lib/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $lib

@@ -7,10 +7,10 @@ set corners {ss tt ff}
 # Every corner with its parasitics, so that the port budgets take a register near the mean arrival at each.
 # The parasitics come first, as in sign-off, since the SDC measures the tree as it is read.
 open_views $corners
-read_db $::env(VIEWS_DB_DIR)/6_final.odb
-foreach corner $corners { read_spef -corner $corner $::env(VIEWS_DB_DIR)/6_final.spef }
+read_db $::env(VIEWS_DB).odb
+foreach corner $corners { read_spef -corner $corner $::env(VIEWS_DB).spef }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(VIEWS_SDC_DIR)/$mode.sdc
 
 set sdc $::env(VIEWS_DIR)/sdc/${top}_$mode.sdc
 write_sdc -no_timestamp -digits 3 $sdc

@@ -21,6 +21,10 @@ start = "$flow/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the 1.10 GHz stepping is reached by sizing, threshold swaps and buffering on the routed 1.06 GHz database; macros, pins and the clock tree stay as built"
 
+# The workload for power runs the core clock at the ECO's period (the bench's default is the base's 943.4 ps)
+[power]
+workload = "test=workload +period_ns=0.9091"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eco/func.sdc"]

@@ -1,11 +1,10 @@
-Timing outlook at 1.10 GHz (draft, stand-in database)
-=====================================================
+Timing outlook at 1.10 GHz
+==========================
 
 The 1.10 GHz stepping is reached by timing ECO rounds on the frozen 1.06 GHz database. This
-record times that database at the new clock and plans the rounds. The figures below are from a
-stand-in: the database of the pass at RTL freeze (``freeze-pass.rst``), with its sign-off
-parasitics. The base is being rebuilt with a new power grid, so every figure here must be taken
-again on the new base with ``make eco_outlook`` before the rounds are run on it.
+record times the base at the new clock and plans the rounds. It was taken three times: on a
+stand-in (the database of the pass at RTL freeze, ``freeze-pass.rst``), on the first closure
+build, and on the closure base that the rounds start from (the last section before the plan).
 
 Constraints
 -----------
@@ -165,6 +164,50 @@ global router then took the wires off the 2,475 nets of the swapped cells, and w
 route to follow, the extracted hold at FF read -23.3 ps. The round now swaps before that step and
 stops if any net is left without wires after detailed route.
 
+Timing of the closure base at 909.1 ps
+--------------------------------------
+
+``make eco_outlook`` ran on the closure base (``closure.rst``, third build, flow of commit
+``68d7388``) with the flow's extracted SPEF, the SDC read after the parasitics. The output is
+``eco/outlook-base.txt``.
+
+============== ============ ============ ========= ============ =========== =========
+Mode           Setup WNS    Setup TNS    Failing   Hold WNS     Hold WNS    Failing
+               SS (ps)      SS (ps)      endpoints SS (ps)      FF (ps)     (hold)
+============== ============ ============ ========= ============ =========== =========
+func           -30.8        -1,866.6     178       +23.4        +8.5        0
+shift          +4,988.2     0            0         +27.5        +10.0       0
+============== ============ ============ ========= ============ =========== =========
+
+========== ========== ========== ============
+Unit       Endpoints  WNS (ps)   TNS (ps)
+========== ========== ========== ============
+``u_seq``  92         -30.8      -919.7
+``top``    50         -26.4      -607.7
+``u_pipe`` 35         -23.5      -327.6
+``u_regs`` 1          -11.6      -11.6
+========== ========== ========== ============
+
+By kind: 124 register-to-register endpoints, 25 of the hash loop and 29 behind a macro's
+output; no port path fails, and the shift mode's port hold, which failed on the first closure
+build's outlook, now passes (+10.0 ps at FF). The worst paths pass through 1,078 standard cells:
+3 SLVT, 340 LVT and 735 RVT. The design has 78,278 standard cells, 1,698 (2.2%) SLVT. The
+tag-to-bank path is met by 32.2 ps at SS.
+
+================================================ ======= ======= ========== ====== ====== =======
+Path                                             Launch  Clock   Cells      Wires  Setup  Capture
+                                                 clock   to Q                             clock
+================================================ ======= ======= ========== ====== ====== =======
+``rd_beat_kind[0]`` to ``node[334]`` (-30.8)     316.2   75.0    693.2 (9)  83.4   25.6   274.6
+``update_slot[2]`` to ``tag_counts`` (-30.5)     319.8   95.1    706.2 (13) 32.9   32.8   260.6
+hash, ``second`` to ``ghash_digest[49]`` (-26.8) 339.0   74.4    701.1 (16) 42.3   24.5   266.4
+tag macro to ``dirty_bits[217]`` (-19.1)         258.9   239.8   570.4 (12) 79.9   29.6   271.2
+tag macro to bank ``we_in`` (met, +32.2)         258.9   239.8   498.8 (10) 41.8   50.0   222.2
+================================================ ======= ======= ========== ====== ====== =======
+
+The make-up is that of the earlier outlooks: cells, not wires, and a launch clock 40 to 80 ps
+later than the capture clock on the gated branches. The plan below stands.
+
 Plan of rounds
 --------------
 
@@ -181,6 +224,8 @@ Round     Work                                               Instances added or 
 needed    hold buffers where legalization moved cells
 ========= ================================================== ====================================
 
-The cap is 3% of the frozen database's 79,423 standard cells without fill and taps: 2,382
-instances added or moved. After round 1 the SLVT cap of 35% (27,799 of 79,427 cells) leaves
-room for 24,582 more SLVT cells.
+On the stand-in the cap was 3% of 79,423 standard cells without fill and taps, 2,382 instances
+added or moved. On the closure base it is 3% of 78,278, 2,348 instances.
+
+Round 1 on the closure base swapped 1,344 cells to SLVT and added, moved and resized none:
+setup at SS went from -30.8 to +6.0 ps, so round 2 was not needed (``eco/round1.rst``).

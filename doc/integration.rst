@@ -2,33 +2,103 @@ Visalia-ICC integration notes
 =============================
 
 Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.572 x
-292.95 um in ASAP7. You get its layout, an abstract, a timing model for each corner, two
-netlists, its parasitics, its constraints for each mode and the order of its pins. Every view
-is written by ``make`` from the routed database of the final stage, so the views always
-describe the same layout.
+292.95 um in ASAP7, in two revisions with the same pins. You get, for each revision, its layout,
+an abstract, a timing model for each corner, two netlists, its parasitics, its constraints for
+each mode and the order of its pins. Every view is written by ``make`` from the routed database
+of its revision, so the views always describe the same layout.
 
-Figures in these notes come from one run of ``make views`` on the routed database of commit
-``64029bf``, the run at RTL freeze (see the run record *Pass to GDS at RTL freeze*). That
-database holds the RTL of commit ``6ad8f7b`` after the post-route ECO and fill stages. The
-figures change when the layout changes.
+Revisions
+---------
+
+================== ======================================= =======================================
+                   1.06 GHz base                           1.10 GHz ECO revision
+================== ======================================= =======================================
+Stepping           current stepping                        next stepping
+Sign-off level     ``signoff/visalia_icc.toml``            ``signoff/visalia_icc_eco.toml``
+Core clock ``clk`` 943.4 ps                                909.1 ps
+``lite_clk``       1,886.8 ps (``clk`` divided by two      1,818.2 ps
+                   outside the block)
+Setup uncertainty  28.3 ps (``clk``), 56.6 ps              27.3 ps, 54.6 ps (3%, rounded up to
+                   (``lite_clk``): 3% of each period       0.1 ps)
+Hold uncertainty   8 ps                                    8 ps
+Scan shift         10 ns                                   10 ns
+Database           ``build/flow/6_final.*``, from          ``build/eco/final.*``, from ``make eco``
+                   ``make final``                          on the base's database
+Constraints        ``constraints/func.sdc``,               ``constraints/eco/func.sdc``,
+                   ``constraints/shift.sdc``               ``constraints/eco/shift.sdc``
+Views              ``build/views/base``                    ``build/views/eco``
+================== ======================================= =======================================
+
+The base's routed database is frozen: ``make final`` builds it from the RTL, constraints and
+flow scripts of commit ``68d7388``, and no later commit changes a file that ``make final``
+reads. The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
+in ``runs/eco/``. The README names the commit of each sign-off run.
+
+Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure
+build (flow of commit ``68d7388``) and its ECO round 1, run on 2026-12-26 (``runs/views/``). The
+figures change when a layout changes.
+
+What differs between the revisions
+----------------------------------
+
+Nothing at the pins. The abstract (LEF) and the pin order are equal byte for byte, and the
+clock tree, the macros' places and the block pins are unchanged (``make eco_check``). The ECO
+revision swaps 1,344 standard cells to their SLVT flavour (918 from RVT, 426 from LVT), in place
+and with the same footprint; it adds, moves and removes no cell and routes no wire again.
+
+========================= ===========================================================
+View                      Difference of the ECO revision
+========================= ===========================================================
+Layout (GDS)              The threshold implant of the 1,344 swapped cells
+Abstract, pin order       None
+Netlists                  The masters of the 1,344 swapped instances
+Timing models             Faster arcs through the swapped cells; the clock insertion
+                          figures are the same
+Parasitics                The same value on each of the 80,262 nets; filler cells
+                          carry other names in the name map
+Constraints               The periods, the setup uncertainty and the port delays
+                          that scale with the periods
+========================= ===========================================================
+
+Port budgets
+------------
+
+Each input and output delay counts from the mean clock arrival at the block's registers, and is
+a share of its clock's period. Minimum delays are 0.
+
+========================= ==================== ============ ============ ============
+Ports                     Share                Clock        Base (ps)    ECO (ps)
+========================= ==================== ============ ============ ============
+``req_*``, ``rsp_*``      40%                  ``clk``      377.4        363.6
+NoC master ``m_axi_*``    50%                  ``clk``      471.7        454.6
+``s_axil_*``, ``irq``     45%                  ``lite_clk`` 849.1        818.2
+``rst_n``                 40%                  ``clk``      377.4        363.6
+``lite_rst_n``            40%                  ``lite_clk`` 754.7        727.3
+Scan ports, shift mode    40% of 10 ns         both         4,000        4,000
+========================= ==================== ============ ============ ============
+
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF in the constraints.
 
 Views
 -----
 
+Each revision's views lie in a folder of their own, ``build/views/base`` and
+``build/views/eco``, with the same file names:
+
 ================ ==================================== ================================================
-View             File under ``build/views``           How it is built
+View             File under the revision's folder     How it is built
 ================ ==================================== ================================================
-Layout           ``gds/visalia_icc.gds`` and          Copy of the GDS that the final stage streamed,
-                 ``visalia_icc.gds.sha256``           with its SHA-256 checksum
+Layout           ``gds/visalia_icc.gds`` and          Copy of the GDS of the revision's final
+                 ``visalia_icc.gds.sha256``           database, with its SHA-256 checksum
 Abstract         ``lef/visalia_icc.lef``              ``write_abstract_lef -bloat_occupied_layers``
 Timing model     ``lib/visalia_icc_ss.lib``,          ``write_timing_model``, one OpenROAD session
                  ``_tt.lib``, ``_ff.lib``             for each corner
 Netlist          ``netlist/visalia_icc.v``            ``write_verilog`` without filler and tap cells
 Netlist for LVS  ``netlist/visalia_icc_pg.v``         ``write_verilog -include_pwr_gnd``, every cell
-Parasitics       ``spef/visalia_icc_ss.spef``,        The final stage's extraction, one file for each
-                 ``_tt.spef``, ``_ff.spef``           corner
-Constraints      ``sdc/visalia_icc_func.sdc``,        ``write_sdc`` after ``constraints/func.sdc`` or
-                 ``visalia_icc_shift.sdc``            ``shift.sdc`` is read on the routed block
+Parasitics       ``spef/visalia_icc_ss.spef``,        The final database's extraction, one file for
+                 ``_tt.spef``, ``_ff.spef``           each corner
+Constraints      ``sdc/visalia_icc_func.sdc``,        ``write_sdc`` after the revision's ``func.sdc``
+                 ``visalia_icc_shift.sdc``            or ``shift.sdc`` is read on the routed block
 Pin order        ``pins/visalia_icc_pins.csv``        ``scripts/pin_order.tcl``, by query of the
                                                       block's terminals
 ================ ==================================== ================================================
@@ -36,28 +106,30 @@ Pin order        ``pins/visalia_icc_pins.csv``        ``scripts/pin_order.tcl``,
 Building the views
 ------------------
 
-Run ``make views`` from the repository's root, and then ``make views_check``. Each view also
-has its own target (``views_gds``, ``views_lef``, ``views_netlist``, ``views_liberty``,
-``views_spef``, ``views_sdc`` and ``views_pins``). The views follow the final database, so make
-rebuilds the flow first where its inputs have changed.
+Run ``make views`` from the repository's root: it builds the base's views (``views_base``), then
+the ECO revision's (``views_eco``), and checks each set. ``make views_check`` checks both sets
+again. The views follow the final databases, so make builds the flow, and for the ECO revision
+the ECO rounds, first where their inputs have changed. Each revision's targets call
+``views_one`` and ``views_one_check`` (``flow/views.mk``) with these variables:
 
-Two variables move the views:
-
-=================== ================= ====================================================
-Variable            Default           Meaning
-=================== ================= ====================================================
-``VIEWS_DB_DIR``    ``$(FLOW_DIR)``   Folder of ``6_final.odb``, ``6_final.gds`` and
-                                      ``6_final.spef``
-``VIEWS_DIR``       ``build/views``   Folder of the views, their logs (``logs/``) and the
-                                      SDC copy for the timing models (``work/``)
-=================== ================= ====================================================
+=================== ============================== ====================================================
+Variable            Base / ECO revision            Meaning
+=================== ============================== ====================================================
+``VIEWS_DB``        ``build/flow/6_final`` /       The final database without its suffix (``.odb``,
+                    ``build/eco/final``            ``.gds``, ``.spef``)
+``VIEWS_SDC_DIR``   ``constraints`` /              Folder of the revision's ``func.sdc`` and
+                    ``constraints/eco``            ``shift.sdc``
+``VIEWS_DIR``       ``build/views/base`` /         Folder of the views, their logs (``logs/``) and the
+                    ``build/views/eco``            SDC copy for the timing models (``work/``)
+=================== ============================== ====================================================
 
 A target fails when its input is missing or when OpenROAD stops or prints an error. The
 OpenROAD sessions run one at a time on 4 threads, so do not call the targets with ``-j``.
-The whole set took 13 minutes beside a sign-off run on the build machine, including the
-unpacking of the cell libraries into an empty ``FLOW_DIR``. ``views_check`` lists
-every file with its size, verifies the GDS checksum, and fails unless the LEF, the pin order
-and the netlist have the same number of signal ports.
+Each revision's set took 11 to 13 minutes beside other runs on the build machine.
+``views_one_check`` lists every file with its size, verifies the GDS checksum, and fails unless
+the LEF, the pin order and the netlist have the same number of signal ports (1,928 in both
+revisions). The file lists and the logs' summary lines of both sets are in
+``runs/views/base.txt`` and ``runs/views/eco.txt``.
 
 Layout
 ------
@@ -141,18 +213,26 @@ FF       ``_ff.lib``    0.77 V      ASAP7 ``*_FF_*`` NLDM, LVT, RVT and SLVT
                         0 C
 ======== ============== =========== ==================================================
 
-Each model is built from ``constraints/func.sdc`` with the clocks propagated and the final
-stage's parasitics. ``set_driving_cell`` is removed from a copy of the SDC first, because
-``write_timing_model`` adds the clock port's driver to every arc. At SS that driver added
-15.8 to 16.0 ps to every clock to output arc at 5.76 fF, and 13.0 to 16.0 ps to the clock
-insertion of the rising edge. Your own driver of ``clk`` and ``lite_clk`` is then timed
-at the top.
+Each model is built from the revision's ``func.sdc`` with the clocks propagated and the final
+database's parasitics, read before the SDC as in sign-off. ``set_driving_cell`` is removed from a
+copy of the SDC first, because ``write_timing_model`` adds the clock port's driver to every arc
+(about 16 ps at SS on the views of the RTL-freeze database). Your own driver of ``clk`` and
+``lite_clk`` is then timed at the top.
 
-The arcs are nominal. ``write_timing_model`` leaves out the SDC's derates (5% on cells and
-nets, 10% on the SRAMs), so apply your own derates to the block's instance. Each arc has one
-table, taken from the latest path. A timing session at FF without derates, with 5.76 fF on
-the port, gave ``rsp_valid`` 301.5 ps from ``clk`` on its latest path and 291.2 ps on its
-earliest, so allow for that spread when you check hold at the top.
+On-chip variation
+-----------------
+
+The arcs are nominal. Sign-off times the block with derates of 5% on cells and nets, early and
+late, and 10% on the SRAM macros, which have a typical view only; ``write_timing_model`` leaves
+every derate out of the models. A top that uses the models must add them itself, on the block's
+instance, for example::
+
+    set_timing_derate -early -cell_delay 0.95 [get_cells u_icc]
+    set_timing_derate -late -cell_delay 1.05 [get_cells u_icc]
+
+Each arc has one table, taken from the latest path, so the earliest path into a port can be
+faster than the model's figure. Check hold at the top with that spread in mind, or time the
+block flat from its netlist and SPEF (below), where the SDC's derates apply path by path.
 
 Each model holds the same arcs at every corner:
 
@@ -171,33 +251,25 @@ Clock insertion                   4       ``min_clock_tree_path`` and ``max_cloc
 ``scan_en`` is held at 0 by the functional
 constraints, so the models describe functional mode only. Time scan shift on the netlist with
 the shift constraints. The models list ``VDD`` and ``VSS`` as inputs without arcs. Their
-``area`` is 24,918.6 um2, the sum of the cells' and macros' Liberty areas. Take the outline
+``area`` is 24,805.2 um2 in both revisions, the sum of the cells' and macros' Liberty areas. Take the outline
 from the LEF.
 
-The clock insertion as the models give it, for the rising edge. The earliest and latest
-figures are the first and last arrival at the registers' clock pins, without derates.
+The clock insertion as the models give it, for the rising edge, is the same in both revisions,
+since the ECO revision keeps the tree. The earliest and latest figures are the first and last
+arrival at the registers' clock pins, without derates.
 
 ============ ======== ================ ================
 Clock        Corner   Earliest (ps)    Latest (ps)
 ============ ======== ================ ================
-``clk``      SS       215.9            301.5
-``clk``      TT       170.7            242.9
-``clk``      FF       146.2            212.1
-``lite_clk`` SS       268.3            284.8
-``lite_clk`` TT       200.8            214.3
-``lite_clk`` FF       162.1            174.1
+``clk``      SS       220.4            315.3
+``clk``      TT       174.9            256.9
+``clk``      FF       149.8            225.9
+``lite_clk`` SS       269.4            287.3
+``lite_clk`` TT       201.8            216.4
+``lite_clk`` FF       163.0            175.8
 ============ ======== ================ ================
 
-Balance your tree against these figures. The clock to output of ``rsp_valid`` shows how far
-the corners differ, at a load of 5.76 fF:
-
-======== =========== ===========
-Corner   Rise (ps)   Fall (ps)
-======== =========== ===========
-SS       497.3       482.6
-TT       369.4       366.4
-FF       299.6       300.1
-======== =========== ===========
+Balance your tree against these figures.
 
 Parasitics
 ----------
@@ -205,27 +277,48 @@ Parasitics
 The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``, one process corner).
 The three SPEF files are therefore the same extraction, under the name of each corner.
 The 16 scan port buffers and their nets are named without brackets (``scan_in_0_buffer``,
-``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The five
-sessions that read it for these views (three timing models and two SDC files) printed no
-``STA-1648`` or ``STA-1650`` warning.
+``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The ten
+sessions that read it for both revisions' views (three timing models and two SDC files each)
+printed no ``STA-1648`` or ``STA-1650`` warning. Both revisions' files give each of the 80,262
+nets the same total capacitance.
 
 Constraints by mode
 -------------------
 
-The constraints are written by ``write_sdc`` after the committed SDC is read on the routed
+The constraints are written by ``write_sdc`` after the revision's SDC is read on its routed
 block with all three corners and their parasitics. Every value is resolved, one port bit per
 line. Port delays count from the mean clock arrival at the registers, so each input and
 output delay carries ``-reference_pin`` on the clock pin of the register nearest that mean at
-every corner. The driving cell and the load of each port are kept as written.
+every corner. The driving cell and the load of each port are kept as written. The mean
+arrivals are the same in both revisions, since the tree is the same:
 
-================== ============ ============ ======================================
-File               Clock        Period       Mean arrival at SS, TT, FF (ps)
-================== ============ ============ ======================================
-``_func.sdc``      ``clk``      943.4 ps     291.2, 231.8, 199.8
-``_func.sdc``      ``lite_clk`` 1,886.8 ps   291.7, 218.0, 175.6
-``_shift.sdc``     ``clk``      10,000 ps    296.2, 236.6, 204.5
-``_shift.sdc``     ``lite_clk`` 10,000 ps    291.7, 218.0, 175.6
-================== ============ ============ ======================================
+================== ============ ======================= ======================================
+File               Clock        Period (base / ECO)     Mean arrival at SS, TT, FF (ps)
+================== ============ ======================= ======================================
+``_func.sdc``      ``clk``      943.4 / 909.1 ps        292.3, 233.4, 201.5
+``_func.sdc``      ``lite_clk`` 1,886.8 / 1,818.2 ps    294.2, 219.8, 177.2
+``_shift.sdc``     ``clk``      10,000 ps               296.7, 237.9, 206.1
+``_shift.sdc``     ``lite_clk`` 10,000 ps               294.2, 219.8, 177.2
+================== ============ ======================= ======================================
+
+Reading the views at the top
+----------------------------
+
+For a top that uses the block as a macro, with the revision's folder in ``V``::
+
+    read_lef V/lef/visalia_icc.lef
+    read_liberty -corner ss V/lib/visalia_icc_ss.lib   ;# and _tt, _ff for the other corners
+    read_verilog top.v                                  ;# instantiates visalia_icc
+
+For flat timing, read the block's netlist instead of its model, and its parasitics under the
+instance's path::
+
+    read_verilog V/netlist/visalia_icc.v
+    read_spef -path u_icc V/spef/visalia_icc_ss.spef
+
+Take the block's port budgets from ``V/sdc/visalia_icc_func.sdc``; time scan shift with
+``V/sdc/visalia_icc_shift.sdc``. Merge ``V/gds/visalia_icc.gds`` after checking its checksum, and
+compare ``V/netlist/visalia_icc_pg.v`` with the GDS in your LVS.
 
 Netlists
 --------

@@ -144,6 +144,52 @@ shift  +5,274.5 ps +5,392.9 ps +5,458.5 ps +23.2 ps    +16.6 ps    +9.8 ps
 The flow's FF hold (+9.7 ps) now equals sign-off's (+9.8 ps). ``clocks`` stayed open on its row: 68.3 ps at TT on the same 17 pins. The run's verdict line is ``SIGNOFF FAIL`` on the stale ``slack`` row (``closure/verdict2.txt``). No complete sign-off
 run was made on this build.
 
+Third closure build: the clock-pin slew
+---------------------------------------
+
+The 17 pins over the limit sit on two leaf nets of gated trees, each with 10 registers:
+``clknet_2_1__leaf_u_pipe.g_entry[2].u_data_gate.gclk_5`` (39.1 x 44.0 um) and
+``clknet_2_1__leaf_u_seq.line_clk_5`` (38.8 x 19.7 um). In sign-off's TT extraction of the
+second build they carry 16.2 and 17.6 fF, of which 9.9 and 11.5 fF is coupling, through 2.7
+and 2.4 kOhm. The slew at the driver's output is 15.8 ps and 63.8 ps at the far pin: the wire
+sets it. Routing, not the tree, makes the difference. The g_entry[2] leaf runs 33.5 um on M4 and
+24.2 um on M5; neighbours of the same size and sink count (``g_entry[0]``, ``[1]``, ``[3]``) run
+their long side on M6, with 4.7 to 7.2 fF of coupling, and read 35 to 45 ps. At freeze the
+g_entry[2] leaf had 12.8 fF (5.9 fF coupling) on the same route and read 58.9 ps, already near
+the limit. The third-worst leaf of the design read 45.2 ps, so the two were alone over 50 ps.
+
+The fix is in the post-route ECO stage (commits ``09ab3aa`` and ``68d7388``): a register clock
+leaf with a pin over 50 ps at SS gives the half of its sinks farther from its driver to a copy
+of the driver, fed from the same net, so that every sink keeps its depth. At SS these leaves read
+about 5% over TT, so 50 ps at SS keeps 12 ps under the TT limit. The stage reads the parasitics
+and the SDC again after the split, since the estimator otherwise stopped (EST-0104).
+
+The first build's folder was copied again, into a clean clone of ``68d7388``, and ``make
+final`` redid the post-route ECO, fill and final stages (``closure/stages3.txt``). The stage
+split exactly those two leaves (5 of 10 sinks each), added 263 hold buffers and 115 slew buffers,
+routed 2,283 nets again with 0 violations, and left no load over 320 ps. Final flow figures:
+setup +2.5 ps at SS, hold +23.4 ps at SS and +8.5 ps at FF, 78,278 cells, 1,698 SLVT (2.2%).
+
+``signoff run --only timing`` on it passed every item of ``parasitics``, ``electrical``,
+``slack``, ``corners``, ``exceptions``, ``clocks``, ``constrained`` and ``sdc``; ``clocks`` failed
+only on its row in ``signoff/pending``, which is now removed (``closure/verdict3.txt``):
+
+=============================== ================== =========================
+Figure                          Second build       Third build
+=============================== ================== =========================
+Clock-pin slew at TT            68.3 ps (17 pins   47.7 ps
+                                over 60)
+Worst pin                       ``entry_data[64]`` ``entry_data[50]``, same
+                                                   leaf, near half
+Setup at SS                     +2.2 ps            +2.5 ps
+Hold at FF / TT / SS            +9.8 / +16.6 /     +8.5 / +16.5 / +23.2 ps
+                                +23.2 ps
+Clock skew, latency             not recorded       74.1 ps, 294.2 ps
+=============================== ================== =========================
+
+In the flow's own extraction after the stage, the g_entry[2] leaf holds 12.4 fF for its near
+five sinks and its copy 2.5 fF for the far five; the line leaf 7.1 and 1.4 fF.
+
 Outlook at 1.10 GHz
 -------------------
 
@@ -155,6 +201,4 @@ Left for the next pass
 
 - A complete sign-off run on a build with the port hold fix (only the timing group ran on the
   second build).
-- The clock-pin slew at TT: trace the 17 pins' leaf nets against the freeze routing, and fix at
-  the tree (leaf size or drive) or at the grid's use of M5, with the drop kept under 2.5%.
 - The chain order, which crosses gated clocks on 1,570 of 1,912 hold-critical scan hops.

@@ -31,7 +31,10 @@ Views              ``build/views/base``                    ``build/views/eco``
 
 The base's routed database is frozen: ``make final`` builds it from the RTL, constraints and
 flow scripts of commit ``68d7388``, and no later commit changes a file that ``make final``
-reads. The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
+reads. At 4 threads the placement repeated exactly in some checkouts; in others one or two
+of its 71,648 cells took the mirrored orientation, and the later stages then differ slightly
+(``runs/closure.rst``, section on the repeat). The cause is not traced, so a rebuild elsewhere
+can give a database that is equivalent but not equal to the frozen one. The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
 in ``runs/eco/``. The README names the commit of each sign-off run.
 
 Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure

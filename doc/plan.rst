@@ -806,6 +806,11 @@ Results at RTL freeze (commit 6ad8f7b), from the complete sign-off run recorded 
      - Run in full at RTL freeze. Two items stayed open, static IR drop and one slew pin; the
        closure of both is recorded in ``runs/README.rst``.
 
+At release 1.0 the complete sign-off runs of both levels, the 1.06 GHz base and the 1.10 GHz ECO
+revision, and the project's own steps on both final databases (floorplan rules, clock tree at
+SS, TT and FF, scan flush through the eight chains, four-state reset run) are recorded in
+``runs/signoff-release.rst``.
+
 Design review
 -------------
 

@@ -37,6 +37,9 @@ signoff-closure     signoff  78,212    +1.6       0          -10.9  0        0  
 closure2-eco        eco      n/a       -59.2      -1,120     +9.8   0        0     core 52,026  `closure.rst`
 closure2-final      final    78,272    +2.2       0          +9.7   0        0     core 52,026  `closure.rst`
 signoff-closure2    timing   78,272    +2.2       0          +9.8   n/a      n/a   core 52,026  `closure.rst`
+closure3-eco        eco      n/a       -55.5      -1,236     +8.5   0        0     core 52,026  `closure.rst`
+closure3-final      final    78,278    +2.5       0          +8.5   0        0     core 52,026  `closure.rst`
+signoff-closure3    timing   78,278    +2.5       0          +8.5   n/a      n/a   core 52,026  `closure.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -77,3 +80,34 @@ missed sign-off's port hold (``signoff-closure``, -10.9 ps at FF).
 The second closure build (``closure2-*``, flow of commit ``a4e7819``) redid the post-route ECO,
 fill and final stages of the first with the SDC read after the parasitics; ``signoff-closure2``
 is ``signoff run --only timing`` on it.
+
+The third closure build (``closure3-*``, flow of commit ``68d7388``) redid the post-route ECO,
+fill and final stages of the first with the clock leaf split; ``signoff-closure3`` is
+``signoff run --only timing`` on it (clock-pin slew 47.7 ps at TT). It is the base that the ECO
+rounds start from.
+
+ECO rounds at 1.10 GHz
+----------------------
+
+Setup at SS and hold at SS and FF, in ps, from each round's own timing; edits against the
+frozen base; the cap on instances added or moved is 3% of its 78,278 standard cells (2,348).
+
+========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+Round      Mode   Setup WNS Setup TNS Hold SS   Hold FF   Vt swaps  Resized/added/ Cap used     SLVT       Record
+                                                                    moved
+========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+base       func   -30.8     -1,866.6  +23.4     +8.5      0         0 / 0 / 0      0%           2.2%       `eco/outlook-base.txt`
+base       shift  +4,988.2  0         +27.5     +10.0     0         0 / 0 / 0      0%           2.2%       `eco/outlook-base.txt`
+round1     func   +6.0      0         +23.2     +8.5      1,344     0 / 0 / 0      0%           3.9%       `eco/round1.rst`
+round1     shift  +4,988.2  0         +27.7     +10.0     1,344     0 / 0 / 0      0%           3.9%       `eco/round1.rst`
+========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+
+The totals equal round 1's, since it is the only round.
+
+CI
+--
+
+``make ci`` ran once in a clean clone of commit ``09ab3aa`` with an empty build folder and an
+empty ``HOME``, through ``.ci/run``, on 2026-12-26 from 16:15 to 16:51 UTC (2,157 s): 9 of 9
+steps passed (model, units, bench_signoff, xprop, place, place_repeat, early, check_place,
+scan_flush). The step ``early_eco`` came later (commit ``376ed7e``) and was not in that run.

@@ -121,6 +121,34 @@ pass's placement exactly. So the placement repeats exactly for a given build fol
 two cells flip with another name; the cause was not traced. ``make check_place_repeat``, a CI
 step, compares a build's instance counts and placed timing with ``tests/cases/place_record.txt``.
 
+A fourth build, ``make final`` in a clean clone with an empty build folder (clone of commit
+``09ab3aa`` in ``/var/cache``, brought to ``68d7388`` during placement and to ``23446f9`` during
+detailed route; no input of a stage that had not yet run differs between these commits), ran
+from 16:14 to 19:59 UTC beside other runs. Its placement equals the first build's but for one
+cell (``_069119_``, ``AND2x2``) in the mirrored orientation (MY against R0), and the later stages
+then differ. The post-route ECO stage's router stopped once with DRT-1231 on the SI pin of
+``u_pipe.g_entry[3].entry_data[332]``, and make's second attempt, with that pin's net routed
+again, completed. Against the third build, whose stages up to detailed route are the first
+build's:
+
+=============================== ================== ==================
+Figure (flow's own timing)      Third build        Fourth build
+=============================== ================== ==================
+Setup WNS after detailed route  -52.6 ps           -54.0 ps
+Clock leaves split              2 (the same two)   2 (the same two)
+Hold buffers, slew buffers      263, 115           289, 120
+Nets routed again               2,283              2,458
+Final setup WNS, SS             +2.5 ps            +1.7 ps
+Final hold WNS, SS / FF         +23.4 / +8.5 ps    +24.0 / +9.2 ps
+Cells (standard, with taps)     78,278             78,309
+SLVT                            1,698 (2.2%)       1,755 (2.2%)
+=============================== ================== ==================
+
+So a rebuild in another checkout gives an equivalent database, not an equal one. No sign-off
+run was made on the fourth build. The machine's 47 GB held two sign-off runs at a time: a third
+run, beside the fourth build's ECO stage (19 GB), was killed by the kernel for memory. The
+record and release runs went to the third build.
+
 Second closure build: the port hold fix
 ---------------------------------------
 

@@ -40,6 +40,10 @@ signoff-closure2    timing   78,272    +2.2       0          +9.8   n/a      n/a
 closure3-eco        eco      n/a       -55.5      -1,236     +8.5   0        0     core 52,026  `closure.rst`
 closure3-final      final    78,278    +2.5       0          +8.5   0        0     core 52,026  `closure.rst`
 signoff-closure3    timing   78,278    +2.5       0          +8.5   n/a      n/a   core 52,026  `closure.rst`
+closure4-final      final    78,309    +1.7       0          +9.2   0        0     core 52,026  `closure.rst`
+signoff-base        signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+signoff-base-rel    signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+signoff-eco         signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -84,7 +88,10 @@ is ``signoff run --only timing`` on it.
 The third closure build (``closure3-*``, flow of commit ``68d7388``) redid the post-route ECO,
 fill and final stages of the first with the clock leaf split; ``signoff-closure3`` is
 ``signoff run --only timing`` on it (clock-pin slew 47.7 ps at TT). It is the base that the ECO
-rounds start from.
+rounds start from. ``closure4-final`` is ``make final`` in a clean clone with an empty build
+folder (the repeat). ``signoff-base`` and ``signoff-eco`` are the complete ``--record`` runs of
+both levels on the third build and its ECO round 1, ``signoff-base-rel`` the base's
+``--release`` run; the ECO rows are timed at 909.1 ps. Their check lines are in ``release/``.
 
 ECO rounds at 1.10 GHz
 ----------------------

@@ -5,15 +5,33 @@ visalia_icc,bench_hit_burst_cycles,68
 visalia_icc,bench_hit_latency_cycles,5
 visalia_icc,bench_mix_end_ns,14898
 visalia_icc,bench_mix_start_ns,5053
-visalia_icc,cell_area_um2,10413.1
+visalia_icc,cell_area_um2,10420.1
 visalia_icc,core_area_um2,52026.1
 visalia_icc,die_area_um2,54070.4
 visalia_icc,excepted_endpoints,0
 visalia_icc,exceptions,2
-visalia_icc,hold_slack_ns,-0.010861
+visalia_icc,hold_slack_ns,0.008548
 visalia_icc,period_ns,0.9434
-visalia_icc,power_mw,105.97
-visalia_icc,setup_slack_ns,0.001599
+visalia_icc,power_mw,105.971
+visalia_icc,setup_slack_ns,0.002509
 visalia_icc,synth_cells,68537
 visalia_icc,timed_endpoints,56252
-visalia_icc,wire_length_um,841779
+visalia_icc,wire_length_um,841881
+visalia_icc_eco,bench_cycles,10429
+visalia_icc_eco,bench_fill_crypto_cycles,80
+visalia_icc_eco,bench_hit_burst_cycles,68
+visalia_icc_eco,bench_hit_latency_cycles,5
+visalia_icc_eco,bench_mix_end_ns,14898
+visalia_icc_eco,bench_mix_start_ns,5053
+visalia_icc_eco,cell_area_um2,10420.1
+visalia_icc_eco,core_area_um2,52026.1
+visalia_icc_eco,die_area_um2,54070.4
+visalia_icc_eco,excepted_endpoints,0
+visalia_icc_eco,exceptions,2
+visalia_icc_eco,hold_slack_ns,0.008548
+visalia_icc_eco,period_ns,0.9091
+visalia_icc_eco,power_mw,108.114
+visalia_icc_eco,setup_slack_ns,0.006018
+visalia_icc_eco,synth_cells,78278
+visalia_icc_eco,timed_endpoints,56252
+visalia_icc_eco,wire_length_um,841881

@@ -64,7 +64,9 @@ legalization moved no cell (78,278 held).
 
 The cap on instances added or moved is 3% of the frozen database's 78,278 standard cells without
 fill and taps, 2,348 instances; the round used 0 of them (0%). Threshold swaps are counted apart:
-they keep the footprint and the place.
+they keep the footprint and the place. Sign-off's ECO-level run counts them as
+``cells_resized`` = 1,344, with ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``nets_rerouted`` all 0 (``signoff-release.rst``).
 
 Figures after the round
 -----------------------

@@ -36,6 +36,24 @@ the project's own checks on it and ``signoff run`` on ``visalia_icc``, then buil
 revision and does the same on ``visalia_icc_eco``. ``make views`` then writes both revisions'
 views. The tools that the build needs are listed in the README; ``signoff`` is one of them.
 
+Sign-off
+--------
+
+Both levels were signed off on one build, the frozen base and its ECO round 1, with the runs in
+``runs/signoff-release.rst``:
+
+========================== ========================================== ==========================================
+Run                        1.06 GHz base (``visalia_icc``)            1.10 GHz revision (``visalia_icc_eco``)
+========================== ========================================== ==========================================
+``signoff run --record``   ``SIGNOFF PASS``, 27 passed, 3,643 s       ``SIGNOFF PASS``, 28 passed, 3,962 s
+``signoff run --release``  ``SIGNOFF PASS``, 28 passed, 3,701 s       ``SIGNOFF PASS``, 29 passed, 2,787 s
+Own steps                  all passed                                 all passed
+========================== ========================================== ==========================================
+
+The single ``make signoff`` from a clean checkout with an empty build folder was not run for this
+release: its steps ran as separate make calls on the third closure build, whose stages up to
+detailed route come from a clean clone's build.
+
 Known limits
 ------------
 
@@ -60,6 +78,9 @@ Early SRAM clock branch          The SRAM clock pins are fed about 50 ps ahead o
                                  larger on the first closure build (clock pin at 187.9 ps,
                                  registers at 207 to 220 ps), so its ``wd_in`` pins have little
                                  hold room. The clock-tree stage keeps it as built.
+Placement repeat                 In some checkouts one or two placed cells take the mirrored
+                                 orientation, so a rebuild there is equivalent to the frozen base,
+                                 not equal to it; the cause is not traced.
 Mutants                          Four survivors (2, 21, 26 and 107) are argued in the record of
                                  the RTL-freeze sign-off run as not visible at the ports.
 Cell count                       68,548 cells synthesized against the specification's estimate of

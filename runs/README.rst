@@ -44,6 +44,7 @@ closure4-final      final    78,309    +1.7       0          +9.2   0        0  
 signoff-base        signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 signoff-base-rel    signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 signoff-eco         signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+signoff-eco-rel     signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -90,8 +91,8 @@ fill and final stages of the first with the clock leaf split; ``signoff-closure3
 ``signoff run --only timing`` on it (clock-pin slew 47.7 ps at TT). It is the base that the ECO
 rounds start from. ``closure4-final`` is ``make final`` in a clean clone with an empty build
 folder (the repeat). ``signoff-base`` and ``signoff-eco`` are the complete ``--record`` runs of
-both levels on the third build and its ECO round 1, ``signoff-base-rel`` the base's
-``--release`` run; the ECO rows are timed at 909.1 ps. Their check lines are in ``release/``.
+both levels on the third build and its ECO round 1, ``signoff-base-rel`` and
+``signoff-eco-rel`` their ``--release`` runs; the ECO rows are timed at 909.1 ps. Their check lines are in ``release/``.
 
 ECO rounds at 1.10 GHz
 ----------------------

@@ -1,0 +1,92 @@
+Sign-off of release 1.0: the 1.06 GHz base and the 1.10 GHz revision
+=====================================================================
+
+This record gives the sign-off runs of both revisions on one build: the third closure build,
+which is the frozen base, and ECO round 1 on it. Every run was ``signoff run`` as ``make
+signoff_run`` or ``make signoff_eco_run`` calls it, in a clone of this repository at commit
+``e7287ac`` (RTL of ``6ad8f7b``, flow of ``68d7388``), on 2026-12-26, at the machine's cores.
+
+The build
+---------
+
+The build folder began empty in a clean clone: ``make final`` of the first closure build ran
+synthesis to detailed route there at flow commit ``7755325``. Those stages' inputs are the same
+at ``68d7388``, as their content hashes show, so make kept them. ``make final`` at ``68d7388``
+then redid the post-route ECO (with the clock leaf split), fill and final stages in a copy of
+that folder (``closure.rst``, third build). ``make eco`` then ran round 1 (``eco/round1.rst``).
+A fourth build, ``make final`` alone in a clean clone with an empty folder, is compared in
+``closure.rst``; no sign-off run was made on it.
+
+The project's own steps
+-----------------------
+
+The steps of ``make signoff`` other than the sign-off runs, on the same folder, each a make call,
+from 19:05 to 19:49 UTC beside the base's record run:
+
+======================== ====== ====== ===========================================================
+Step                     Result Time   Content
+======================== ====== ====== ===========================================================
+``check_final``          pass   61 s   floorplan rules on the final database
+``check_clock_tree``     pass   878 s  insertion, skew and slew at SS, TT and FF in both modes
+                                       (``closure3/clock_tree.txt``): worst register 325.4 ps at SS
+``scan_flush_final``     pass   71 s   8 chains, 12,633 scan flops of the final netlist flushed
+``xprop``                pass   1 s    four-state run after reset on the RTL
+``eco``                  pass   3 s    the ECO database was up to date (round 1, 17:29 to 17:36)
+``eco_check``            pass   351 s  the ECO caps (``eco/round1.rst``)
+``eco_check_final``      pass   83 s   floorplan rules on the ECO database
+``eco_check_clock_tree`` pass   820 s  the tree at SS, TT and FF in both modes, at 909.1 ps
+``eco_scan_flush``       pass   80 s   8 chains of the ECO netlist flushed
+======================== ====== ====== ===========================================================
+
+The sign-off runs
+-----------------
+
+========================== ============= ================= ======= ==================================
+Level                      Flags         UTC               Wall    Verdict
+========================== ============= ================= ======= ==================================
+``visalia_icc``            ``--record``  19:06 to 20:07    3,643 s ``SIGNOFF PASS``, 27 passed, 7 N/A
+``visalia_icc_eco``        ``--record``  19:53 to 20:59    3,962 s ``SIGNOFF PASS``, 28 passed, 6 N/A
+``visalia_icc``            ``--release`` 20:07 to 21:09    3,701 s ``SIGNOFF PASS``, 28 passed, 6 N/A
+``visalia_icc_eco``        ``--release`` 21:03 to 21:50    2,787 s ``SIGNOFF PASS``, 29 passed, 5 N/A
+========================== ============= ================= ======= ==================================
+
+The check lines are in ``release/``. ``signoff`` refuses ``--record`` and ``--release`` in one
+run, so each level has a record run and then a release run. The not-applicable checks: ``lock``
+(the clone has no locked copy beside it; CI's run of ``lock`` in ``make ci`` compares the
+project's copy), ``frozen`` on the base (it freezes nothing), ``antenna`` (the kit has no antenna
+rules), ``rebuilt`` (no committed view), ``levels`` (no hardened block), ``faults`` (none
+listed), and ``record`` in a record run (it writes ``runs/signoff.csv``). The ECO level's
+``frozen`` check passed: logic, ports, pins, pin order, outline and clock tree as the base's,
+with ``equiv`` proving the ECO netlist equal to the frozen one. Its ``power`` workload runs the
+core clock at 909.1 ps.
+
+A first ECO-level record run, started beside the base's record run and the fourth build's
+post-route ECO stage, was killed by the kernel for memory after 600 s; it was started again
+once that stage had ended.
+
+Figures
+-------
+
+====================================== ======================== ========================
+Figure                                 ``visalia_icc``          ``visalia_icc_eco``
+====================================== ======================== ========================
+Core clock period                      943.4 ps                 909.1 ps
+Setup slack, func, SS / TT / FF        +2.5 / +161.1 / +233.1   +6.0 / +144.9 / +217.0
+                                       ps                       ps
+Hold slack, SS / TT / FF (both modes)  +23.2 / +16.5 / +8.5 ps  +23.2 / +16.5 / +8.5 ps
+Setup slack, shift, SS                 +4,988.2 ps              +4,988.2 ps
+Clock-pin slew at TT                   47.7 ps (limit 60)       47.7 ps (limit 60)
+Port skew, ``clk``, SS                 40.0 ps (limit 47.2)     40.0 ps (limit 45.5)
+Static IR drop, VDD / VSS              1.83% / 1.81%            1.87% / 1.85%
+                                       (limit 3%)
+Power (workload, TT)                   106.0 mW                 108.1 mW
+Wire length                            841,881 um               841,881 um
+Placed cells                           78,278                   78,278 (1,344 resized)
+Hit latency, hit burst                 5 and 68 cycles          5 and 68 cycles
+Lines, branches covered                99.7%, 98.4%             99.7%, 98.4%
+Mutants caught (all, control)          90%, 95%                 90%, 95%
+====================================== ======================== ========================
+
+The two levels read the same figures where the ECO changes nothing: hold, the clock tree and the
+wires. The ECO raises power by 2.1 mW (2.0%), nearly all of it from the faster clock (leakage
+rose from 1.54 to 1.55 mW), and the worst drop by 0.04 points on each rail.

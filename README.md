@@ -8,54 +8,61 @@ host address and a write counter. The counters form an 8-ary tree in host memory
 root counters stay on chip. The block is one flat ASAP7 design, from SystemVerilog RTL to GDS,
 for 1.06 GHz at SS (0.63 V, 100 C).
 
-<img src="runs/closure/layout.png" width="300" alt="Routed layout of the closure build">
+It comes in two revisions with the same pins: the **1.06 GHz base** (current stepping, sign-off
+level `visalia_icc`) and the **1.10 GHz revision** (next stepping, level `visalia_icc_eco`),
+reached by a timing ECO on the base's frozen routed database: 1,344 cells swapped to SLVT,
+nothing added or moved.
 
-Routed layout of the closure build (flow of commit `7755325`): the eleven SRAM macros in dark grey (eight data banks in two
-pair-rows, the tag macro at the west end of the central channel, the two counter-cache macros
-in the south-east corner), standard cells coloured by unit, pins in red.
+<img src="runs/closure3/layout.png" width="300" alt="Routed layout of the frozen base">
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 943.4 ps (1.06 GHz) at SS, setup uncertainty 28.3 ps | setup +1.6 ps at SS, +161.3 ps at TT, +233.2 ps at FF (extracted, 5% OCV, func mode); shift mode +5.27 ns | `runs/closure.rst` |
-| Hold | 8 ps uncertainty, checked at FF as well | +9.8 ps at FF, +16.6 ps at TT, +23.2 ps at SS, both modes, on the second closure build (flow of `a4e7819`, timing checks only); the first build missed by -10.9 ps at FF on `req_data` inputs | `runs/closure.rst` |
-| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | `runs/signoff-freeze.rst` |
-| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | `runs/signoff-freeze.rst` |
-| Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,212 routed | `runs/synthesis-size.rst`, `runs/closure.rst` |
-| Outline | rectangle, height 1.6 x width; die at most 54,100 um2 | core 180.252 x 288.630 um (1.601), die 184.572 x 292.950 um (54,070 um2) | `runs/closure.rst` |
-| Utilization | 46% at RTL freeze | 45.9% at the floorplan, 48.3% routed | `runs/closure.rst` |
-| SLVT share | at most 35% (25% in this revision) | 2.2% routed (1,682 cells) | `runs/closure.rst` |
-| Clock insertion | at most 350 ps at SS; clock-pin slew at most 60 ps at TT | 325.7 ps worst register, skew 74.3 ps, SRAM pins 49.5 ps ahead; **over**: clock-pin slew 68.2 ps at TT on 17 pins (open) | `runs/closure.rst` |
-| Slew and load | Liberty's limits (320 ps slew) | pass; worst load slew 270.7 ps in the flow | `runs/closure.rst` |
-| Static IR drop | at most 3% per rail | pass: 1.83% on VDD, 1.81% on VSS (was 4.28% and 3.87%) | `runs/closure.rst` |
-| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | `runs/closure.rst` |
-| DRC and LVS | no class of error beyond a stock block's | pass: DRC judged on a sample of windows; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | `runs/closure.rst` |
-| Coverage | 90% of lines and branches | pass | `runs/closure.rst` |
-| Mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | `runs/closure.rst` |
-| 1.10 GHz by ECO | 909.1 ps on the frozen routed database | level, constraints, round and caps scripts written; one trial round on the freeze database (-31.2 to +5.1 ps at SS); no round on a frozen base yet | `runs/eco-outlook.rst` |
+Routed layout of the frozen base (third closure build, flow of commit `68d7388`; the 1.10 GHz
+revision has the same layout with other threshold implants): the eleven SRAM macros in dark
+grey (eight data banks in two pair-rows, the tag macro at the west end of the central channel,
+the two counter-cache macros in the south-east corner), standard cells coloured by unit, pins
+in red.
+
+Figures are from the third closure build, the frozen base (flow of commit `68d7388`, `runs/closure.rst`), and from ECO round 1 on it (`runs/eco/round1.rst`); sign-off figures from the complete runs in `runs/signoff-release.rst`.
+
+| Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | Run |
+|---|---|---|---|---|
+| Core clock | 943.4 ps / 909.1 ps at SS, setup uncertainty 3% | setup +2.5 ps at SS, +161.1 ps at TT, +233.1 ps at FF (extracted, 5% OCV, func); shift +4,988.2 ps at SS | setup +6.0 ps at SS, +144.9 ps at TT, +217.0 ps at FF (func); shift +4,988.2 ps at SS | `runs/signoff-release.rst` |
+| Hold | 8 ps uncertainty, every corner | +8.5 ps at FF, +16.5 ps at TT, +23.2 ps at SS, both modes | +8.5 ps at FF, +16.5 ps at TT, +23.2 ps at SS, both modes | `runs/signoff-release.rst` |
+| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | 5 cycles (same RTL) | `runs/signoff-release.rst` |
+| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | 68 cycles | `runs/signoff-release.rst` |
+| Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,278 routed | 78,278 routed (none added) | `runs/synthesis-size.rst`, `runs/closure.rst` |
+| Outline | rectangle, height 1.6 x width; die at most 54,100 um2 | die 184.572 x 292.950 um (54,070 um2), core 180.252 x 288.630 um | the same | `runs/closure.rst` |
+| SLVT share | at most 35% | 2.2% (1,698 cells) | 3.9% (3,042 cells) | `runs/eco/round1.rst` |
+| ECO caps | instances added or moved at most 3% of the frozen database's | n/a | 0 of 2,348 (0%); 1,344 threshold swaps | `runs/eco/round1.rst` |
+| Clock tree | insertion at most 350 ps at SS; clock-pin slew at most 60 ps at TT | 325.4 ps worst register at SS, skew 74.1 ps; clock-pin slew 47.7 ps at TT (was 68.2 ps) | the same tree, unchanged | `runs/closure.rst`, `runs/eco/round1.rst` |
+| Slew and load | Liberty's limits (320 ps slew) | pass; worst load slew 274.2 ps in the flow | pass, 0 violations | `runs/closure.rst` |
+| Static IR drop | at most 3% per rail | pass: 1.83% on VDD, 1.81% on VSS (was 4.28% and 3.87% at RTL freeze) | pass: 1.87% on VDD, 1.85% on VSS | `runs/signoff-release.rst` |
+| Power | workload at TT, as sign-off measures it | 106.0 mW (macros 80.8 mW) | 108.1 mW (macros 81.9 mW), the workload at 909.1 ps | `runs/signoff-release.rst` |
+| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | no wire changed | `runs/closure.rst` |
+| DRC and LVS | no class of error beyond a stock block's | pass: DRC on a sample of windows; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass, the same way | `runs/signoff-release.rst` |
+| Coverage, mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | pass | `runs/signoff-release.rst` |
 
 ## Status
-The design is **not signed off**. The complete `signoff run --record` on the closure build (flow of commit `7755325`, RTL of commit `6ad8f7b`) ended `SIGNOFF FAIL` with 23 checks passed in 41 minutes. `ir` and `electrical` failed only on their rows in `signoff/pending`, written before the run: every item of theirs passed, and the rows are gone. `slack` and `clocks` failed. The static drop and the slew pin of the RTL-freeze run are fixed at their causes (`runs/closure.rst`): the drop is 1.83% on VDD and 1.81% on VSS, and no load pin is over its limit. Two items failed:
+**1.06 GHz base: signed off.** `signoff run signoff/visalia_icc.toml --record` ended `SIGNOFF PASS` (27 checks passed, 7 not applicable) on the frozen base, the third closure build (RTL of commit `6ad8f7b`, flow of commit `68d7388`, checkout at `e7287ac`), and every own step of `make signoff` passed on it (`runs/signoff-release.rst`). The last open item, the clock-pin slew at TT, was fixed in the post-route ECO stage: 68.2 ps on 17 pins of two gated clock leaves, now 47.7 ps (`runs/closure.rst`). `signoff/pending` is empty and removed. `signoff run --release` on the same build then also ended `SIGNOFF PASS` (28 passed, its `record` check within 2% of the record run on all 20 figures).
 
-- Hold at FF (-10.9 ps) and TT (-1.3 ps) on `req_data` inputs failed in that run. The flow read its SDC before the parasitics, so its port delays counted from another reference register than sign-off's. Commit `a4e7819` fixes the order in every stage. A second build with it passed `signoff run --only timing` with hold +9.8 ps at FF, so the row is gone; no complete run was made on it.
-- Clock-pin slew at TT, 68.2 ps on 17 register pins against 60 ps, on the same tree cells as at freeze (58.9 ps). The likely cause is the denser M5 grid on the clock layers; it is not traced. It stands in `signoff/pending`.
+**1.10 GHz revision: signed off.** `signoff run signoff/visalia_icc_eco.toml --record` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on ECO round 1 of the frozen base, with the frozen base as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept, `equiv` against the frozen netlist), and every own step of the ECO level passed (`eco_check` caps, floorplan rules, clock tree, scan flush). `signoff run --release` then also ended `SIGNOFF PASS` (29 passed). Round 1 swapped 1,344 cells to SLVT, in place and with the same footprint, and added, moved or resized none (sign-off's figure `cells_resized` counts the swaps): setup at SS from -30.8 to +6.0 ps (`runs/eco/round1.rst`).
 
-RTL freeze is declared at commit `6ad8f7b`. From then on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message. The figures above come from
-`make final` of the closure build and from the complete sign-off run on its database
-(`runs/closure.rst`); `runs/README.rst` lists every run. The routed database is not frozen yet:
-it is frozen once the base signs off.
+The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a file that `make final` reads, and every later change is an ECO. A rebuild in another checkout gave an equivalent database, not an equal one: one cell of the placement took the mirrored orientation, and the final figures moved by under 1 ps of slack (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
 full size, the self-checking testbench (eleven runs), coverage and mutants, the constraints of
-both modes, scan (eight chains, flushed through on the final netlist), the power grid, routing
-to GDS with a post-route ECO stage, the project's own checks on the final database, and the
-hand-off views of the RTL-freeze database (`doc/integration.rst`).
+both modes and both revisions, scan (eight chains, flushed through on both final netlists), the
+power grid, routing to GDS with a post-route ECO stage, the ECO round at 1.10 GHz with its caps,
+the project's own checks on both final databases, and both revisions' hand-off views
+(`doc/integration.rst`, `doc/release-1.0.rst`).
 
-Open: the two items above; the 1.10 GHz ECO level (`signoff/visalia_icc_eco.toml`, `eco/`),
-whose scripts ran once on the RTL-freeze database but not on a frozen base. The synthesized size
-is 68,548 cells; the specification's figure of about 52,000 was an estimate, corrected at trial
-synthesis for the reasons in `runs/synthesis-size.rst`, and the limits now name 68,500.
+Open: one `make signoff` from a clean checkout with an empty build folder as a single command.
+The release runs went to the third build as separate make calls, side by side where independent
+(`runs/signoff-release.rst`), and the fourth build, a clean clone with an empty folder, went
+through `make final` only. The cause of the mirrored cell between checkouts is
+not traced. The synthesized size is 68,548 cells; the specification's figure of about
+52,000 was an estimate, corrected at trial synthesis for the reasons in
+`runs/synthesis-size.rst`, and the limits now name 68,500.
 
 ## Using the repository
 
@@ -67,11 +74,11 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 |---|---|
 | `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database at both levels (1.06 GHz base and 1.10 GHz ECO), the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 2 hours 15 minutes at 4 threads from an empty build folder (closure build: 94 minutes to detailed route, 37 for the post-route ECO, 4 for fill and final) |
-| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; then the same for the 1.10 GHz ECO level (`make signoff_eco`); fails unless every step passes and each verdict is SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_STEPS="..."` runs some steps only |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 2 hours 15 minutes at 4 threads from an empty build folder (closure build: 94 minutes to detailed route, 37 for the post-route ECO, 4 for fill and final); the fourth build took 3 hours 45 minutes beside other runs, with one retry of the post-route ECO stage after a router stop |
+| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; then the same for the 1.10 GHz ECO level (`make signoff_eco`); fails unless every step passes and each verdict is SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (a run of its own: `signoff` refuses both flags together); `SIGNOFF_STEPS="..."` runs some steps only |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |
-| `make views` | The hand-off views from the final database: GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF, SDC for each mode and the pin order (`doc/integration.rst`) |
+| `make views` | The hand-off views of both revisions, each into its own folder (`build/views/base`, `build/views/eco`): GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF for each corner, SDC for each mode and the pin order (`doc/integration.rst`); `make views_base` or `make views_eco` builds one |
 | `make pictures` | The layout, density and congestion pictures of `runs/` |
 | `make -f tb/bench.mk all` | Every run of the top-level testbench, with its wall time |
 | `make -C model/murphi model` | The two Murphi models and their broken variants (about five minutes; outside CI) |

@@ -66,7 +66,7 @@ eco_scan_flush: $(ECO_DIR)/final.v
 
 # The sign-off command on the ECO level; its verdict is the last line of its output
 signoff_eco_run:
-	signoff run signoff/visalia_icc_eco.toml $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.txt
+	signoff run signoff/visalia_icc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.txt
 	tail -1 $(ECO_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
 # The ECO level's sign-off steps, as the base's: each prints its result, the last line counts them

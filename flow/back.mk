@@ -85,24 +85,38 @@ scan_flush_final:
 	test -f $(FLOW_DIR)/6_final.v
 	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(FLOW_DIR)/6_final.v TEST_BUILD=build/tests_final
 
-# Sign-off: the layout to GDS, the project's own checks, then the sign-off command on every group in both modes;
-# then the same for the 1.10 GHz ECO level (eco/eco.mk). Each step prints its result; the last line counts them.
+# Sign-off: the layout to GDS; then both levels side by side, each its own steps in order: the base's own
+# checks and the sign-off command on every group in both modes, and the 1.10 GHz ECO level (eco/eco.mk): its
+# rounds on the frozen database, its own checks and its sign-off command. The two levels share nothing but the
+# frozen database, so at most two sign-off runs are at work at once (about two thirds of the machine's memory).
+# Each step prints its result; each level's last line counts its steps; -Orecurse keeps each level's lines
+# together.
 SIGNOFF_BASE_STEPS := check_final check_clock_tree scan_flush_final xprop signoff_run
-SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS) signoff_eco
+SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS)
+SIGNOFF_LEVELS ?= signoff_base signoff_eco
 signoff: $(FLOW_DIR)/6_final.gds
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) -Orecurse -k $(SIGNOFF_LEVELS); rc=$$?; \
+	echo "signoff: levels $(SIGNOFF_LEVELS), make rc $$rc, $$(( $$(date +%s) - start )) s"; test $$rc -eq 0
+
+.PHONY: signoff_base
+signoff_base: $(FLOW_DIR)/6_final.gds
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "signoff_base: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The sign-off command; its verdict is the last line of its output.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# The sign-off command; its verdict is the last line of its output. SIGNOFF_CORES cores for each run, so that
+# two runs side by side fill the machine without oversubscribing it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures; --release applies
+# the release bars (signoff refuses the two together).
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 7
 .PHONY: signoff_run
 signoff_run:
-	signoff run signoff/visalia_icc.toml $(SIGNOFF_ARGS) | tee $(FLOW_DIR)/signoff.txt
+	signoff run signoff/visalia_icc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(FLOW_DIR)/signoff.txt
 	tail -1 $(FLOW_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
 # Pictures for runs/: the final layout by unit, its cell density, and the global-route congestion

@@ -115,7 +115,9 @@ The totals equal round 1's, since it is the only round.
 CI
 --
 
-``make ci`` ran once in a clean clone of commit ``09ab3aa`` with an empty build folder and an
-empty ``HOME``, through ``.ci/run``, on 2026-12-26 from 16:15 to 16:51 UTC (2,157 s): 9 of 9
-steps passed (model, units, bench_signoff, xprop, place, place_repeat, early, check_place,
+``make ci`` ran in a clean clone of commit ``09ab3aa`` with an empty build folder and an empty
+``HOME``, through ``.ci/run``, on 2026-12-26 from 16:15 to 16:51 UTC (2,157 s): 9 of 9 steps
+passed (model, units, bench_signoff, xprop, place, place_repeat, early, check_place,
 scan_flush). The step ``early_eco`` came later (commit ``376ed7e``) and was not in that run.
+It ran again, the same way, in a clean clone of commit ``eacd832`` on 2026-12-26 from 22:32 to
+23:12 UTC (2,399 s) beside the release build: 10 of 10 steps passed, ``early_eco`` among them.

@@ -144,6 +144,35 @@ Cells (standard, with taps)     78,278             78,309
 SLVT                            1,698 (2.2%)       1,755 (2.2%)
 =============================== ================== ==================
 
+The release build (``signoff-release.rst``, a clean clone of commit ``eacd832`` with an empty
+build folder) narrows the cause. Its synthesized netlist, power-grid database and global-placement
+database (``4_place_global.odb``) are byte-equal to the first build's. Its placement
+(``4_place.odb``) differs in two cells' orientation: ``_069119_`` (``AND2x2``, R0 against MY, as
+in the fourth build) and ``_121823_`` (``OAI21xp5``, R180 against MX). Both are flips about the
+vertical axis, the kind that ``optimize_mirroring`` makes. The steps of ``flow/place.tcl`` after
+global placement (repair, detailed placement, ``optimize_mirroring``) were repeated four times
+from the release build's saved ``4_place_global.odb``, at 4 threads: twice in its checkout, once in
+a clone at another path, and once with another ``FLOW_DIR`` name. The four runs gave the same
+orientation and location for every instance. They gave ``_069119_`` R0 (as the release build) and
+``_121823_`` MX (as the first build). A second ``optimize_mirroring`` call in each run flipped 3,619
+cells, both of these among them, so both sit at a tie of its wire-length measure. The flip thus
+does not follow the checkout's path or the build folder's name (the record above suggested the
+folder name); it comes from state of the placement session that the saved global-placement
+database does not hold, and it was not traced further. The repeat is
+``scripts/place_repeat_tail.tcl``; its dumps (every instance's orientation) are not committed.
+
+The two flips did not last in the release build. After the clock-tree stage one cell still
+differed (``_121823_``, MX against R180); the post-route ECO stage's summary then equalled the
+third build's line for line (2 leaves split, 115 slew buffers, 263 hold buffers, 2,283 nets
+routed again, setup -55.5 ps and hold +8.5 ps at FF), and the final stage's netlist and DEF are
+byte-equal to the third build's. The final SPEF differs only in its ``*DATE`` line, and the
+final GDS only in the dates of its 233 library and structure headers
+(``scripts/gds_compare.py``, which reports a one-bit change or a cut file as a difference). So
+the release build rebuilt the frozen base exactly. The fourth build, whose placement also
+differed from the first build's in ``_069119_``, gave another final database (the table above);
+its other cells' orientations and its clock-tree stage were not compared, and its folder has
+since been deleted.
+
 So a rebuild in another checkout gives an equivalent database, not an equal one. No sign-off
 run was made on the fourth build. The machine's 47 GB held two sign-off runs at a time: a third
 run, beside the fourth build's ECO stage (19 GB), was killed by the kernel for memory. The

@@ -31,10 +31,14 @@ Views              ``build/views/base``                    ``build/views/eco``
 
 The base's routed database is frozen: ``make final`` builds it from the RTL, constraints and
 flow scripts of commit ``68d7388``, and no later commit changes a file that ``make final``
-reads. At 4 threads the placement repeated exactly in some checkouts; in others one or two
-of its 71,648 cells took the mirrored orientation, and the later stages then differ slightly
-(``runs/closure.rst``, section on the repeat). The cause is not traced, so a rebuild elsewhere
-can give a database that is equivalent but not equal to the frozen one. The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
+reads. A rebuild in a clean clone of commit ``eacd832`` with an empty build folder (the
+release build) gave the frozen base exactly: its final netlist and DEF are byte-equal, and its
+SPEF and GDS differ only in their dates (``scripts/gds_compare.py`` compares GDS without them).
+Its placement had two cells in the other orientation, ties of ``optimize_mirroring``, and the
+later stages undid them. An earlier rebuild (the fourth build) kept such a flip and gave a
+database that is equivalent to the frozen one, not equal (``runs/closure.rst``, section on the
+repeat). What decides the flips is not traced, so a rebuild elsewhere is equal or equivalent.
+The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
 in ``runs/eco/``. The README names the commit of each sign-off run.
 
 Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure

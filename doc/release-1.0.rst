@@ -31,16 +31,19 @@ the commit and the runs that they come from.
 Building
 --------
 
-``make signoff`` from a clean checkout with an empty build folder builds the base to GDS, runs
-the project's own checks on it and ``signoff run`` on ``visalia_icc``, then builds the ECO
-revision and does the same on ``visalia_icc_eco``. ``make views`` then writes both revisions'
-views. The tools that the build needs are listed in the README; ``signoff`` is one of them.
+``make signoff`` from a clean checkout with an empty build folder builds the base to GDS, then
+runs both levels side by side: the project's own checks on the base and ``signoff run`` on
+``visalia_icc``; and the ECO rounds, their caps, the own checks on the ECO revision and ``signoff
+run`` on ``visalia_icc_eco``. From an empty folder this took 4 hours 49 minutes in the release
+run. ``make views`` then writes both revisions' views. The tools that the build needs are listed in the README; ``signoff`` is one of them.
 
 Sign-off
 --------
 
-Both levels were signed off on one build, the frozen base and its ECO round 1, with the runs in
-``runs/signoff-release.rst``:
+Both levels were signed off on one build, the frozen base and its ECO round 1, and then again
+by the release run, one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+``eacd832`` with an empty build folder, which rebuilt both databases equal to those (netlist and
+DEF byte-equal, SPEF and GDS but for their dates). The runs are in ``runs/signoff-release.rst``:
 
 ========================== ========================================== ==========================================
 Run                        1.06 GHz base (``visalia_icc``)            1.10 GHz revision (``visalia_icc_eco``)
@@ -48,11 +51,12 @@ Run                        1.06 GHz base (``visalia_icc``)            1.10 GHz r
 ``signoff run --record``   ``SIGNOFF PASS``, 27 passed, 3,643 s       ``SIGNOFF PASS``, 28 passed, 3,962 s
 ``signoff run --release``  ``SIGNOFF PASS``, 28 passed, 3,701 s       ``SIGNOFF PASS``, 29 passed, 2,787 s
 Own steps                  all passed                                 all passed
+Release run, ``--release`` ``SIGNOFF PASS``, 28 passed, 3,631 s       ``SIGNOFF PASS``, 29 passed, 4,094 s
+Release run, own steps     all passed                                 all passed
 ========================== ========================================== ==========================================
 
-The single ``make signoff`` from a clean checkout with an empty build folder was not run for this
-release: its steps ran as separate make calls on the third closure build, whose stages up to
-detailed route come from a clean clone's build.
+The first three rows ran as separate make calls on the third closure build; the release run is
+one command, from 2026-12-26 22:31 to 2026-12-27 03:20 UTC.
 
 Known limits
 ------------
@@ -78,9 +82,11 @@ Early SRAM clock branch          The SRAM clock pins are fed about 50 ps ahead o
                                  larger on the first closure build (clock pin at 187.9 ps,
                                  registers at 207 to 220 ps), so its ``wd_in`` pins have little
                                  hold room. The clock-tree stage keeps it as built.
-Placement repeat                 In some checkouts one or two placed cells take the mirrored
-                                 orientation, so a rebuild there is equivalent to the frozen base,
-                                 not equal to it; the cause is not traced.
+Placement repeat                 In some builds one or two placed cells take the mirrored
+                                 orientation (ties of ``optimize_mirroring``). The release build's
+                                 later stages undid them and it equals the frozen base; the fourth
+                                 build kept one and is equivalent, not equal. What decides the
+                                 flips is not traced.
 Mutants                          Four survivors (2, 21, 26 and 107) are argued in the record of
                                  the RTL-freeze sign-off run as not visible at the ports.
 Cell count                       68,548 cells synthesized against the specification's estimate of

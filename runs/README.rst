@@ -45,6 +45,9 @@ signoff-base        signoff  78,278    +2.5       0          +8.5   0        0  
 signoff-base-rel    signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 signoff-eco         signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 signoff-eco-rel     signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+release-final       final    78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+release-base        signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+release-eco         signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -93,6 +96,9 @@ rounds start from. ``closure4-final`` is ``make final`` in a clean clone with an
 folder (the repeat). ``signoff-base`` and ``signoff-eco`` are the complete ``--record`` runs of
 both levels on the third build and its ECO round 1, ``signoff-base-rel`` and
 ``signoff-eco-rel`` their ``--release`` runs; the ECO rows are timed at 909.1 ps. Their check lines are in ``release/``.
+``release-*`` is the release run: one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
+commit ``eacd832`` with an empty build folder, whose final databases equal the third build's
+and its ECO round's (``closure.rst``, section on the repeat).
 
 ECO rounds at 1.10 GHz
 ----------------------

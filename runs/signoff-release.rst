@@ -1,13 +1,69 @@
 Sign-off of release 1.0: the 1.06 GHz base and the 1.10 GHz revision
 =====================================================================
 
-This record gives the sign-off runs of both revisions on one build: the third closure build,
-which is the frozen base, and ECO round 1 on it. Every run was ``signoff run`` as ``make
-signoff_run`` or ``make signoff_eco_run`` calls it, in a clone of this repository at commit
-``e7287ac`` (RTL of ``6ad8f7b``, flow of ``68d7388``), on 2026-12-26, at the machine's cores.
+This record gives the release run, one ``make signoff`` that rebuilt both revisions from a clean
+checkout, and before it the record and release runs of both levels on the third closure build,
+which is the frozen base, and ECO round 1 on it.
+
+The release run
+---------------
+
+One command in a clean clone of commit ``eacd832`` (RTL of ``6ad8f7b``, flow of ``68d7388``)
+with an empty build folder under ``/var/cache``, beside one CI run (22:32 to 23:12) and four
+repeats of the placement's last steps (two at a time, 4 threads each, 23:03 to 23:47), and
+alone on the machine after that::
+
+    make signoff SIGNOFF_ARGS=--release
+
+It ran from 2026-12-26 22:31 to 2026-12-27 03:20 UTC (17,337 s) and ended with make's
+code 0. ``make signoff`` builds the base to GDS, then runs the two levels side by side
+(``make -j 2 signoff_base signoff_eco``), each its steps in order:
+
+=================== =================================== ================ ==================================================
+Level               Step                                UTC              Result
+=================== =================================== ================ ==================================================
+both                ``make final``: synthesis to GDS    22:31 to 01:41   built, every stage anew
+``visalia_icc``     ``check_final``                     01:41 to 01:55   pass
+                    ``check_clock_tree``                                 pass
+                    ``scan_flush_final``                                 pass
+                    ``xprop``                                            pass
+                    ``signoff_run`` (``--release``)     01:55 to 02:56   ``SIGNOFF PASS``, 28 passed, 6 N/A, 3,631 s
+                    the level                                            ``signoff_base: 5 passed, 0 failed``
+``visalia_icc_eco`` ``eco``: round 1, final stage       01:41 to 01:50   built
+                    ``eco_check``                       01:50 to 02:11   pass
+                    ``eco_check_final``                                  pass
+                    ``eco_check_clock_tree``                             pass
+                    ``eco_scan_flush``                                   pass
+                    ``signoff_eco_run`` (``--release``) 02:11 to 03:20   ``SIGNOFF PASS``, 29 passed, 5 N/A, 4,094 s
+                    the level                                            ``signoff_eco: 5 passed, 0 failed``
+=================== =================================== ================ ==================================================
+
+Stage times of ``make final`` at 4 threads: synthesis 2 min, floorplan and power grid 2 min,
+placement 22 min, clock tree 6 min, global route 40 min, detailed route 56 min, post-route ECO
+54 min (7 before routing, 47 in the router, no router stop), fill 4 min, final 4 min. Each
+sign-off run had 7 cores (``SIGNOFF_CORES``). The machine's used memory peaked at 37.3 GB of
+47 GB (sampled every 30 s), with both sign-off runs at work.
+
+The release build equals the frozen base. Its final netlist and DEF are byte-equal to the third
+build's, its SPEF differs only in the ``*DATE`` line, and its GDS only in the dates of its 233
+library and structure headers (``scripts/gds_compare.py``). The same holds for the ECO
+revision's final netlist, DEF, SPEF and GDS against ECO round 1 of the third build, and the
+round summary is equal line for line. So the figures of both release runs equal those of the
+runs below: the base's ``figures`` line is the same to the last digit
+(``release/make-signoff-base.txt`` against ``release/base-release.txt``), and so is the ECO
+level's (``release/make-signoff-eco.txt`` against ``release/eco-release.txt``). Those two files
+hold the check lines of the release run; ``lock`` is not applicable in a clone, as below, and
+its line is reworded there.
+
+The runs on the third closure build
+-----------------------------------
+
+Every run was ``signoff run`` as ``make signoff_run`` or ``make signoff_eco_run`` calls it, in a
+clone of this repository at commit ``e7287ac`` (RTL of ``6ad8f7b``, flow of ``68d7388``), on
+2026-12-26, at the machine's cores.
 
 The build
----------
+~~~~~~~~~
 
 The build folder began empty in a clean clone: ``make final`` of the first closure build ran
 synthesis to detailed route there at flow commit ``7755325``. Those stages' inputs are the same
@@ -18,7 +74,7 @@ A fourth build, ``make final`` alone in a clean clone with an empty folder, is c
 ``closure.rst``; no sign-off run was made on it.
 
 The project's own steps
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The steps of ``make signoff`` other than the sign-off runs, on the same folder, each a make call,
 from 19:05 to 19:49 UTC beside the base's record run:
@@ -39,7 +95,7 @@ Step                     Result Time   Content
 ======================== ====== ====== ===========================================================
 
 The sign-off runs
------------------
+~~~~~~~~~~~~~~~~~
 
 ========================== ============= ================= ======= ==================================
 Level                      Flags         UTC               Wall    Verdict
@@ -65,7 +121,7 @@ post-route ECO stage, was killed by the kernel for memory after 600 s; it was st
 once that stage had ended.
 
 Figures
--------
+~~~~~~~
 
 ====================================== ======================== ========================
 Figure                                 ``visalia_icc``          ``visalia_icc_eco``

@@ -21,7 +21,7 @@ grey (eight data banks in two pair-rows, the tag macro at the west end of the ce
 the two counter-cache macros in the south-east corner), standard cells coloured by unit, pins
 in red.
 
-Figures are from the third closure build, the frozen base (flow of commit `68d7388`, `runs/closure.rst`), and from ECO round 1 on it (`runs/eco/round1.rst`); sign-off figures from the complete runs in `runs/signoff-release.rst`.
+Figures are from the third closure build, the frozen base (flow of commit `68d7388`, `runs/closure.rst`), and from ECO round 1 on it (`runs/eco/round1.rst`); sign-off figures from the complete runs in `runs/signoff-release.rst`. The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `eacd832` with an empty build folder, rebuilt both databases equal to these (netlist and DEF byte-equal, SPEF and GDS but for their dates) and gave the same sign-off figures.
 
 | Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | Run |
 |---|---|---|---|---|
@@ -46,7 +46,9 @@ Figures are from the third closure build, the frozen base (flow of commit `68d73
 
 **1.10 GHz revision: signed off.** `signoff run signoff/visalia_icc_eco.toml --record` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on ECO round 1 of the frozen base, with the frozen base as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept, `equiv` against the frozen netlist), and every own step of the ECO level passed (`eco_check` caps, floorplan rules, clock tree, scan flush). `signoff run --release` then also ended `SIGNOFF PASS` (29 passed). Round 1 swapped 1,344 cells to SLVT, in place and with the same footprint, and added, moved or resized none (sign-off's figure `cells_resized` counts the swaps): setup at SS from -30.8 to +6.0 ps (`runs/eco/round1.rst`).
 
-The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a file that `make final` reads, and every later change is an ECO. A rebuild in another checkout gave an equivalent database, not an equal one: one cell of the placement took the mirrored orientation, and the final figures moved by under 1 ps of slack (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
+**Release run.** `make signoff SIGNOFF_ARGS=--release`, one command in a clean clone of commit `eacd832` with an empty build folder, built the base to GDS and ran both levels side by side; it ended with both verdicts `SIGNOFF PASS` (base 28 passed, ECO 29 passed) and every own step passing, from 2026-12-26 22:31 to 2026-12-27 03:20 UTC (4 hours 49 minutes; `runs/signoff-release.rst`, section on the release run).
+
+The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a stage's inputs or commands, and every later change is an ECO. The release build rebuilt it exactly: its placement had two cells in the other orientation (ties of `optimize_mirroring`), which the later stages undid. An earlier rebuild (the fourth build) kept such a flip and gave an equivalent database, not an equal one, whose final figures moved by under 1 ps of slack; what decides the flips is not traced (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
@@ -56,11 +58,7 @@ power grid, routing to GDS with a post-route ECO stage, the ECO round at 1.10 GH
 the project's own checks on both final databases, and both revisions' hand-off views
 (`doc/integration.rst`, `doc/release-1.0.rst`).
 
-Open: one `make signoff` from a clean checkout with an empty build folder as a single command.
-The release runs went to the third build as separate make calls, side by side where independent
-(`runs/signoff-release.rst`), and the fourth build, a clean clone with an empty folder, went
-through `make final` only. The cause of the mirrored cell between checkouts is
-not traced. The synthesized size is 68,548 cells; the specification's figure of about
+Open: no sign-off item at either level, and `signoff/pending` does not exist. The known limits of release 1.0 are in `doc/release-1.0.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants and the placement flips between builds. The synthesized size is 68,548 cells; the specification's figure of about
 52,000 was an estimate, corrected at trial synthesis for the reasons in
 `runs/synthesis-size.rst`, and the limits now name 68,500.
 
@@ -74,8 +72,8 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 |---|---|
 | `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database at both levels (1.06 GHz base and 1.10 GHz ECO), the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; about 2 hours 15 minutes at 4 threads from an empty build folder (closure build: 94 minutes to detailed route, 37 for the post-route ECO, 4 for fill and final); the fourth build took 3 hours 45 minutes beside other runs, with one retry of the post-route ECO stage after a router stop |
-| `make signoff` | The final database, then the floorplan and scan check on it, the clock tree check at SS, TT and FF, the scan flush of the final netlist, the four-state reset test, and `signoff run` on every check in both modes; then the same for the 1.10 GHz ECO level (`make signoff_eco`); fails unless every step passes and each verdict is SIGNOFF PASS. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (a run of its own: `signoff` refuses both flags together); `SIGNOFF_STEPS="..."` runs some steps only |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 3 hours 10 minutes at 4 threads from an empty build folder in the release run (detailed route 56 minutes, post-route ECO 54, global route 40, placement 22) |
+| `make signoff` | The final database, then both levels side by side: the 1.06 GHz base's floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist, four-state reset test and `signoff run` on every check in both modes (`make signoff_base`); and the 1.10 GHz ECO rounds, their caps, the same own checks and `signoff run` on the ECO level (`make signoff_eco`). Fails unless every step passes and each verdict is SIGNOFF PASS; 4 hours 49 minutes from an empty build folder in the release run (3 hours 10 for the final database, 1 hour 39 for the two levels side by side). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |
 | `make views` | The hand-off views of both revisions, each into its own folder (`build/views/base`, `build/views/eco`): GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF for each corner, SDC for each mode and the pin order (`doc/integration.rst`); `make views_base` or `make views_eco` builds one |

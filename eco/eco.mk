@@ -84,10 +84,13 @@ signoff_eco: $(ECO_DIR)/final.gds
 VIEWS_ROOT ?= build/views
 .PHONY: views views_base views_eco views_check
 views: views_base views_eco
+# The check is a make call of its own after the views, so that make -j can't start it before them
 views_base: $(FLOW_DIR)/6_final.gds
-	$(MAKE) --no-print-directory views_one views_one_check VIEWS_DIR=$(VIEWS_ROOT)/base
+	$(MAKE) --no-print-directory views_one VIEWS_DIR=$(VIEWS_ROOT)/base
+	$(MAKE) --no-print-directory views_one_check VIEWS_DIR=$(VIEWS_ROOT)/base
 views_eco: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory views_one views_one_check VIEWS_DB=$(ECO_DIR)/final VIEWS_SDC_DIR=constraints/eco \
+	$(MAKE) --no-print-directory views_one VIEWS_DB=$(ECO_DIR)/final VIEWS_SDC_DIR=constraints/eco VIEWS_DIR=$(VIEWS_ROOT)/eco
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(ECO_DIR)/final VIEWS_SDC_DIR=constraints/eco \
 	  VIEWS_DIR=$(VIEWS_ROOT)/eco
 views_check:
 	$(MAKE) --no-print-directory views_one_check VIEWS_DIR=$(VIEWS_ROOT)/base

@@ -43,7 +43,9 @@ in ``runs/eco/``. The README names the commit of each sign-off run.
 
 Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure
 build (flow of commit ``68d7388``) and its ECO round 1, run on 2026-12-26 (``runs/views/``). The
-figures change when a layout changes.
+release build's ``make -j2 views`` (commit ``091101e``, 2026-12-27) gave views equal to those:
+LEF, netlists, Liberty, SDC and pin order byte for byte, SPEF and GDS but for their dates
+(``runs/signoff-release.rst``). The figures change when a layout changes.
 
 What differs between the revisions
 ----------------------------------

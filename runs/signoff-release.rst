@@ -55,6 +55,13 @@ level's (``release/make-signoff-eco.txt`` against ``release/eco-release.txt``). 
 hold the check lines of the release run; ``lock`` is not applicable in a clone, as below, and
 its line is reworded there.
 
+After the release run, ``make -j2 views`` in the same clone (at commit ``091101e``, whose only
+change is to ``make views``) wrote both revisions' views in 812 s, from 03:30 to 03:44 UTC,
+and its checks passed (GDS digest, 1,928 signal ports in LEF, pin order and netlist, for each
+revision). Each view equals the one that the third build gave (``doc/integration.rst``): LEF,
+netlists, the Liberty of SS, TT and FF, SDC of both modes and the pin order byte for byte, the
+SPEF but for its date line, and the GDS but for its header dates.
+
 The runs on the third closure build
 -----------------------------------
 

@@ -46,7 +46,7 @@ Figures are from the third closure build, the frozen base (flow of commit `68d73
 
 **1.10 GHz revision: signed off.** `signoff run signoff/visalia_icc_eco.toml --record` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on ECO round 1 of the frozen base, with the frozen base as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept, `equiv` against the frozen netlist), and every own step of the ECO level passed (`eco_check` caps, floorplan rules, clock tree, scan flush). `signoff run --release` then also ended `SIGNOFF PASS` (29 passed). Round 1 swapped 1,344 cells to SLVT, in place and with the same footprint, and added, moved or resized none (sign-off's figure `cells_resized` counts the swaps): setup at SS from -30.8 to +6.0 ps (`runs/eco/round1.rst`).
 
-**Release run.** `make signoff SIGNOFF_ARGS=--release`, one command in a clean clone of commit `eacd832` with an empty build folder, built the base to GDS and ran both levels side by side; it ended with both verdicts `SIGNOFF PASS` (base 28 passed, ECO 29 passed) and every own step passing, from 2026-12-26 22:31 to 2026-12-27 03:20 UTC (4 hours 49 minutes; `runs/signoff-release.rst`, section on the release run).
+**Release run.** `make signoff SIGNOFF_ARGS=--release`, one command in a clean clone of commit `eacd832` with an empty build folder, built the base to GDS and ran both levels side by side; it ended with both verdicts `SIGNOFF PASS` (base 28 passed, ECO 29 passed) and every own step passing, from 2026-12-26 22:31 to 2026-12-27 03:20 UTC (4 hours 49 minutes; `runs/signoff-release.rst`, section on the release run). `make -j2 views` then wrote both revisions' views in the same clone in 812 s, each equal to the third build's views but for dates.
 
 The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a stage's inputs or commands, and every later change is an ECO. The release build rebuilt it exactly: its placement had two cells in the other orientation (ties of `optimize_mirroring`), which the later stages undid. An earlier rebuild (the fourth build) kept such a flip and gave an equivalent database, not an equal one, whose final figures moved by under 1 ps of slack; what decides the flips is not traced (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
 

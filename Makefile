@@ -23,7 +23,7 @@ LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
   asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 LIBS := $(addprefix $(FLOW_DIR)/lib/,$(LIB_NAMES))
 
-.PHONY: flow synth floorplan pdn place check_floorplan check_place early early_eco clean_flow FORCE
+.PHONY: flow synth floorplan pdn place check_floorplan check_place early early_eco early_eco115 clean_flow FORCE
 flow: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -104,6 +104,11 @@ early_eco:
 	test -f $(FLOW_DIR)/4_place.odb
 	signoff run signoff/visalia_icc_eco.toml --early $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/early_eco
 
+# The same for the 1.15 GHz ECO level
+early_eco115:
+	test -f $(FLOW_DIR)/4_place.odb
+	signoff run signoff/visalia_icc_eco115.toml --early $(FLOW_DIR)/4_place.odb --out $(FLOW_DIR)/early_eco115
+
 clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.hash $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 
@@ -111,12 +116,13 @@ clean_flow:
 -include flow/back.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/eco115/eco115.mk
 -include tests/test.mk
 
 # Test command of the README, run by CI on a clean checkout
 # Each step prints its result; the last line counts the steps that passed and failed.
 CI_OUT := build/ci
-CI_STEPS := model units bench_signoff xprop place place_repeat early early_eco check_place scan_flush
+CI_STEPS := model units bench_signoff xprop place place_repeat early early_eco early_eco115 check_place scan_flush
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
 ci:
@@ -145,6 +151,8 @@ ci_place: place
 ci_early: early
 
 ci_early_eco: early_eco
+
+ci_early_eco115: early_eco115
 
 ci_check_place: check_place
 

@@ -1,7 +1,8 @@
 # ECO caps against the frozen database
 
 # Read the settings: ECO_DB, ECO_FROZEN_DB, ECO_SPEF (one file, or "ss FILE ff FILE"), ECO_OUT (folder),
-# ECO_LIB_DIR (unpacked Liberty, default build/flow/lib), ECO_MODES and ECO_CORNERS (default "func shift", "ss ff")
+# ECO_LIB_DIR (unpacked Liberty, default build/flow/lib), ECO_MODES and ECO_CORNERS (default "func shift", "ss ff"),
+# ECO_SDC_DIR (the level's constraints, default constraints/eco)
 foreach name {ECO_DB ECO_FROZEN_DB ECO_SPEF ECO_OUT} {
   if {![info exists ::env($name)]} { error "caps: $name is not set" }
 }
@@ -38,7 +39,8 @@ set mode $::env(ECO_MODE)
 set ::env(FLOW_DIR) $out
 source flow/config.tcl
 if {[info exists ::env(ECO_LIB_DIR)]} { set lib_dir $::env(ECO_LIB_DIR) }
-set sdc constraints/eco/$mode.sdc
+set sdc_dir [expr {[info exists ::env(ECO_SDC_DIR)] ? $::env(ECO_SDC_DIR) : "constraints/eco"}]
+set sdc $sdc_dir/$mode.sdc
 set spef $::env(ECO_SPEF)
 if {[llength $spef] == 1} { set spef [list ss $spef ff $spef] }
 foreach file [list $::env(ECO_DB) $::env(ECO_FROZEN_DB) $sdc [dict get $spef $corner]] {

@@ -1,7 +1,8 @@
 # Timing outlook at the ECO's clock
 
 # Read the settings: ECO_DB, ECO_SPEF (one file, or "ss FILE ff FILE"), ECO_MODE (func or shift), ECO_OUT
-# (folder) and ECO_LIB_DIR (unpacked Liberty, default build/flow/lib). Reports go to ECO_OUT, never to the flow's folder.
+# (folder), ECO_LIB_DIR (unpacked Liberty, default build/flow/lib) and ECO_SDC_DIR (the level's constraints, default
+# constraints/eco). Reports go to ECO_OUT, never to the flow's folder.
 foreach name {ECO_DB ECO_SPEF ECO_MODE ECO_OUT} {
   if {![info exists ::env($name)]} { error "outlook: $name is not set" }
 }
@@ -11,7 +12,8 @@ set ::env(FLOW_DIR) $out
 source flow/config.tcl
 if {[info exists ::env(ECO_LIB_DIR)]} { set lib_dir $::env(ECO_LIB_DIR) }
 set mode $::env(ECO_MODE)
-set sdc constraints/eco/$mode.sdc
+set sdc_dir [expr {[info exists ::env(ECO_SDC_DIR)] ? $::env(ECO_SDC_DIR) : "constraints/eco"}]
+set sdc $sdc_dir/$mode.sdc
 foreach file [list $::env(ECO_DB) $sdc] {
   if {![file exists $file]} { error "outlook: $file is missing" }
 }

@@ -1,7 +1,8 @@
 # Timing ECO round
 
 # Read the settings: ECO_IN_DB, ECO_IN_SPEF (one file, or "ss FILE ff FILE"), ECO_OUT (prefix of the round's
-# files) and ECO_LIB_DIR (unpacked Liberty, default build/flow/lib). Nothing is written to the flow's folder.
+# files), ECO_LIB_DIR (unpacked Liberty, default build/flow/lib) and ECO_SDC (the level's functional constraints,
+# default constraints/eco/func.sdc). Nothing is written to the flow's folder.
 foreach name {ECO_IN_DB ECO_IN_SPEF ECO_OUT} {
   if {![info exists ::env($name)]} { error "round: $name is not set" }
 }
@@ -10,7 +11,7 @@ file mkdir [file dirname $out]
 set ::env(FLOW_DIR) [file dirname $out]
 source flow/config.tcl
 if {[info exists ::env(ECO_LIB_DIR)]} { set lib_dir $::env(ECO_LIB_DIR) }
-set eco_sdc constraints/eco/func.sdc
+set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/eco/func.sdc"}]
 set spef $::env(ECO_IN_SPEF)
 if {[llength $spef] == 1} { set spef [list ss $spef ff $spef] }
 foreach file [list $::env(ECO_IN_DB) $eco_sdc {*}[dict values $spef]] {

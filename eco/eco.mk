@@ -66,11 +66,12 @@ eco_scan_flush: $(ECO_DIR)/final.v
 
 # The sign-off command on the ECO level; its verdict is the last line of its output
 signoff_eco_run:
-	signoff run signoff/visalia_icc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.txt
+	$(SIGNOFF_SLOT) signoff run signoff/visalia_icc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(ECO_DIR)/signoff.txt
 	tail -1 $(ECO_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
-# The ECO level's sign-off steps, as the base's: each prints its result, the last line counts them
-ECO_SIGNOFF_STEPS := eco_check eco_check_final eco_check_clock_tree eco_scan_flush signoff_eco_run
+# The ECO level's sign-off steps, as the base's: the sign-off run first, so that its slot is free sooner;
+# each prints its result, the last line counts them
+ECO_SIGNOFF_STEPS := signoff_eco_run eco_check eco_check_final eco_check_clock_tree eco_scan_flush
 signoff_eco: $(ECO_DIR)/final.gds
 	@passed=0; failed=0; for step in $(ECO_SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

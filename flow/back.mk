@@ -85,15 +85,17 @@ scan_flush_final:
 	test -f $(FLOW_DIR)/6_final.v
 	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(FLOW_DIR)/6_final.v TEST_BUILD=build/tests_final
 
-# Sign-off: the layout to GDS; then both levels side by side, each its own steps in order: the base's own
-# checks and the sign-off command on every group in both modes, and the 1.10 GHz ECO level (eco/eco.mk): its
-# rounds on the frozen database, its own checks and its sign-off command. The two levels share nothing but the
-# frozen database, so at most two sign-off runs are at work at once (about two thirds of the machine's memory).
+# Sign-off: the layout to GDS; then the three levels side by side, each its own steps in order: the base's
+# sign-off command on every group in both modes and its own checks; the 1.10 GHz ECO level (eco/eco.mk): its
+# rounds on the frozen database, its sign-off command and own checks; and the 1.15 GHz ECO level
+# (eco/eco115/eco115.mk): its rounds on the 1.10 GHz revision, its own checks and its sign-off command.
+# A sign-off run holds 14 to 20 GB, so the runs share two slots (SIGNOFF_SLOTS, scripts/signoff_slot.sh): the
+# 1.15 GHz level's run, whose rounds and own checks come first, takes the slot that the base's run frees.
 # Each step prints its result; each level's last line counts its steps; -Orecurse keeps each level's lines
 # together.
-SIGNOFF_BASE_STEPS := check_final check_clock_tree scan_flush_final xprop signoff_run
+SIGNOFF_BASE_STEPS := signoff_run check_final check_clock_tree scan_flush_final xprop
 SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS)
-SIGNOFF_LEVELS ?= signoff_base signoff_eco
+SIGNOFF_LEVELS ?= signoff_base signoff_eco signoff_eco115
 signoff: $(FLOW_DIR)/6_final.gds
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) -Orecurse -k $(SIGNOFF_LEVELS); rc=$$?; \
@@ -108,15 +110,17 @@ signoff_base: $(FLOW_DIR)/6_final.gds
 	done; \
 	echo "signoff_base: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The sign-off command; its verdict is the last line of its output. SIGNOFF_CORES cores for each run, so that
-# two runs side by side fill the machine without oversubscribing it.
+# The sign-off command, in one of SIGNOFF_SLOTS slots; its verdict is the last line of its output. SIGNOFF_CORES
+# cores for each run, so that two runs side by side fill the machine without oversubscribing it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures; --release applies
 # the release bars (signoff refuses the two together).
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_SLOT := scripts/signoff_slot.sh build/slots $(SIGNOFF_SLOTS)
 .PHONY: signoff_run
 signoff_run:
-	signoff run signoff/visalia_icc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(FLOW_DIR)/signoff.txt
+	$(SIGNOFF_SLOT) signoff run signoff/visalia_icc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(FLOW_DIR)/signoff.txt
 	tail -1 $(FLOW_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
 # Pictures for runs/: the final layout by unit, its cell density, and the global-route congestion

@@ -92,3 +92,18 @@ signoff_eco115: $(ECO115_DIR)/final.gds
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
 	echo "signoff_eco115: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views of the 1.15 GHz revision in a folder of its own, from the level's final database with its
+# constraints; make views builds them beside the other two revisions'
+.PHONY: views_eco115
+views: views_eco115
+views_eco115: $(ECO115_DIR)/final.gds
+	$(MAKE) --no-print-directory views_one VIEWS_DB=$(ECO115_DIR)/final VIEWS_SDC_DIR=$(ECO115_SDC_DIR) \
+	  VIEWS_DIR=$(VIEWS_ROOT)/eco115
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(ECO115_DIR)/final VIEWS_SDC_DIR=$(ECO115_SDC_DIR) \
+	  VIEWS_DIR=$(VIEWS_ROOT)/eco115
+views_check: views_eco115_check
+.PHONY: views_eco115_check
+views_eco115_check:
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(ECO115_DIR)/final VIEWS_SDC_DIR=$(ECO115_SDC_DIR) \
+	  VIEWS_DIR=$(VIEWS_ROOT)/eco115

@@ -2,7 +2,7 @@ Visalia-ICC integration notes
 =============================
 
 Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.572 x
-292.95 um in ASAP7, in two revisions with the same pins. You get, for each revision, its layout,
+292.95 um in ASAP7, in three revisions with the same pins. You get, for each revision, its layout,
 an abstract, a timing model for each corner, two netlists, its parasitics, its constraints for
 each mode and the order of its pins. Every view is written by ``make`` from the routed database
 of its revision, so the views always describe the same layout.
@@ -10,24 +10,27 @@ of its revision, so the views always describe the same layout.
 Revisions
 ---------
 
-================== ======================================= =======================================
-                   1.06 GHz base                           1.10 GHz ECO revision
-================== ======================================= =======================================
-Stepping           current stepping                        next stepping
-Sign-off level     ``signoff/visalia_icc.toml``            ``signoff/visalia_icc_eco.toml``
-Core clock ``clk`` 943.4 ps                                909.1 ps
-``lite_clk``       1,886.8 ps (``clk`` divided by two      1,818.2 ps
-                   outside the block)
-Setup uncertainty  28.3 ps (``clk``), 56.6 ps              27.3 ps, 54.6 ps (3%, rounded up to
-                   (``lite_clk``): 3% of each period       0.1 ps)
-Hold uncertainty   8 ps                                    8 ps
-Scan shift         10 ns                                   10 ns
-Database           ``build/flow/6_final.*``, from          ``build/eco/final.*``, from ``make eco``
-                   ``make final``                          on the base's database
-Constraints        ``constraints/func.sdc``,               ``constraints/eco/func.sdc``,
-                   ``constraints/shift.sdc``               ``constraints/eco/shift.sdc``
-Views              ``build/views/base``                    ``build/views/eco``
-================== ======================================= =======================================
+================== ============================== ============================== ================================
+                   1.06 GHz base                  1.10 GHz ECO revision          1.15 GHz ECO revision
+================== ============================== ============================== ================================
+Stepping           current stepping               next stepping                  faster bin after it
+Sign-off level     ``signoff/visalia_icc.toml``   ``signoff/visalia_icc_eco``    ``signoff/visalia_icc_eco115``
+                                                  ``.toml``                      ``.toml``
+Core clock ``clk`` 943.4 ps                       909.1 ps                       869.5 ps
+``lite_clk``       1,886.8 ps (``clk`` divided    1,818.2 ps                     1,739.0 ps
+                   by two outside the block)
+Setup uncertainty  28.3 ps (``clk``), 56.6 ps     27.3 ps, 54.6 ps (3%,          26.1 ps, 52.2 ps (3%,
+                   (``lite_clk``): 3% of each     rounded up to 0.1 ps)          rounded up to 0.1 ps)
+                   period
+Hold uncertainty   8 ps                           8 ps                           8 ps
+Scan shift         10 ns                          10 ns                          10 ns
+Database           ``build/flow/6_final.*``,      ``build/eco/final.*``, from    ``build/eco115/final.*``, from
+                   from ``make final``            ``make eco`` on the base's     ``make eco115`` on the 1.10 GHz
+                                                  database                       revision's database
+Constraints        ``constraints/func.sdc``,      ``constraints/eco/func.sdc``,  ``constraints/eco115/func.sdc``,
+                   ``constraints/shift.sdc``      ``constraints/eco/shift.sdc``  ``constraints/eco115/shift.sdc``
+Views              ``build/views/base``           ``build/views/eco``            ``build/views/eco115``
+================== ============================== ============================== ================================
 
 The base's routed database is frozen: ``make final`` builds it from the RTL, constraints and
 flow scripts of commit ``68d7388``, and no later commit changes a file that ``make final``
@@ -38,36 +41,50 @@ Its placement had two cells in the other orientation, ties of ``optimize_mirrori
 later stages undid them. An earlier rebuild (the fourth build) kept such a flip and gave a
 database that is equivalent to the frozen one, not equal (``runs/closure.rst``, section on the
 repeat). What decides the flips is not traced, so a rebuild elsewhere is equal or equivalent.
-The ECO revision is that database after the ECO rounds of ``eco/``; the round notes are
-in ``runs/eco/``. The README names the commit of each sign-off run.
+The 1.10 GHz revision is that database after the ECO rounds of ``eco/``; the round notes are
+in ``runs/eco/``. The 1.15 GHz revision is the 1.10 GHz revision's database after the rounds of
+``eco/eco115/``; its round notes are in ``runs/eco115/``. The README names the commit of each
+sign-off run.
 
 Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure
 build (flow of commit ``68d7388``) and its ECO round 1, run on 2026-12-26 (``runs/views/``). The
 release build's ``make -j2 views`` (commit ``091101e``, 2026-12-27) gave views equal to those:
 LEF, netlists, Liberty, SDC and pin order byte for byte, SPEF and GDS but for their dates
-(``runs/signoff-release.rst``). The figures change when a layout changes.
+(``runs/signoff-release.rst``). The 1.15 GHz revision's come from ``make views_eco115`` on its
+rounds (commit ``ff7b6f1``, 2026-12-27, ``runs/views/eco115.txt``): its LEF and pin order are
+byte-equal to the 1.10 GHz revision's, and its timing models have the same area, arc count and
+clock insertion. The figures change when a layout changes.
 
 What differs between the revisions
 ----------------------------------
 
-Nothing at the pins. The abstract (LEF) and the pin order are equal byte for byte, and the
-clock tree, the macros' places and the block pins are unchanged (``make eco_check``). The ECO
-revision swaps 1,344 standard cells to their SLVT flavour (918 from RVT, 426 from LVT), in place
-and with the same footprint; it adds, moves and removes no cell and routes no wire again.
+Nothing at the pins. The abstract (LEF) and the pin order are equal byte for byte in all three
+revisions, and the clock tree, the macros' places and the block pins are unchanged
+(``make eco_check``, ``make eco115_check``). The 1.10 GHz revision swaps 1,344 standard cells of
+the base to their SLVT flavour (918 from RVT, 426 from LVT). The 1.15 GHz revision swaps 1,376
+more cells of the 1.10 GHz revision to SLVT (1,101 from RVT, 275 from LVT); against the base,
+2,720 cells differ. Each swap is in place and keeps the footprint; no revision adds, moves or
+removes a cell or routes a wire again.
 
-========================= ===========================================================
-View                      Difference of the ECO revision
-========================= ===========================================================
-Layout (GDS)              The threshold implant of the 1,344 swapped cells
-Abstract, pin order       None
-Netlists                  The masters of the 1,344 swapped instances
-Timing models             Faster arcs through the swapped cells; the clock insertion
-                          figures are the same
-Parasitics                The same value on each of the 80,262 nets; filler cells
-                          carry other names in the name map
-Constraints               The periods, the setup uncertainty and the port delays
-                          that scale with the periods
-========================= ===========================================================
+========================= ==================================== ====================================
+View                      1.10 GHz revision against the base   1.15 GHz revision against the
+                                                               1.10 GHz revision
+========================= ==================================== ====================================
+Layout (GDS)              The threshold implant of the 1,344   The threshold implant of the 1,376
+                          swapped cells                        swapped cells
+Abstract, pin order       None                                 None
+Netlists                  The masters of the 1,344 swapped     The masters of the 1,376 swapped
+                          instances                            instances
+Timing models             Faster arcs through the swapped      Faster arcs through the swapped
+                          cells; the clock insertion figures   cells; the clock insertion figures
+                          are the same                         are the same
+Parasitics                The same value on each of the        The same value on each of the
+                          80,262 nets; filler cells carry      80,262 nets
+                          other names in the name map
+Constraints               The periods, the setup uncertainty   The periods, the setup uncertainty
+                          and the port delays that scale with  and the port delays that scale with
+                          the periods                          the periods
+========================= ==================================== ====================================
 
 Port budgets
 ------------
@@ -75,24 +92,25 @@ Port budgets
 Each input and output delay counts from the mean clock arrival at the block's registers, and is
 a share of its clock's period. Minimum delays are 0.
 
-========================= ==================== ============ ============ ============
-Ports                     Share                Clock        Base (ps)    ECO (ps)
-========================= ==================== ============ ============ ============
-``req_*``, ``rsp_*``      40%                  ``clk``      377.4        363.6
-NoC master ``m_axi_*``    50%                  ``clk``      471.7        454.6
-``s_axil_*``, ``irq``     45%                  ``lite_clk`` 849.1        818.2
-``rst_n``                 40%                  ``clk``      377.4        363.6
-``lite_rst_n``            40%                  ``lite_clk`` 754.7        727.3
-Scan ports, shift mode    40% of 10 ns         both         4,000        4,000
-========================= ==================== ============ ============ ============
+========================= ============= ============ ========== ============ ============
+Ports                     Share         Clock        Base (ps)  1.10 GHz     1.15 GHz
+                                                                (ps)         (ps)
+========================= ============= ============ ========== ============ ============
+``req_*``, ``rsp_*``      40%           ``clk``      377.4      363.6        347.8
+NoC master ``m_axi_*``    50%           ``clk``      471.7      454.6        434.8
+``s_axil_*``, ``irq``     45%           ``lite_clk`` 849.1      818.2        782.6
+``rst_n``                 40%           ``clk``      377.4      363.6        347.8
+``lite_rst_n``            40%           ``lite_clk`` 754.7      727.3        695.6
+Scan ports, shift mode    40% of 10 ns  both         4,000      4,000        4,000
+========================= ============= ============ ========== ============ ============
 
 Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF in the constraints.
 
 Views
 -----
 
-Each revision's views lie in a folder of their own, ``build/views/base`` and
-``build/views/eco``, with the same file names:
+Each revision's views lie in a folder of their own, ``build/views/base``, ``build/views/eco``
+and ``build/views/eco115``, with the same file names:
 
 ================ ==================================== ================================================
 View             File under the revision's folder     How it is built
@@ -115,30 +133,34 @@ Pin order        ``pins/visalia_icc_pins.csv``        ``scripts/pin_order.tcl``,
 Building the views
 ------------------
 
-Run ``make views`` from the repository's root: it builds the base's views (``views_base``), then
-the ECO revision's (``views_eco``), and checks each set. ``make views_check`` checks both sets
-again. The views follow the final databases, so make builds the flow, and for the ECO revision
-the ECO rounds, first where their inputs have changed. Each revision's targets call
-``views_one`` and ``views_one_check`` (``flow/views.mk``) with these variables:
+Run ``make views`` from the repository's root: it builds the base's views (``views_base``), the
+1.10 GHz revision's (``views_eco``) and the 1.15 GHz revision's (``views_eco115``), and checks
+each set. ``make views_check`` checks the three sets again. The views follow the final
+databases, so make builds the flow, and for the ECO revisions their rounds, first where their
+inputs have changed. Each revision's targets call ``views_one`` and ``views_one_check``
+(``flow/views.mk``) with these variables:
 
-=================== ============================== ====================================================
-Variable            Base / ECO revision            Meaning
-=================== ============================== ====================================================
-``VIEWS_DB``        ``build/flow/6_final`` /       The final database without its suffix (``.odb``,
-                    ``build/eco/final``            ``.gds``, ``.spef``)
-``VIEWS_SDC_DIR``   ``constraints`` /              Folder of the revision's ``func.sdc`` and
-                    ``constraints/eco``            ``shift.sdc``
-``VIEWS_DIR``       ``build/views/base`` /         Folder of the views, their logs (``logs/``) and the
-                    ``build/views/eco``            SDC copy for the timing models (``work/``)
-=================== ============================== ====================================================
+=================== ================================ ====================================================
+Variable            Base / 1.10 GHz / 1.15 GHz       Meaning
+=================== ================================ ====================================================
+``VIEWS_DB``        ``build/flow/6_final`` /         The final database without its suffix (``.odb``,
+                    ``build/eco/final`` /            ``.gds``, ``.spef``)
+                    ``build/eco115/final``
+``VIEWS_SDC_DIR``   ``constraints`` /                Folder of the revision's ``func.sdc`` and
+                    ``constraints/eco`` /            ``shift.sdc``
+                    ``constraints/eco115``
+``VIEWS_DIR``       ``build/views/base`` /           Folder of the views, their logs (``logs/``) and the
+                    ``build/views/eco`` /            SDC copy for the timing models (``work/``)
+                    ``build/views/eco115``
+=================== ================================ ====================================================
 
 A target fails when its input is missing or when OpenROAD stops or prints an error. The
 OpenROAD sessions run one at a time on 4 threads, so do not call the targets with ``-j``.
-Each revision's set took 11 to 13 minutes beside other runs on the build machine.
+Each revision's set took 11 to 14 minutes beside other runs on the build machine.
 ``views_one_check`` lists every file with its size, verifies the GDS checksum, and fails unless
-the LEF, the pin order and the netlist have the same number of signal ports (1,928 in both
-revisions). The file lists and the logs' summary lines of both sets are in
-``runs/views/base.txt`` and ``runs/views/eco.txt``.
+the LEF, the pin order and the netlist have the same number of signal ports (1,928 in every
+revision). The file lists and the logs' summary lines of the three sets are in
+``runs/views/base.txt``, ``runs/views/eco.txt`` and ``runs/views/eco115.txt``.
 
 Layout
 ------
@@ -260,11 +282,11 @@ Clock insertion                   4       ``min_clock_tree_path`` and ``max_cloc
 ``scan_en`` is held at 0 by the functional
 constraints, so the models describe functional mode only. Time scan shift on the netlist with
 the shift constraints. The models list ``VDD`` and ``VSS`` as inputs without arcs. Their
-``area`` is 24,805.2 um2 in both revisions, the sum of the cells' and macros' Liberty areas. Take the outline
+``area`` is 24,805.2 um2 in all three revisions, the sum of the cells' and macros' Liberty areas. Take the outline
 from the LEF.
 
-The clock insertion as the models give it, for the rising edge, is the same in both revisions,
-since the ECO revision keeps the tree. The earliest and latest figures are the first and last
+The clock insertion as the models give it, for the rising edge, is the same in all three
+revisions, since the ECO revisions keep the tree. The earliest and latest figures are the first and last
 arrival at the registers' clock pins, without derates.
 
 ============ ======== ================ ================
@@ -287,9 +309,11 @@ The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``, one proce
 The three SPEF files are therefore the same extraction, under the name of each corner.
 The 16 scan port buffers and their nets are named without brackets (``scan_in_0_buffer``,
 ``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The ten
-sessions that read it for both revisions' views (three timing models and two SDC files each)
-printed no ``STA-1648`` or ``STA-1650`` warning. Both revisions' files give each of the 80,262
-nets the same total capacitance.
+sessions that read it for the first two revisions' views (three timing models and two SDC files
+each) printed no ``STA-1648`` or ``STA-1650`` warning, nor did the five of the 1.15 GHz
+revision's. The three revisions' files give each of the 80,262 nets the same total capacitance;
+the 1.15 GHz revision's differs from the 1.10 GHz revision's only in its date line and in the
+flavour suffix of the swapped cells' masters.
 
 Constraints by mode
 -------------------
@@ -299,16 +323,18 @@ block with all three corners and their parasitics. Every value is resolved, one 
 line. Port delays count from the mean clock arrival at the registers, so each input and
 output delay carries ``-reference_pin`` on the clock pin of the register nearest that mean at
 every corner. The driving cell and the load of each port are kept as written. The mean
-arrivals are the same in both revisions, since the tree is the same:
+arrivals are the same in all three revisions, since the tree is the same:
 
-================== ============ ======================= ======================================
-File               Clock        Period (base / ECO)     Mean arrival at SS, TT, FF (ps)
-================== ============ ======================= ======================================
-``_func.sdc``      ``clk``      943.4 / 909.1 ps        292.3, 233.4, 201.5
-``_func.sdc``      ``lite_clk`` 1,886.8 / 1,818.2 ps    294.2, 219.8, 177.2
-``_shift.sdc``     ``clk``      10,000 ps               296.7, 237.9, 206.1
-``_shift.sdc``     ``lite_clk`` 10,000 ps               294.2, 219.8, 177.2
-================== ============ ======================= ======================================
+================== ============ ============================= ================================
+File               Clock        Period (base / 1.10 GHz /     Mean arrival at SS, TT, FF (ps)
+                                1.15 GHz)
+================== ============ ============================= ================================
+``_func.sdc``      ``clk``      943.4 / 909.1 / 869.5 ps      292.3, 233.4, 201.5
+``_func.sdc``      ``lite_clk`` 1,886.8 / 1,818.2 /           294.2, 219.8, 177.2
+                                1,739.0 ps
+``_shift.sdc``     ``clk``      10,000 ps                     296.7, 237.9, 206.1
+``_shift.sdc``     ``lite_clk`` 10,000 ps                     294.2, 219.8, 177.2
+================== ============ ============================= ================================
 
 Reading the views at the top
 ----------------------------

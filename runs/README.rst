@@ -48,6 +48,9 @@ signoff-eco-rel     signoff  78,278    +6.0       0          +8.5   0        0  
 release-final       final    78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 release-base        signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-release.rst`
 release-eco         signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-release.rst`
+rec11-base          signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+rec11-eco           signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+rec11-eco115        signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -98,7 +101,11 @@ both levels on the third build and its ECO round 1, ``signoff-base-rel`` and
 ``signoff-eco-rel`` their ``--release`` runs; the ECO rows are timed at 909.1 ps. Their check lines are in ``release/``.
 ``release-*`` is the release run: one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
 commit ``eacd832`` with an empty build folder, whose final databases equal the third build's
-and its ECO round's (``closure.rst``, section on the repeat).
+and its ECO round's (``closure.rst``, section on the repeat). ``rec11-*`` are the three levels'
+``--record`` runs in one ``make signoff SIGNOFF_ARGS=--record`` at commit ``9faaee3``, on a copy
+of the release build with the 1.10 GHz revision rebuilt equal and the 1.15 GHz rounds added;
+the 1.15 GHz row is timed at 869.5 ps. Their check and step lines are in ``release/``
+(``eco115-record.txt``, ``make-signoff-record.txt``).
 
 ECO rounds at 1.10 GHz
 ----------------------
@@ -118,6 +125,31 @@ round1     shift  +4,988.2  0         +27.7     +10.0     1,344     0 / 0 / 0   
 
 The totals equal round 1's, since it is the only round.
 
+ECO rounds at 1.15 GHz
+----------------------
+
+The 1.15 GHz level's rounds (``eco115/``) start from the 1.10 GHz revision, timed at 869.5 ps.
+Setup at SS from each round's own timing; hold at SS and FF from ``make eco115_check`` on the
+round's database (one session for each mode and corner; the start row from
+``make eco115_outlook``). Vt swaps are those of the round; the cap counts instances added or
+moved against the frozen base over both ECO levels.
+
+=========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+Round       Mode   Setup WNS Setup TNS Hold SS   Hold FF   Vt swaps  Resized/added/ Cap used     SLVT       Record
+                                                                     moved
+=========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+eco (start) func   -32.4     -3,369.5  +23.4     +8.5      0         0 / 0 / 0      0%           3.9%       `eco115-outlook.rst`
+eco (start) shift  +4,988.2  0         +27.5     +10.0     0         0 / 0 / 0      0%           3.9%       `eco115-outlook.rst`
+round1      func   +5.8      0         +23.2     +2.1      1,384     0 / 0 / 0      0%           5.7%       `eco115/round1.rst`
+round1      shift  +4,988.2  0         +27.7     +2.6      1,384     0 / 0 / 0      0%           5.7%       `eco115/round1.rst`
+round2      func   +5.8      0         +23.2     +8.5      8         0 / 0 / 0      0%           5.6%       `eco115/round2.rst`
+round2      shift  +4,988.2  0         +27.7     +10.0     8         0 / 0 / 0      0%           5.6%       `eco115/round2.rst`
+=========== ====== ========= ========= ========= ========= ========= ============== ============ ========== ===========================
+
+In total the two rounds swapped 1,392 cells (1,376 differ from the 1.10 GHz revision) and
+added, moved or resized none: 0 of the 2,348 instances that the cap allows, over both ECO
+levels. Round 2 is the last round; its database is the level's final database.
+
 CI
 --
 
@@ -127,3 +159,6 @@ passed (model, units, bench_signoff, xprop, place, place_repeat, early, check_pl
 scan_flush). The step ``early_eco`` came later (commit ``376ed7e``) and was not in that run.
 It ran again, the same way, in a clean clone of commit ``eacd832`` on 2026-12-26 from 22:32 to
 23:12 UTC (2,399 s) beside the release build: 10 of 10 steps passed, ``early_eco`` among them.
+With the step ``early_eco115`` added, it ran in a clean clone of commit ``ff7b6f1`` on
+2026-12-27 from 10:09 to 10:54 UTC (2,721 s) beside a sign-off run and ``make views_eco115``:
+11 of 11 steps passed.

@@ -35,3 +35,21 @@ visalia_icc_eco,setup_slack_ns,0.006018
 visalia_icc_eco,synth_cells,78278
 visalia_icc_eco,timed_endpoints,56252
 visalia_icc_eco,wire_length_um,841881
+visalia_icc_eco115,bench_cycles,10429
+visalia_icc_eco115,bench_fill_crypto_cycles,80
+visalia_icc_eco115,bench_hit_burst_cycles,68
+visalia_icc_eco115,bench_hit_latency_cycles,5
+visalia_icc_eco115,bench_mix_end_ns,14898
+visalia_icc_eco115,bench_mix_start_ns,5053
+visalia_icc_eco115,cell_area_um2,10420.1
+visalia_icc_eco115,core_area_um2,52026.1
+visalia_icc_eco115,die_area_um2,54070.4
+visalia_icc_eco115,excepted_endpoints,0
+visalia_icc_eco115,exceptions,2
+visalia_icc_eco115,hold_slack_ns,0.008548
+visalia_icc_eco115,period_ns,0.8695
+visalia_icc_eco115,power_mw,110.842
+visalia_icc_eco115,setup_slack_ns,0.005793
+visalia_icc_eco115,synth_cells,78278
+visalia_icc_eco115,timed_endpoints,56252
+visalia_icc_eco115,wire_length_um,841881

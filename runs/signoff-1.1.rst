@@ -1,0 +1,112 @@
+Sign-off of release 1.1: three levels
+=====================================
+
+This record gives the sign-off runs of release 1.1: the 1.06 GHz base (``visalia_icc``), the
+1.10 GHz revision (``visalia_icc_eco``) and the new 1.15 GHz revision (``visalia_icc_eco115``),
+all three from one ``make signoff SIGNOFF_ARGS=--record``. The release run, one
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder, has
+not run yet; its section is added when it has.
+
+The build
+---------
+
+The build folder holds a copy of the release 1.0 build's flow stages (a clean clone of commit
+``eacd832`` with an empty build folder, ``signoff-release.rst``), whose final database equals
+the frozen base. In it, at commit ``2d12f54``:
+
+- ``make eco`` rebuilt the 1.10 GHz revision, since ``eco/round.tcl`` now takes the level's SDC
+  from the environment (default ``constraints/eco/func.sdc``). Round 1's database and netlist,
+  and the final database, DEF and netlist are byte-equal to release 1.0's; the final SPEF
+  differs only in its ``*DATE`` line and the GDS only in the dates of its headers
+  (``scripts/gds_compare.py``). The round's summary is equal line for line.
+- ``make eco115`` ran the 1.15 GHz rounds (``eco115/round1.rst``, ``eco115/round2.rst``) on it.
+
+No stage ran again during the sign-off run below: every database was up to date.
+
+The record run
+--------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``9faaee3``, from 2026-12-27 08:58:24 to
+10:57:18 UTC (7,132 s for the three levels), with make's code 0. The three levels ran side by
+side (``make -j 3``), and the sign-off runs shared two slots (``scripts/signoff_slot.sh``):
+
+======================== ========================================== ================ =============================================
+Level                    Step                                       UTC              Result
+======================== ========================================== ================ =============================================
+``visalia_icc``          ``signoff_run`` (``--record``)             08:58 to 09:59   ``SIGNOFF PASS``, 28 passed, 6 N/A, 3,608 s
+                         ``check_final``, ``check_clock_tree``,     09:59 to 10:16   pass
+                         ``scan_flush_final``, ``xprop``
+                         the level                                                   ``signoff_base: 5 passed, 0 failed``
+``visalia_icc_eco``      ``signoff_eco_run`` (``--record``)         08:58 to 09:59   ``SIGNOFF PASS``, 29 passed, 5 N/A, 3,654 s
+                         ``eco_check``, ``eco_check_final``,        09:59 to 10:23   pass
+                         ``eco_check_clock_tree``,
+                         ``eco_scan_flush``
+                         the level                                                   ``signoff_eco: 5 passed, 0 failed``
+``visalia_icc_eco115``   ``eco115_check``, ``eco115_check_final``,  08:58 to 09:24   pass
+                         ``eco115_check_clock_tree``,
+                         ``eco115_scan_flush``
+                         ``signoff_eco115_run`` (``--record``)      09:24 to 09:59   waiting for a slot
+                                                                    09:59 to 10:57   ``SIGNOFF PASS``, 29 passed, 5 N/A, 3,472 s
+                         the level                                                   ``signoff_eco115: 5 passed, 0 failed``
+======================== ========================================== ================ =============================================
+
+The own steps' times are from the files they wrote; make prints each level's lines only when
+the level ends. Each sign-off run had 7 cores (``SIGNOFF_CORES``). The machine's used memory,
+sampled every 30 s, peaked at 37.7 GB of 47 GB at 09:05, with two sign-off runs and the
+1.15 GHz level's caps sessions at work; with the two sign-off runs alone (09:25 to 09:58) it lay
+between 23.4 and 37.5 GB, and from 09:59 on, with one sign-off run, the other levels' own steps,
+a CI run and ``make views_eco115``, between 10.0 and 25.4 GB. The largest process, a sign-off
+run's own, held up to 11.7 GB during the two runs. A third run at once would have
+needed about 14 to 20 GB more, which the machine does not have; hence the slots.
+
+The base's and the 1.10 GHz level's figures are those of their release 1.0 records to the last
+digit: ``runs/signoff.csv`` kept its 36 rows for them unchanged, and gained 18 rows for
+``visalia_icc_eco115``. ``lock`` now passes at every level (3 of 3 items), since the project's
+copy of the locked limits is compared with the locked one; in release 1.0's record runs it was
+not applicable. The check lines of the 1.15 GHz level's run are in ``release/eco115-record.txt``,
+and the step lines of all three in ``release/make-signoff-record.txt``.
+
+The 1.15 GHz level
+------------------
+
+The level's ``frozen`` check passed against the 1.10 GHz revision as its start: logic, ports,
+pins, pin order, outline and clock tree unchanged, with ``cells_resized`` = 1,376 (the cells
+whose flavour differs from the 1.10 GHz revision's), ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``nets_rerouted`` all 0. ``equiv`` proved its netlist equal to the 1.10 GHz
+revision's. Its ``power`` workload ran the core clock at 869.5 ps.
+
+Figures
+~~~~~~~
+
+========================================= ======================== ======================== ========================
+Figure                                    ``visalia_icc``          ``visalia_icc_eco``      ``visalia_icc_eco115``
+========================================= ======================== ======================== ========================
+Core clock period                         943.4 ps                 909.1 ps                 869.5 ps
+Setup slack, func, SS / TT / FF (ps)      +2.5 / +161.1 / +233.1   +6.0 / +144.9 / +217.0   +5.8 / +131.8 / +196.7
+Hold slack, SS / TT / FF, both modes (ps) +23.2 / +16.5 / +8.5     +23.2 / +16.5 / +8.5     +23.2 / +16.5 / +8.5
+Setup slack, shift, SS                    +4,988.2 ps              +4,988.2 ps              +4,988.2 ps
+Worst setup path at SS                    ``s1_kind`` to           ``s1_kind`` to           AES ``busy`` to
+                                          ``plru_bits``            ``plru_bits``            ``u_back.data_in[11]``
+Port skew, ``clk``, SS (limit)            40.0 ps (47.2)           40.0 ps (45.5)           40.0 ps (43.5)
+Clock-pin slew at TT                      47.7 ps (limit 60)       47.7 ps                  47.7 ps
+Static IR drop, VDD / VSS (limit 3%)      1.83% / 1.81%            1.87% / 1.85%            1.92% / 1.90%
+Power, workload at TT                     106.0 mW                 108.1 mW                 110.8 mW
+Leakage at TT                             1.536 mW                 1.549 mW                 1.563 mW
+Macro power                               80.8 mW                  81.9 mW                  83.4 mW
+SLVT share                                2.2%                     3.9%                     5.6%
+Placed cells                              78,278                   78,278                   78,278
+Hit latency, hit burst                    5 and 68 cycles          5 and 68 cycles          5 and 68 cycles
+========================================= ======================== ======================== ========================
+
+The power grows with the clock, since the workload runs at each level's period; most of it is
+the macros' assumed power per access. Leakage at TT grows by 0.9% from the 1.10 GHz revision for
+1.7 points more SLVT. The drop grows by 0.05 points on each rail. The port skew of ``clk`` is
+the same tree's 40.0 ps at every level; its limit, a share of the period, leaves 3.5 ps at
+1.15 GHz.
+
+CI
+--
+
+``make ci`` through ``.ci/run``, in a clean clone of commit ``ff7b6f1`` with an empty build
+folder and an empty ``HOME``, from 10:09 to 10:54 UTC (2,721 s), beside the 1.15 GHz level's
+sign-off run and ``make views_eco115``: 11 of 11 steps passed, ``early_eco115`` among them.

@@ -72,6 +72,8 @@ Run                        1.06 GHz base              1.10 GHz revision         
 ``signoff run --record``   ``SIGNOFF PASS``, 28       ``SIGNOFF PASS``, 29       ``SIGNOFF PASS``, 29
                            passed, 3,608 s            passed, 3,654 s            passed, 3,472 s
 Own steps                  all passed                 all passed                 all passed
+``signoff run --release``  release 1.0's: ``SIGNOFF   release 1.0's: ``SIGNOFF   ``SIGNOFF PASS``, 30
+                           PASS``, 28 passed          PASS``, 29 passed          passed, 3,469 s
 Release run, ``--release`` not run yet                not run yet                not run yet
 ========================== ========================== ========================== ==========================
 

@@ -51,6 +51,7 @@ release-eco         signoff  78,278    +6.0       0          +8.5   0        0  
 rec11-base          signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 rec11-eco           signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 rec11-eco115        signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+rel11-eco115        signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -105,7 +106,8 @@ and its ECO round's (``closure.rst``, section on the repeat). ``rec11-*`` are th
 ``--record`` runs in one ``make signoff SIGNOFF_ARGS=--record`` at commit ``9faaee3``, on a copy
 of the release build with the 1.10 GHz revision rebuilt equal and the 1.15 GHz rounds added;
 the 1.15 GHz row is timed at 869.5 ps. Their check and step lines are in ``release/``
-(``eco115-record.txt``, ``make-signoff-record.txt``).
+(``eco115-record.txt``, ``make-signoff-record.txt``). ``rel11-eco115`` is the 1.15 GHz level's
+``--release`` run alone on the same build (``eco115-release.txt``).
 
 ECO rounds at 1.10 GHz
 ----------------------
@@ -161,4 +163,9 @@ It ran again, the same way, in a clean clone of commit ``eacd832`` on 2026-12-26
 23:12 UTC (2,399 s) beside the release build: 10 of 10 steps passed, ``early_eco`` among them.
 With the step ``early_eco115`` added, it ran in a clean clone of commit ``ff7b6f1`` on
 2026-12-27 from 10:09 to 10:54 UTC (2,721 s) beside a sign-off run and ``make views_eco115``:
-11 of 11 steps passed.
+11 of 11 steps passed. A second clean clone of the same commit, beside one sign-off run only,
+took 2,724 s from 11:02 to 11:48 UTC, 11 of 11 passed; its output has a time on each line. The
+new step took 108 s there (11:45:01 to 11:46:49). Against the run at ``eacd832`` (2,399 s,
+beside the release build's ``make final`` at 4 threads), the same steps took 217 s longer in
+sum under the heavier load, most of it in placement (23.6 minutes from the power grid's log to
+the placement's, against 20.9), judged from the times of their log files.

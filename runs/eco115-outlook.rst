@@ -14,7 +14,9 @@ of the setup uncertainty changed, the same edits as ``constraints/eco/``. ``make
 fails if any other line differs. Setup uncertainty is 3% of each period rounded up to 0.1 ps:
 26.1 and 52.2 ps, the limits' 0.0261 and 0.0522 ns. Hold uncertainty is 8 ps. Port delays keep
 their shares of the periods. Shift stays at 10 ns. The limits are in
-``signoff/visalia_icc_eco115.limits.toml``.
+``signoff/visalia_icc_eco115.limits.toml``. ``make eco115_sdc`` passed on the committed files and
+failed, in a scratch clone, on each of three bad copies: hold uncertainty 7 ps in ``func.sdc``,
+a period of 870.0 ps, and port shares of 41% in ``shift.sdc``.
 
 Where it ran
 ------------

@@ -66,6 +66,16 @@ copy of the locked limits is compared with the locked one; in release 1.0's reco
 not applicable. The check lines of the 1.15 GHz level's run are in ``release/eco115-record.txt``,
 and the step lines of all three in ``release/make-signoff-record.txt``.
 
+The 1.15 GHz level's release bars
+---------------------------------
+
+On the same build, ``signoff run signoff/visalia_icc_eco115.toml -j 7 --release`` at commit
+``dbfc1d2``, from 11:08 to 12:06 UTC (3,469 s), beside a CI run until 11:48, ended
+``SIGNOFF PASS`` (30 passed, 4 N/A): its ``record`` check found all 20 items within 2% of the
+rows that the record run wrote, and its ``figures`` line equals the record run's. The check
+lines are in ``release/eco115-release.txt``. This is the level alone; the one-command release
+run of all three is still to run.
+
 The 1.15 GHz level
 ------------------
 

@@ -48,7 +48,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.10 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable) on ECO round 1 of the frozen base, rebuilt by `make eco` with this commit's scripts and equal to release 1.0's (netlist, DEF and database byte-equal; SPEF and GDS but for dates), with every own step passing (`eco_check` caps, floorplan rules, clock tree, scan flush). Round 1 swapped 1,344 cells to SLVT: setup at SS from -30.8 to +6.0 ps (`runs/eco/round1.rst`).
 
-**1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`).
+**1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
 **Release 1.1: open.** The release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder for all three levels, has not run yet. `make signoff` now runs the three levels side by side with two sign-off runs at most at once; in the record run above the three levels took 7,132 s (1 hour 59 minutes) after the final database, whose build took 3 hours 10 minutes in release 1.0's release run. From an empty build folder the whole run is expected to take about 5 hours 15 minutes, which the release run will measure. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`).
 

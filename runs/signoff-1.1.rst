@@ -99,6 +99,7 @@ Worst setup path at SS                    ``s1_kind`` to           ``s1_kind`` t
                                           ``plru_bits``            ``plru_bits``            ``u_back.data_in[11]``
 Port skew, ``clk``, SS (limit)            40.0 ps (47.2)           40.0 ps (45.5)           40.0 ps (43.5)
 Clock-pin slew at TT                      47.7 ps (limit 60)       47.7 ps                  47.7 ps
+Worst data slew at SS (limit 320 ps)      269.1 ps                 269.1 ps                 269.2 ps
 Static IR drop, VDD / VSS (limit 3%)      1.83% / 1.81%            1.87% / 1.85%            1.92% / 1.90%
 Power, workload at TT                     106.0 mW                 108.1 mW                 110.8 mW
 Leakage at TT                             1.536 mW                 1.549 mW                 1.563 mW

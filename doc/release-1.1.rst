@@ -53,9 +53,9 @@ runs the three levels side by side. The base and the 1.10 GHz level start their 
 first and their own checks after them; the 1.15 GHz level builds its rounds on the 1.10 GHz
 revision, runs its caps and own checks, and takes the sign-off slot that the first finished
 run frees. At most two sign-off runs work at once (``scripts/signoff_slot.sh``): one holds 14
-to 20 GB, and the machine has 47 GB. In the record run on an existing build
-(``runs/signoff-1.1.rst``) the three levels took 7,132 s after the final database; the final
-database took 3 hours 10 minutes at 4 threads in release 1.0's release run. ``make views``
+to 20 GB, and the machine has 47 GB. The release run (``runs/signoff-1.1.rst``) took
+14,125 s (3 hours 55 minutes) on the machine alone: 9,361 s for the final database at 4
+threads, then 4,764 s for the three levels. ``make views``
 then writes the three revisions' views. The tools that the build needs are listed in the
 README; ``signoff`` is one of them.
 
@@ -63,7 +63,11 @@ Sign-off
 --------
 
 The three levels were signed off by one ``make signoff SIGNOFF_ARGS=--record`` at commit
-``9faaee3``, on a build whose databases equal release 1.0's (``runs/signoff-1.1.rst``):
+``9faaee3``, on a build whose databases equal release 1.0's, and then by the release run, one
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit ``b9466ba`` with an empty
+build folder, from 12:56 to 16:52 UTC on 2026-12-27, which rebuilt all three revisions equal to
+the record build (netlists and DEFs byte-equal, SPEF and GDS but for dates) and ended with
+make's code 0 (``runs/signoff-1.1.rst``):
 
 ========================== ========================== ========================== ==========================
 Run                        1.06 GHz base              1.10 GHz revision          1.15 GHz revision
@@ -74,7 +78,8 @@ Run                        1.06 GHz base              1.10 GHz revision         
 Own steps                  all passed                 all passed                 all passed
 ``signoff run --release``  release 1.0's: ``SIGNOFF   release 1.0's: ``SIGNOFF   ``SIGNOFF PASS``, 30
                            PASS``, 28 passed          PASS``, 29 passed          passed, 3,469 s
-Release run, ``--release`` not run yet                not run yet                not run yet
+Release run, ``--release`` ``SIGNOFF PASS``, 28       ``SIGNOFF PASS``, 29       ``SIGNOFF PASS``, 29
+                           passed, 2,242 s            passed, 2,396 s            passed, 2,479 s
 ========================== ========================== ========================== ==========================
 
 Release 1.0's runs of the first two levels, ``--record``, ``--release`` and its release run,
@@ -92,8 +97,14 @@ adds these:
 ================================ ==============================================================
 Limit                            What it means for a user
 ================================ ==============================================================
-Release run                      The one-command release run from a clean checkout has not run
-                                 for release 1.1; its verdicts are not yet recorded.
+Memory of ``make signoff``       The release run peaked at 40.9 GB of the machine's 47 GB, with
+                                 two sign-off runs and the base's own checks at work. On a
+                                 smaller machine, ``SIGNOFF_SLOTS=1`` runs one sign-off run at
+                                 a time, which makes the levels take longer; that setting was
+                                 not run.
+Lock in a clone                  In a clone with no locked copy of the limits beside it, the
+                                 ``lock`` check is not applicable, so the release run counts
+                                 one pass fewer per level than the record run.
 Margins at 1.15 GHz              Setup at SS is +5.8 ps, with the hash loop at +5.9 ps
                                  (``runs/eco115/outlook-final.txt``); the port skew of ``clk``
                                  is 40.0 ps against a limit of 43.5 ps, 5% of the period, which

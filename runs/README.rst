@@ -52,6 +52,10 @@ rec11-base          signoff  78,278    +2.5       0          +8.5   0        0  
 rec11-eco           signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 rec11-eco115        signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 rel11-eco115        signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+release11-final     final    78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+release11-base      signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+release11-eco       signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+release11-eco115    signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
@@ -107,7 +111,13 @@ and its ECO round's (``closure.rst``, section on the repeat). ``rec11-*`` are th
 of the release build with the 1.10 GHz revision rebuilt equal and the 1.15 GHz rounds added;
 the 1.15 GHz row is timed at 869.5 ps. Their check and step lines are in ``release/``
 (``eco115-record.txt``, ``make-signoff-record.txt``). ``rel11-eco115`` is the 1.15 GHz level's
-``--release`` run alone on the same build (``eco115-release.txt``).
+``--release`` run alone on the same build (``eco115-release.txt``). ``release11-*`` is the
+release 1.1 run: one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit
+``b9466ba`` with an empty build folder, whose final netlists, DEFs, SPEFs (but ``*DATE``) and
+GDS files (but dates) equal those of the ``rec11-*`` build for all three revisions
+(``signoff-1.1.rst``, section on the release run); the ``release11-eco`` row is timed at
+909.1 ps and the ``release11-eco115`` row at 869.5 ps. Their check and step lines are in
+``release/`` (``release11-*.txt``, ``make-signoff-release11.txt``).
 
 ECO rounds at 1.10 GHz
 ----------------------

@@ -3,9 +3,86 @@ Sign-off of release 1.1: three levels
 
 This record gives the sign-off runs of release 1.1: the 1.06 GHz base (``visalia_icc``), the
 1.10 GHz revision (``visalia_icc_eco``) and the new 1.15 GHz revision (``visalia_icc_eco115``),
-all three from one ``make signoff SIGNOFF_ARGS=--record``. The release run, one
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder, has
-not run yet; its section is added when it has.
+all three from one ``make signoff SIGNOFF_ARGS=--record``, and the release 1.1 run, one
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder, which
+rebuilt and signed off all three.
+
+The release run
+---------------
+
+One command in a clean clone of commit ``b9466ba`` with an empty build folder under
+``/var/cache``, alone on the machine::
+
+    make signoff SIGNOFF_ARGS=--release
+
+It ran from 2026-12-27 12:56:27 to 16:51:52 UTC (14,125 s, 3 hours 55 minutes) and ended with
+make's code 0: ``make final`` took 9,361 s, and the three levels 4,764 s after it. Each level's
+steps, from the files they wrote and make's lines (``release/make-signoff-release11.txt``):
+
+======================== ========================================== ================ =============================================
+Level                    Step                                       UTC              Result
+======================== ========================================== ================ =============================================
+all three                ``make final``: synthesis to GDS           12:56 to 15:32   built, every stage anew
+``visalia_icc``          ``signoff_run`` (``--release``)            15:32 to 16:10   ``SIGNOFF PASS``, 28 passed, 6 N/A, 2,242 s
+                         ``check_final``, ``check_clock_tree``,     16:10 to 16:20   pass
+                         ``scan_flush_final``, ``xprop``
+                         the level                                                   ``signoff_base: 5 passed, 0 failed``
+``visalia_icc_eco``      ``eco``: round 1, final stage              15:32 to 15:38   built
+                         ``signoff_eco_run`` (``--release``)        15:38 to 16:18   ``SIGNOFF PASS``, 29 passed, 5 N/A, 2,396 s
+                         ``eco_check``, ``eco_check_final``,        16:18 to 16:34   pass
+                         ``eco_check_clock_tree``,
+                         ``eco_scan_flush``
+                         the level                                                   ``signoff_eco: 5 passed, 0 failed``
+``visalia_icc_eco115``   ``eco115``: rounds 1 and 2, final stage    15:38 to 15:50   built
+                         ``eco115_check``, ``eco115_check_final``,  15:50 to 16:04   pass
+                         ``eco115_check_clock_tree``,
+                         ``eco115_scan_flush``
+                         ``signoff_eco115_run`` (``--release``)     16:04 to 16:10   waiting for a slot
+                                                                    16:10 to 16:52   ``SIGNOFF PASS``, 29 passed, 5 N/A, 2,479 s
+                         the level                                                   ``signoff_eco115: 5 passed, 0 failed``
+======================== ========================================== ================ =============================================
+
+Stage times of ``make final`` at 4 threads: synthesis 3 min, floorplan and power grid 5 min,
+placement 22 min, clock tree 6 min, global route 39 min, detailed route 44 min, post-route ECO
+36 min (no router stop), fill 2 min, final 2 min. Release 1.0's release run took 3 hours 10
+minutes for the same stages beside a CI run and placement repeats; this one ran alone. Each
+sign-off run had 7 cores (``SIGNOFF_CORES``). The machine's used memory, sampled every 30 s,
+was at most 19.3 GB during ``make final``, between 8.9 and 38.9 GB with two sign-off runs and
+the 1.15 GHz level's rounds and checks at work (15:33 to 16:10), and peaked at 40.9 GB of 47 GB
+at 16:14, with two sign-off runs and the base's own checks; with one sign-off run (16:34 on) it
+stayed under 20.7 GB.
+
+Every level's ``--release`` verdict is ``SIGNOFF PASS``, and each ``record`` check found its 20
+items within 2% of ``runs/signoff.csv``. ``lock`` is not applicable in a clone with no locked
+copy of the limits beside it, so each level counts one pass fewer than in the record run; its
+line is reworded in the excerpts. Each level's ``figures`` line equals that of its record run
+to the last digit. The check lines are in ``release/release11-base.txt``,
+``release/release11-eco.txt`` and ``release/release11-eco115.txt``.
+
+The release build equals the record build (below, a copy of release 1.0's build with the ECO
+levels added), compared file by file:
+
+======================= ========== ========== ============= =================== ===============
+Database                Netlist    DEF        Round summary SPEF                GDS
+======================= ========== ========== ============= =================== ===============
+Base, ``6_final``       byte-equal byte-equal n/a           equal but ``*DATE`` equal but dates
+1.10 GHz round 1        byte-equal n/a        equal         equal but ``*DATE`` n/a
+1.10 GHz ``final``      byte-equal byte-equal n/a           equal but ``*DATE`` equal but dates
+1.15 GHz rounds 1 and 2 byte-equal n/a        equal         equal but ``*DATE`` n/a
+1.15 GHz ``final``      byte-equal byte-equal n/a           equal but ``*DATE`` equal but dates
+======================= ========== ========== ============= =================== ===============
+
+The GDS files were compared with ``scripts/gds_compare.py`` (233, 247 and 249 dated headers
+left out). The flow stages' summaries, from the clock tree to the final stage, are equal line
+for line. The databases (``.odb``) themselves are not byte-equal: the placement database
+differs in 3 bytes (the global-placement database is byte-equal, as in release 1.0's release
+run), the clock-tree database is byte-equal again, and from global route on each database
+differs in 118 to 144 bytes within one short stretch of the file. What those bytes hold was not
+traced; the netlists, DEFs, parasitics and GDS written from them are equal, and so are the
+sign-off figures. Release 1.0's release build had equal netlists and DEFs too, with database
+files that differed from the third build's in far more bytes.
+
+
 
 The build
 ---------
@@ -73,8 +150,8 @@ On the same build, ``signoff run signoff/visalia_icc_eco115.toml -j 7 --release`
 ``dbfc1d2``, from 11:08 to 12:06 UTC (3,469 s), beside a CI run until 11:48, ended
 ``SIGNOFF PASS`` (30 passed, 4 N/A): its ``record`` check found all 20 items within 2% of the
 rows that the record run wrote, and its ``figures`` line equals the record run's. The check
-lines are in ``release/eco115-release.txt``. This is the level alone; the one-command release
-run of all three is still to run.
+lines are in ``release/eco115-release.txt``. This is the level alone; the release run above
+signed off all three from a clean checkout.
 
 The 1.15 GHz level
 ------------------

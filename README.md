@@ -23,7 +23,7 @@ grey (eight data banks in two pair-rows, the tag macro at the west end of the ce
 the two counter-cache macros in the south-east corner), standard cells coloured by unit, pins
 in red.
 
-Figures of the base and the 1.10 GHz revision are from the frozen base (flow of commit `68d7388`, `runs/closure.rst`) and ECO round 1 on it (`runs/eco/round1.rst`); figures of the 1.15 GHz revision from its two rounds (`runs/eco115/`, rounds of commit `2d12f54`). Sign-off figures of all three are from one `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3` (`runs/signoff-1.1.rst`), on a build folder holding release 1.0's build, whose databases equal the frozen base and its round. Release 1.0's release run (commit `eacd832`, `runs/signoff-release.rst`) gave the same figures for the first two revisions.
+Figures of the base and the 1.10 GHz revision are from the frozen base (flow of commit `68d7388`, `runs/closure.rst`) and ECO round 1 on it (`runs/eco/round1.rst`); figures of the 1.15 GHz revision from its two rounds (`runs/eco115/`, rounds of commit `2d12f54`). Sign-off figures of all three are from one `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3` (`runs/signoff-1.1.rst`), on a build folder holding release 1.0's build, whose databases equal the frozen base and its round. The release 1.1 run (`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, `runs/signoff-1.1.rst`) rebuilt all three revisions equal to that build and gave the same figures to the last digit; release 1.0's release run (commit `eacd832`, `runs/signoff-release.rst`) had given them for the first two.
 
 | Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | 1.15 GHz revision (`visalia_icc_eco115`) | Run |
 |---|---|---|---|---|---|
@@ -50,7 +50,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
-**Release 1.1: open.** The release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder for all three levels, has not run yet. `make signoff` now runs the three levels side by side with two sign-off runs at most at once; in the record run above the three levels took 7,132 s (1 hour 59 minutes) after the final database, whose build took 3 hours 10 minutes in release 1.0's release run. From an empty build folder the whole run is expected to take about 5 hours 15 minutes, which the release run will measure. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`).
+**Release 1.1: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, ran alone on the machine from 12:56 to 16:52 UTC on 2026-12-27 (14,125 s, 3 hours 55 minutes: 2 hours 36 minutes for the final database, 1 hour 19 minutes for the three levels) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,242 s), the 1.10 GHz revision with 29 (2,396 s), the 1.15 GHz revision with 29 (2,479 s); `lock` is not applicable in a clone, and each `record` check found its 20 items within 2%. Every own step of the three levels passed. The rebuilt final netlists and DEFs are byte-equal to the record build's, the SPEF files equal but for `*DATE` and the GDS files but for dates (`runs/signoff-1.1.rst`, section on the release run). Used memory peaked at 40.9 GB of 47 GB. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`); the release note is `doc/release-1.1.rst`.
 
 The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a stage's inputs or commands, and every later change is an ECO. Release 1.0's release build rebuilt it exactly: its placement had two cells in the other orientation (ties of `optimize_mirroring`), which the later stages undid. An earlier rebuild (the fourth build) kept such a flip and gave an equivalent database, not an equal one, whose final figures moved by under 1 ps of slack; what decides the flips is not traced (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
 
@@ -63,7 +63,7 @@ netlist), the power grid, routing to GDS with a post-route ECO stage, the ECO ro
 the three revisions' hand-off views (`doc/integration.rst`, `doc/release-1.0.rst`,
 `doc/release-1.1.rst`).
 
-Open: the release 1.1 run. No sign-off item is open at any level, and `signoff/pending` does not exist. The known limits are in `doc/release-1.0.rst` and `doc/release-1.1.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
+Open: no sign-off item is open at any level, and `signoff/pending` does not exist. The known limits are in `doc/release-1.0.rst` and `doc/release-1.1.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
 52,000 was an estimate, corrected at trial synthesis for the reasons in
 `runs/synthesis-size.rst`, and the limits now name 68,500.
 
@@ -77,8 +77,8 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 |---|---|
 | `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database at all three levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 3 hours 10 minutes at 4 threads from an empty build folder in the release run (detailed route 56 minutes, post-route ECO 54, global route 40, placement 22) |
-| `make signoff` | The final database, then the three levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`). At most two sign-off runs work at once (`SIGNOFF_SLOTS`, 2), since one holds 14 to 20 GB of the machine's 47 GB. Fails unless every step passes and each verdict is SIGNOFF PASS; the three levels took 1 hour 59 minutes after the final database in the record run of `runs/signoff-1.1.rst` (release 1.0's release run, with two levels, took 4 hours 49 minutes from an empty build folder, 3 hours 10 of them for the final database). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
+| `make signoff` | The final database, then the three levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`). At most two sign-off runs work at once (`SIGNOFF_SLOTS`, 2), since one holds 14 to 20 GB of the machine's 47 GB. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |

@@ -82,6 +82,14 @@ traced; the netlists, DEFs, parasitics and GDS written from them are equal, and 
 sign-off figures. Release 1.0's release build had equal netlists and DEFs too, with database
 files that differed from the third build's in far more bytes.
 
+After the release run, ``make -j2 views`` in the same clone (commit ``b9466ba``) wrote the three
+revisions' views in 907 s, from 16:53 to 17:08 UTC, and its checks passed for each (GDS digest,
+1,928 signal ports in LEF, pin order and netlist; 2,752 timing arcs and 24,805.176 um2 in each
+Liberty view). Against the views built before from the record build (release 1.0's for the base
+and the 1.10 GHz revision, ``views/eco115.txt`` for the 1.15 GHz revision), the LEF, the three
+Liberty views, both netlists, the pin order and both SDC files of every revision are
+byte-equal; the SPEF files differ only in ``*DATE`` and the GDS only in header dates.
+
 
 
 The build

@@ -6,7 +6,12 @@ SHELL := /bin/bash
 
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
-export FLOW_DIR DESIGN_JSON
+# A derivative's floorplan and power grid scripts, and its settings file that flow/config.tcl reads over the
+# base's (flow/compact/compact.mk sets all three; the defaults build the base)
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+FLOW_SETTINGS ?=
+export FLOW_DIR DESIGN_JSON FLOW_SETTINGS
 
 KIT := /opt/orfs/flow/platforms/asap7
 OPENROAD := openroad -no_init -no_splash -exit
@@ -43,7 +48,7 @@ define hash_inputs
 endef
 
 # Synthesis
-$(FLOW_DIR)/1_synth.hash: flow/synth.tcl flow/config.tcl scripts/report_units.py $(DESIGN_JSON) $(RTL_FILES) $(LIBS) FORCE
+$(FLOW_DIR)/1_synth.hash: flow/synth.tcl flow/config.tcl $(FLOW_SETTINGS) scripts/report_units.py $(DESIGN_JSON) $(RTL_FILES) $(LIBS) FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
@@ -51,20 +56,20 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	grep -E 'cells$$|DFF' $(FLOW_DIR)/reports/1_synth_stat.txt
 
 # Floorplan: outline, macros, pins, taps
-$(FLOW_DIR)/2_floorplan.hash: flow/floorplan.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/1_synth.v FORCE
+$(FLOW_DIR)/2_floorplan.hash: $(FLOORPLAN_TCL) flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/1_synth.v FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
-	grep -E '^(fits|Area|Core|Utilization)' $(LOGS)/2_floorplan.log
+	$(OPENROAD) $(FLOORPLAN_TCL) > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	grep -E '^(fits|Area|Core|Die|Utilization)' $(LOGS)/2_floorplan.log
 
 # Power grid
-$(FLOW_DIR)/3_pdn.hash: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/2_floorplan.odb FORCE
+$(FLOW_DIR)/3_pdn.hash: $(PDN_TCL) flow/config.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.hash
-	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+	$(OPENROAD) $(PDN_TCL) > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
 
 # Placement: scan swap, global placement, chains, repair, detailed placement
-$(FLOW_DIR)/4_place.hash: flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.tcl constraints/func.sdc \
+$(FLOW_DIR)/4_place.hash: flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc \
   $(FLOW_DIR)/3_pdn.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
@@ -117,12 +122,14 @@ clean_flow:
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/eco115/eco115.mk
+-include flow/compact/compact.mk
 -include tests/test.mk
 
 # Test command of the README, run by CI on a clean checkout
 # Each step prints its result; the last line counts the steps that passed and failed.
 CI_OUT := build/ci
-CI_STEPS := model units bench_signoff xprop place place_repeat early early_eco early_eco115 check_place scan_flush
+CI_STEPS := model units bench_signoff xprop place place_repeat early early_eco early_eco115 check_place scan_flush \
+  compact_floorplan compact_early compact_check_place
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 
 ci:
@@ -146,7 +153,15 @@ ci_units:
 ci_bench_signoff:
 	signoff run signoff/visalia_icc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff -j 4
 
-ci_place: place
+# The base and the compact derivative are placed side by side, 4 threads each
+ci_place:
+	$(MAKE) --no-print-directory -j 2 -Orecurse place compact_place
+
+ci_compact_floorplan: compact_check_floorplan
+
+ci_compact_early: compact_early
+
+ci_compact_check_place: compact_check_place
 
 ci_early: early
 

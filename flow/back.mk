@@ -16,28 +16,28 @@ TT_LIB_NAMES := $(foreach vt,LVT RVT SLVT,\
 TT_LIBS := $(addprefix $(FLOW_DIR)/lib/,$(TT_LIB_NAMES))
 
 # Clock tree: gates cloned, register trees, SRAM taps, lite_clk balanced, repair at both corners
-$(FLOW_DIR)/5_cts.hash: flow/cts.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/4_place.odb FORCE
+$(FLOW_DIR)/5_cts.hash: flow/cts.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/4_place.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
 	cat $(FLOW_DIR)/reports/5_cts_summary.txt
 
 # Global route and repair on its estimate; fails on overflow
-$(FLOW_DIR)/6_grt.hash: flow/grt.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/5_cts.odb FORCE
+$(FLOW_DIR)/6_grt.hash: flow/grt.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/5_cts.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; exit 1; }
 	cat $(FLOW_DIR)/reports/6_grt_summary.txt
 
 # Detailed route on 8 threads (30 minutes at 78,000 cells), and the routed parasitics
-$(FLOW_DIR)/7_drt.hash: flow/drt.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/6_grt.odb FORCE
+$(FLOW_DIR)/7_drt.hash: flow/drt.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/6_grt.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 	$(OPENROAD) flow/drt.tcl > $(LOGS)/7_drt.log 2>&1 || { tail -20 $(LOGS)/7_drt.log; exit 1; }
 	cat $(FLOW_DIR)/reports/7_drt_summary.txt
 
 # Slew and hold buffers on the routed parasitics, routed again, and the parasitics after them
-$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
+$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
 # Where the router stops on a pin without an access point (DRT-1231), the stage runs again with that
 # pin's net routed anew as well, at most three times; each attempt's log is kept. Pins known to stop it
@@ -54,14 +54,14 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
 	cat $(FLOW_DIR)/reports/8_eco_summary.txt
 
 # Threshold swaps on the parasitics after the ECO, and filler cells
-$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/8_eco.odb FORCE
+$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/8_eco.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/8_fill.odb: $(FLOW_DIR)/8_fill.hash
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/8_fill.log 2>&1 || { tail -20 $(LOGS)/8_fill.log; exit 1; }
 	cat $(FLOW_DIR)/reports/8_fill_summary.txt
 
 # Final database, DEF, netlist, SPEF and GDS, under the names that the sign-off configuration reads
-$(FLOW_DIR)/6_final.hash: flow/final.tcl flow/config.tcl constraints/func.sdc $(FLOW_DIR)/8_fill.odb FORCE
+$(FLOW_DIR)/6_final.hash: flow/final.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/8_fill.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.hash
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }

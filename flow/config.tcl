@@ -51,10 +51,11 @@ set dont_use {
 # Hold buffers are for repair after the tree; ABC takes them for the smallest buffer
 set synth_dont_use {HB*_ASAP7*}
 
-# Floorplan: outline
+# Floorplan: outline; the die's limit is the specification's die goal, which the floorplan check holds
 set target_utilization 0.46
 set aspect_ratio 1.6
 set die_margin 2.16
+set die_area_max 54100
 
 # Floorplan: macro channels (um), from the plan's floorplan section
 set west_strip 15.0
@@ -101,6 +102,9 @@ set scan_chains 8
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Global route: share of each layer's tracks held back from the router
+set layer_adjustment 0.25
+
 # OpenROAD session: threads, views and the slow corner's timing
 proc open_views {corners} {
   set_thread_count 4
@@ -127,3 +131,7 @@ proc set_wire_estimates {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# A derivative's settings, read over the base's: FLOW_SETTINGS names its file (flow/compact/settings.tcl).
+# Where it is unset, as for the base and both ECO revisions, nothing here changes.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }

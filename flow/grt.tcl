@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 set slvt_cells *_ASAP7_75t_SL
 set_dont_use [concat $dont_use $slvt_cells]
 
-# Route settings. M1 holds the cell pins and is left to pin access.
-set layer_adjustment 0.25
+# Route settings (the capacity adjustment, layer_adjustment, is in flow/config.tcl). M1 holds the cell pins
+# and is left to pin access.
 set hold_margin_ps 10
 set congestion_report $report_dir/6_grt_congestion.rpt
 

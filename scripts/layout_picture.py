@@ -1,7 +1,8 @@
 # Layout picture of a placed or routed block
 # Draws the die, the macros, the standard cells coloured by unit and the pins from the
 # dump that scripts/dump_layout.tcl writes, and saves a PNG. With --density it draws the
-# standard-cell area per 5 um bin instead, in five shades.
+# standard-cell area per 5 um bin instead, in five shades. With --units FILE the cells take the unit that
+# FILE gives them (lines of instance name and unit, as scripts/unit_regions.py writes), not their prefix.
 import os
 import sys
 import tempfile
@@ -24,6 +25,13 @@ UNITS = [
 ]
 OTHER = ("", "port registers, tree and repair buffers", 0xA9A9A9)
 
+# Colours of the units that scripts/unit_regions.py assigns
+UNIT_COLOURS = {
+    "AES engine": 0xE6194B, "hash": 0xF58231, "counter cache": 0x3CB44B, "NoC master": 0x911EB4,
+    "sequencer": 0xFFE119, "tag state": 0x4363D8, "data store": 0x42D4F4, "request pipeline": 0x469990,
+    "registers": 0xF032E6, "clock tree": 0x000075,
+}
+
 
 def unit_of(name):
     clean = name.replace("\\", "")
@@ -38,7 +46,7 @@ SHADES = [0xFFFFB2, 0xFECC5C, 0xFD8D3C, 0xF03B20, 0xBD0026]
 BIN = 5000
 
 
-def main(dump, png, density=False):
+def main(dump, png, density=False, units=None):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
@@ -71,6 +79,9 @@ def main(dump, png, density=False):
                     bin_box = db.Box(bx * BIN, by * BIN, (bx + 1) * BIN, (by + 1) * BIN)
                     part = box & bin_box
                     bins[(bx, by)] = bins.get((bx, by), 0) + part.area()
+        elif units is not None:
+            label = units.get(name.replace("\\", ""), "")
+            top.shapes(layer(label, UNIT_COLOURS.get(label, OTHER[2]))).insert(box)
         else:
             prefix, label, colour = unit_of(name)
             top.shapes(layer(prefix, colour)).insert(box)
@@ -102,5 +113,11 @@ def main(dump, png, density=False):
 
 
 if __name__ == "__main__":
-    arguments = [argument for argument in sys.argv[1:] if argument != "--density"]
-    main(arguments[0], arguments[1], density="--density" in sys.argv)
+    arguments = sys.argv[1:]
+    unit_map = None
+    if "--units" in arguments:
+        at = arguments.index("--units")
+        unit_map = dict(line.rstrip("\n").split("\t") for line in open(arguments[at + 1]))
+        del arguments[at:at + 2]
+    arguments = [argument for argument in arguments if argument != "--density"]
+    main(arguments[0], arguments[1], density="--density" in sys.argv, units=unit_map)

@@ -122,7 +122,7 @@ two cells flip with another name; the cause was not traced. ``make check_place_r
 step, compares a build's instance counts and placed timing with ``tests/cases/place_record.txt``.
 
 A fourth build, ``make final`` in a clean clone with an empty build folder (clone of commit
-``09ab3aa`` in ``/var/cache``, brought to ``68d7388`` during placement and to ``23446f9`` during
+``09ab3aa`` with a build folder outside the checkout, brought to ``68d7388`` during placement and to ``23446f9`` during
 detailed route; no input of a stage that had not yet run differs between these commits), ran
 from 16:14 to 19:59 UTC beside other runs. Its placement equals the first build's but for one
 cell (``_069119_``, ``AND2x2``) in the mirrored orientation (MY against R0), and the later stages

@@ -10,8 +10,8 @@ rebuilt and signed off all three.
 The release run
 ---------------
 
-One command in a clean clone of commit ``b9466ba`` with an empty build folder under
-``/var/cache``, alone on the machine::
+One command in a clean clone of commit ``b9466ba`` with an empty build folder outside
+the checkout, alone on the machine::
 
     make signoff SIGNOFF_ARGS=--release
 

@@ -9,7 +9,7 @@ The release run
 ---------------
 
 One command in a clean clone of commit ``eacd832`` (RTL of ``6ad8f7b``, flow of ``68d7388``)
-with an empty build folder under ``/var/cache``, beside one CI run (22:32 to 23:12) and four
+with an empty build folder outside the checkout, beside one CI run (22:32 to 23:12) and four
 repeats of the placement's last steps (two at a time, 4 threads each, 23:03 to 23:47), and
 alone on the machine after that::
 

@@ -654,6 +654,188 @@ strap of the 10.8 um pitch is 7 um inside the core and the cells beyond it hang 
 rails alone. The M5 straps must reach within half a pitch of both core edges, and the pitch may
 have to be shorter. This changes the grid, so the flow is rerun from the power grid.
 
+Compact floorplan
+-----------------
+
+The compact derivative (level ``visalia_icc_compact``) is the same RTL, synthesis, constraints,
+clocks, modes, pins and pin sides in a smaller outline: at most 43,250 um2 of die, 80% of the
+released 54,070 um2, still 1.6:1. It is signed off at 1.06 GHz against every base limit. The
+outline is the derivative's own target. The released revisions keep the 46% outline above, and the
+floorplan check (``scripts/check_floorplan.tcl``) holds each build to its own outline and
+utilization: the released figures by default, the compact ones where ``flow/compact/settings.tcl``
+is read. The derivative's floorplan and power grid are ``flow/compact/floorplan.tcl`` and
+``flow/compact/pdn.tcl``; the later stages are the base's scripts, run by
+``flow/compact/compact.mk`` into ``build/compact/`` with the derivative's settings.
+
+Outline
+~~~~~~~
+
+``flow/compact/floorplan.tcl`` takes the widest core on the 0.054 um site grid whose height, on
+the 0.27 um row grid and at most 1.6 times the width, keeps the die (core plus the 2.16 um margin
+on each side) within 43,250 um2. Run ``make compact_floorplan`` (log
+``build/compact/logs/2_floorplan.log``) gave these figures.
+
+=============================== =============================================================
+Figure                          Value
+=============================== =============================================================
+Core                            160.974 x 257.310 um, 41,420.2 um2, height/width 1.5985
+Die                             165.294 x 261.630 um, 43,245.9 um2 (limit 43,250 um2)
+Standard cells                  8,271.1 um2, 9,192.0 um2 with the scan swap
+Macros                          14,709.2 um2
+Utilization after the scan swap 57.7% (released: 45.9%)
+Free area outside the macros    26,711.0 um2, of which standard cells cover 34.4%
+=============================== =============================================================
+
+The synthesis netlist of ``make compact_synth`` is byte-equal to the base's
+(``make compact_synth_equal``).
+
+Arrangement
+~~~~~~~~~~~
+
+.. code-block:: text
+
+                              north
+      +---------------------------------------------+
+      | w |D2>|ch|<D6|   |D3>|ch|<D7|  east strip   |  data store as released, flush north,
+      | e |  tag, compare, bank address drivers     |  112.12 x 193.20 um
+    W | s |D0>|ch|<D4|   |D1>|ch|<D5|  48.85 um     | E  NoC pins on the east edge above
+      | t                                 wide      |    the counter cache only
+      |  south-west        | band above the pair    |  band 17.31 um tall
+      |  69.27 x 64.11 um  |CC0>|  ch  |<CC1|       |  CC pair flush south, CC1 flush east,
+      |                    |    | 25.2 |    |       |  pins facing the shared channel
+      +---------------------------------------------+
+                              south
+
+The data store keeps its released shape and place relative to the north edge: two pair-rows,
+pair channels of 15.12 um, the central channel of 25.2 um with the tag macro at its west end,
+and the west strip of 15 um. Its block is 112.12 x 193.20 um, so the bottom pair-row starts
+64.11 um above the south edge. That leaves a strip of 48.85 um east of the data store and a band
+of 64.11 um south of it. The released counter-cache stack (33.25 um plus 25 um clear in front,
+97.92 um tall) fits in neither.
+
+Both counter-cache macros therefore sit flush with the south edge. CC1 (``u_sram_high``, node
+bits 511:256) is flush with the east edge in R0 with its pins west. CC0 (``u_sram_low``, bits
+255:0) is mirrored (MY) with its pins east. Every one of the 1,042 signal pins faces a pin of the
+other macro across one shared channel of 25.2 um. The pair is 91.70 um wide and 46.8 um tall,
+which leaves a band of 17.31 um between its top and the bottom pair-row (rows under 14 um get no
+taps). The channel is the pins' escape, not a placement region: a soft placement blockage
+covers it, so global placement keeps logic out, and only the buffers that repair puts on the
+pins' nets may be legalized there. M5 to M7 over the two macros carry escapes as well.
+
+=================== ======= ============= ======================== =========================
+Macro               Orient  Place (um)    Signal pins face         Address pins
+=================== ======= ============= ======================== =========================
+D0, D1 (bottom row) MY      x 15.00,      east, the pair channel   north end, the central
+                            63.56; y 64.11                         channel
+D4, D5 (bottom row) R0      x 46.84,      west, the pair channel   north end
+                            95.40; y 64.11
+D2, D3 (top row)    R180    x 15.00,      east, the pair channel   south end, the central
+                            63.56; y 173.31                        channel
+D6, D7 (top row)    MX      x 46.84,      west, the pair channel   south end
+                            95.40; y 173.31
+Tag                 MY      x 15.00,      east, the compare logic  (one group)
+                            y 149.91
+CC0 ``u_sram_low``  MY      x 69.27, y 0  east, the shared channel
+CC1 ``u_sram_high`` R0      x 127.72, y 0 west, the shared channel
+=================== ======= ============= ======================== =========================
+
+Places are the lower-left corners in core coordinates before the flow snaps pins to tracks.
+
+======================================= ======================================= ==========
+Item                                    Required                                Found
+======================================= ======================================= ==========
+West strip                              at least 15 um                          15.0 um
+Pair channel                            at least 15 um                          15.12 um
+Central channel                         at least 25 um and the tag macro        25.2 um
+Counter-cache channel                   at least 25 um                          25.2 um
+Bottom pair-row above the south edge    at least 15 um                          64.11 um
+Logic east of the data store            at least 15 um wide                     48.85 um
+Band above the counter cache            at least 15 um tall                     17.31 um
+South-west logic west of CC0            at least 15 um wide                     69.27 um
+======================================= ======================================= ==========
+
+Regions by unit
+~~~~~~~~~~~~~~~
+
+The regions are sized from the freeze netlist's cell area by unit, not from the first estimates.
+The table takes each unit's cell area from ``build/compact/reports/1_synth_units.txt`` (each unit
+mapped on its own, so 3% above the flat netlist) and adds 0.073 um2 a flop for the scan swap.
+The free areas are those of ``scripts/unit_regions.py`` (points of a 0.5 um grid outside the
+macros, so within about 3% of the exact rectangles).
+
+=============================== ========== =================================================
+Unit                            Cell area  Planned region
+=============================== ========== =================================================
+Request pipeline, own logic     1,990 um2  west strip, pair channels, central channel
+Tag state                       1,119 um2  west strip and central channel, beside the tag
+Data store                      334 um2    pair channels
+Sequencer with its job          1,905 um2  control in the south-west; context and
+scheduler                                  write-back buffers in the east strip
+AES engine                      892 um2    south-west
+Registers and interface         494 um2    south-west, beside the ``s_axil_*`` pins
+Counter cache                   1,772 um2  band above the pair and east strip above CC1
+Hash                            573 um2    east strip, where node words and NoC data arrive
+NoC master                      421 um2    east strip, beside the NoC pins
+=============================== ========== =================================================
+
+=============================== ========== ===================== ========== ========
+Region                          Free area  Planned units         Cells      Density
+=============================== ========== ===================== ========== ========
+Data store channels and west    10,122 um2 request pipeline, tag about 3,450  34%
+strip                                      state, data store     um2
+South-west                      4,448 um2  AES engine, registers about 2,000  45%
+                                           and interface,        um2
+                                           sequencer control
+East strip and band above the   10,908 um2 counter cache, hash,  about 4,050  37%
+counter cache                              NoC master, sequencer um2
+                                           buffers
+Counter-cache channel           1,175 um2  pins' buffers only    0          0%
+=============================== ========== ===================== ========== ========
+
+The south-west cannot hold the AES engine, the hash, the sequencer and the register interface
+together: they are about 3,860 um2, 87% of its free area before the tree. The hash and the
+counter-cache logic go east, and the sequencer's buffers with them, so that no region is planned
+above 45% before the tree and repair.
+
+Pins
+~~~~
+
+============ ===================================================== ========== ===================
+Edge         Ports                                                 Pins       Span
+============ ===================================================== ========== ===================
+West         packet pipeline, ``req_*`` and ``rsp_*``              1,070      quarters 0 and 1
+                                                                              beside the bottom
+                                                                              pair-row (83 um),
+                                                                              2 and 3 beside the
+                                                                              top (82 um),
+                                                                              control beside the
+                                                                              central channel
+East         NoC master, ``m_axi_*``, above the counter cache       730        203.5 um
+South        ``s_axil_*``, ``irq``, clocks, resets and scan         128        65.3 um, west of
+                                                                              CC0
+North        none                                                  0
+============ ===================================================== ========== ===================
+
+The bottom quarters' pins lie beside the bottom pair-row only, since the south-west below it
+holds the AES engine and the sequencer. The clock, reset and scan-enable pins sit in the east part
+of the south span, nearest the middle of the block.
+
+Power grid
+~~~~~~~~~~
+
+``flow/compact/pdn.tcl`` draws the released scheme: M1 and M2 rails, M5 straps, the M8 and M9
+mesh with the supply pins on M9, and M5 straps over the macros' M4 pins. The M5 pitch is fitted to
+the compact core: 31 straps at 5.299 um (released 5.4 um), the first and last 1.0 um inside the
+west and east core edges, so that each core edge lies within 1.05 um of a strap and every macro
+channel holds a strap. The macros dissipate the same 48 mW in 80% of the area.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree is the base's (``flow/cts.tcl``). The farthest sinks lie about 120 um across and
+257 um up from the clock pin, against about 90 and 289 um in the released outline, so insertion
+is expected at or below the released 325 ps at SS.
+
 Constraints
 -----------
 

@@ -56,7 +56,18 @@ release11-final     final    78,278    +2.5       0          +8.5   0        0  
 release11-base      signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 release11-eco       signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 release11-eco115    signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+compact-A-place     place    71,547    +1.1       0          n/a    n/a      n/a   core 41,420  `compact/trials.rst`
+compact-A-cts       cts      76,992    -7.7       -61.0      -12.6  n/a      n/a   core 41,420  `compact/trials.rst`
+compact-A-grt       grt      78,464    -23.7      -181.9     -9.0   0        n/a   core 41,420  `compact/trials.rst`
+compact-B-place     place    72,152    +4.3       0          n/a    n/a      n/a   core 41,420  `compact/trials.rst`
+compact-B-cts       cts      77,630    -11.3      -29.4      -4.8   n/a      n/a   core 41,420  `compact/trials.rst`
+compact-B-grt       grt      78,615    -5.3       -65.5      +9.5   0        n/a   core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
+
+The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
+each stage's own timing: placement parasitics and ideal clocks at placement, propagated clocks
+after the tree, the global route's estimate after global route. Their Hold is the worst hold at
+FF, and their area is the compact core.
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

@@ -13,3 +13,8 @@ set target_utilization 0.577
 
 # Counter cache: both macros flush south in the south-east corner, their pins facing one shared channel
 set cache_channel 25.2
+
+# Global placement at 50% target density, the plan's regional cap (about 45% before the tree) plus a bin's
+# share of spread: at the base's 62% the data store's channels reached 50 to 54% and setup after global
+# route missed by 23.7 ps on the S0 request registers (runs/compact/trials.rst, trials A and B)
+set place_density 0.50

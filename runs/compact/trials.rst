@@ -1,0 +1,168 @@
+Compact derivative: placement and global-route trials
+=====================================================
+
+Two trials of the compact floorplan (``doc/plan.rst``, section "Compact floorplan"), judged at
+placement and global route before any detailed route. Both use the floorplan and power grid of
+commit ``076c44d`` (``flow/compact/floorplan.tcl``, ``flow/compact/pdn.tcl``), the base's later
+stage scripts, 4 threads, and the same synthesis netlist (byte-equal to the base's). They differ
+in one setting, the target density of global placement.
+
+=========== ============================================ ==========================================
+Trial       Settings                                     Build folder
+=========== ============================================ ==========================================
+A           ``flow/compact/settings.tcl`` as at          ``build/compact``, renamed
+            ``076c44d``: the base's placement density    ``build/compact_a`` after the trial
+            0.62
+B           ``flow/compact/trials/density50.tcl``:       ``build/compact_d50``
+            density 0.50
+=========== ============================================ ==========================================
+
+Trial B's reason: the plan caps each region at about 45% before the tree. At 0.62 a bin may fill
+to 62%, so a region where the placer gathers logic can exceed the cap.
+
+Runs: ``make compact_grt`` for A and the same with ``COMPACT_DIR=build/compact_d50
+COMPACT_SETTINGS=flow/compact/trials/density50.tcl`` for B, side by side, placement 18:05 to
+18:20 UTC, clock tree and global route 18:28 to 19:00 UTC (A) and to 18:53 UTC (B).
+
+Placement
+---------
+
+Setup at SS with placement parasitics and ideal clocks (``reports/4_place_summary.txt``), the
+named paths of ``scripts/report_key_paths.tcl``, and the cell area by unit and region of
+``scripts/unit_regions.py`` (``trialA-place-units.csv``, ``trialB-place-units.csv``).
+
+====================================== ================== ==================
+Figure                                 A (0.62)           B (0.50)
+====================================== ================== ==================
+Standard cells                         71,547, 1 SLVT     72,152, 1 SLVT
+Setup WNS, TNS at SS                   +1.1 ps, 0 ps      +4.3 ps, 0 ps
+HPWL after detailed placement          684,145 um         733,392 um
+Tag to bank address                    +83.9 ps           +96.3 ps
+Hash accumulator loop                  +11.7 ps           +25.4 ps
+AES round stages                       +72.6 ps           +85.0 ps
+Into the counter-cache macros          +445.3 ps          +394.5 ps
+Out of the counter-cache macros        +391.6 ps          +402.1 ps
+From the NoC pins                      +77.7 ps           +88.9 ps
+To the NoC pins                        +195.8 ps          +206.7 ps
+Density: south-west                    28.6%              35.5%
+Density: band above the pair           40.4%              34.9%
+Density: east strip                    31.9%              35.7%
+Density: west strip                    30.8%              31.0%
+Density: central channel               54.4%              45.2%
+Density: pair channels 0 and 2         50.3%              44.8%
+Density: pair channels 1 and 3         52.8%              45.3%
+Density: counter-cache channel         0.7%               0.7%
+====================================== ================== ==================
+
+Densities are cell area over the region's free area after repair, before the tree. In both
+trials the placer did not follow the planned assignment in two places. It put the hash
+(547 um2 in A, 550 um2 in B) and part of the tag state (495 um2, 639 um2) in the south-west, and
+the AES engine in the central channel (420 um2, 343 um2). The counter-cache logic went to the
+east strip (1,191 um2, 1,266 um2), as planned. The south-west stayed below the plan's 45% in
+both, so the concern that it would be over-full did not arise. At 0.62 the data store's channels
+rose to 50 to 54%, over the cap; at 0.50 every region is at 45.3% or less. The channel between the
+counter-cache macros holds 8 um2 of cells in each trial.
+
+Clock tree
+----------
+
+====================================== ================== ==================
+Figure (``reports/5_cts_summary.txt``) A                  B
+====================================== ================== ==================
+Cells                                  76,992             77,630
+Setup WNS, TNS at SS                   -7.7 ps, -61.0 ps  -11.3 ps, -29.4 ps
+Hold WNS at SS                         -5.5 ps            +20.5 ps
+Hold WNS, TNS at FF                    -12.6 ps, -12.6 ps -4.8 ps, -8.5 ps
+Hold cells (``hold*`` instances)       3,663              3,706
+====================================== ================== ==================
+
+Global route
+------------
+
+The first route (before repair) of each, from ``logs/6_grt.log``:
+
+====================================== ================== ==================
+Layer usage, first route               A                  B
+====================================== ================== ==================
+M2                                     31.91%             34.71%
+M3                                     43.87%             49.23%
+M4                                     25.32%             24.53%
+M5                                     32.55%             34.78%
+M6                                     26.03%             26.75%
+M7                                     15.20%             14.80%
+Total                                  29.77%             31.58%
+Overflow                               0                  0
+Wirelength                             1,008,225 um       1,052,951 um
+====================================== ================== ==================
+
+The released outline's first route used 21.69% (M3 32.31%), 983,444 um (``runs/grt/congestion.txt``).
+
+After repair on the routed estimate (``reports/6_grt_summary.txt``, ``reports/6_grt_worst.txt``):
+
+====================================== ================== ==================
+Figure                                 A                  B
+====================================== ================== ==================
+Cells                                  78,464, 1,258 SLVT 78,615, 1,256 SLVT
+Overflow markers                       0                  0
+Setup WNS, TNS at SS                   -23.7 ps,          -5.3 ps, -65.5 ps
+                                       -181.9 ps
+Worst setup endpoints                  ``u_pipe.s0_data``  ``u_seq.hash_word``,
+                                       (request inputs)   ``aes_key``,
+                                                          ``root_counters``
+Hold WNS at SS                         +25.2 ps           +30.5 ps
+Hold WNS, TNS at FF                    -9.0 ps, -29.8 ps  +9.5 ps, 0 ps
+Hold cells (``hold*`` instances)       4,576              4,207
+Tag to bank address                    +42.8 ps           +64.7 ps
+Hash accumulator loop                  -1.1 ps            +0.4 ps
+AES round stages                       +0.7 ps            +1.4 ps
+Into the counter-cache macros          +299.0 ps          +285.2 ps
+Out of the counter-cache macros        +424.7 ps          +410.6 ps
+From the NoC pins                      +7.2 ps            +22.8 ps
+To the NoC pins                        +161.7 ps          +137.6 ps
+====================================== ================== ==================
+
+In A the same S0 request registers (bits 139 to 201 of ``req_data``) miss setup at SS and hold at
+FF: hold repair stopped after 15 buffers with hold at -11.6 ps, since more delay would break
+setup. In B hold repair added 375 buffers and met hold with the 10 ps margin.
+
+Usage by region, from the GUI's routing heat map of each ``6_grt.odb``
+(``scripts/congestion_heatmap.tcl``, then ``scripts/congestion_regions.py``;
+``trialA-grt-regions.txt``, ``trialB-grt-regions.txt``). The map counts the power straps and the
+macros' obstructions with the signals, so gcells at macro edges read high in both trials alike.
+
+============================ ================== ==================
+Region (mean, max, gcells    A                  B
+at or over 80%)
+============================ ================== ==================
+Counter-cache channel        35.5%, 83.3%, 82   35.5%, 83.3%, 82
+Channel mouth                37.5%, 63.9%, 0    36.9%, 61.1%, 0
+Band above the pair          37.3%, 68.6%, 0    37.0%, 75.0%, 0
+Central channel              45.2%, 97.2%, 1073 44.8%, 97.2%, 1073
+Pair channel 0               40.8%, 83.3%, 293  40.3%, 83.3%, 293
+Pair channel 1               38.0%, 74.3%, 0    37.5%, 66.7%, 0
+West strip                   36.2%, 69.4%, 0    36.1%, 69.4%, 0
+East strip                   36.9%, 77.1%, 0    37.0%, 73.5%, 0
+South-west                   35.8%, 72.2%, 0    36.4%, 72.2%, 0
+============================ ================== ==================
+
+No gcell reaches 100% in either trial. The counter-cache channel and its mouth route without
+overflow; the channel does not need widening.
+
+Pictures: ``trialA-place-units.png``, ``trialA-place-density.png``, ``trialA-grt-congestion.png``
+and the same for B. The unit pictures colour each cell by the unit that ``scripts/unit_regions.py``
+gives it.
+
+Decision
+--------
+
+Trial B is taken: ``flow/compact/settings.tcl`` sets the placement density to 0.50. It meets the
+plan's regional cap, its setup after global route is 18.4 ps better and its hold at FF is met. It
+costs 4.4% more wirelength and 1.8 points more routing usage, with no overflow. A fresh build in
+``build/compact`` with the new settings was started for the record; B itself went on to detailed
+route. Between B's global route and its detailed route, ``flow/config.tcl`` gained the
+released die limit (``die_area_max``), which only the floorplan check and the compact floorplan
+read; B's stage hash files were renewed for it by hand, so that its detailed route started from
+its own global route.
+
+Not done here: a third arrangement. Both trials route the counter-cache channel without
+overflow and meet setup at placement, so the first arrangement stands.

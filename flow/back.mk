@@ -85,18 +85,19 @@ scan_flush_final:
 	test -f $(FLOW_DIR)/6_final.v
 	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(FLOW_DIR)/6_final.v TEST_BUILD=build/tests_final
 
-# Sign-off: the layout to GDS; then the three levels side by side, each its own steps in order: the base's
-# sign-off command on every group in both modes and its own checks; the 1.10 GHz ECO level (eco/eco.mk): its
-# rounds on the frozen database, its sign-off command and own checks; and the 1.15 GHz ECO level
-# (eco/eco115/eco115.mk): its rounds on the 1.10 GHz revision, its own checks and its sign-off command.
+# Sign-off: four levels side by side, each its own steps in order: the base's layout to GDS, its sign-off
+# command on every group in both modes and its own checks; the 1.10 GHz ECO level (eco/eco.mk): its rounds on
+# the frozen database, its sign-off command and own checks; the 1.15 GHz ECO level (eco/eco115/eco115.mk): its
+# rounds on the 1.10 GHz revision, its own checks and its sign-off command; and the compact derivative
+# (flow/compact/compact.mk): its own layout to GDS, built beside the base's, its sign-off command and own checks.
 # A sign-off run holds 14 to 20 GB, so the runs share two slots (SIGNOFF_SLOTS, scripts/signoff_slot.sh): the
 # 1.15 GHz level's run, whose rounds and own checks come first, takes the slot that the base's run frees.
 # Each step prints its result; each level's last line counts its steps; -Orecurse keeps each level's lines
 # together.
 SIGNOFF_BASE_STEPS := signoff_run check_final check_clock_tree scan_flush_final xprop
 SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS)
-SIGNOFF_LEVELS ?= signoff_base signoff_eco signoff_eco115
-signoff: $(FLOW_DIR)/6_final.gds
+SIGNOFF_LEVELS ?= signoff_base signoff_eco signoff_eco115 signoff_compact
+signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) -Orecurse -k $(SIGNOFF_LEVELS); rc=$$?; \
 	echo "signoff: levels $(SIGNOFF_LEVELS), make rc $$rc, $$(( $$(date +%s) - start )) s"; test $$rc -eq 0

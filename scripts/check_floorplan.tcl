@@ -154,15 +154,16 @@ if {$floorplan_kind eq "compact"} {
     set b [$blockage getBBox]
     set c [$block getCoreArea]
     if {[um [expr {[$b xMin] - [$c xMin]}]] <= $ax2 + 0.05 && [um [expr {[$b xMax] - [$c xMin]}]] >= $bx1 - 0.05 &&
-        [um [expr {[$b yMin] - [$c yMin]}]] <= 0.05 && [um [expr {[$b yMax] - [$c yMin]}]] >= $cache_top - 0.05} { set covered 1 }
+        [um [expr {[$b yMin] - [$c yMin]}]] <= 0.05 && [um [expr {[$b yMax] - [$c yMin]}]] >= $cache_top - 0.05 &&
+        ![$blockage isSoft]} { set covered 1 }
   }
-  check {$covered} "a placement blockage covers the counter-cache channel"
+  check {$covered} "a hard placement blockage covers the counter-cache channel"
   foreach inst [concat $banks $tags] {
     lassign [box $inst] x1 y1 x2 y2
     check {$y1 - $cache_top >= $min_edge_gap - 0.01 || $x2 <= $ax1 - $min_edge_gap + 0.01} \
       "[$inst getName] at least $min_edge_gap um from the counter cache"
   }
-  # Placed: only buffers, inverters and taps in the channel, for the pins' own nets
+  # Placed: at most buffers and inverters in the channel, for the pins' own nets
   if {$placed} {
     set inside {}
     foreach inst [$block getInsts] {

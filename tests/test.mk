@@ -77,4 +77,20 @@ xprop: tests/xprop/xprop_tb.sv
 	@vvp -n $(XPROP_BUILD)/xprop.vvp $(XPROP_ARGS) | tee $(XPROP_BUILD)/xprop.log
 	@grep -qx '[0-9]* passed, 0 failed' $(XPROP_BUILD)/xprop.log
 
+# The same bench on a gate-level netlist (XPROP_NETLIST): as in the scan flush, every threshold maps to the
+# kit's RVT models and every scan flop to the wrapper with a delayed output
+.PHONY: xprop_netlist
+XPROP_NETLIST ?= $(or $(FLOW_DIR),build/flow)/6_final.v
+xprop_netlist: tests/xprop/xprop_tb.sv tests/scan/scan_flop_delay.sv $(XPROP_NETLIST)
+	@mkdir -p $(XPROP_BUILD)
+	@echo "Four-state reset test on $(XPROP_NETLIST)"
+	@sed -E -e 's/^(\s*)SDFHx[1-4]_ASAP7_75t_(L|SL|R)(\s)/\1scan_flop_delay\3/' \
+	  -e 's/^(\s*[A-Za-z0-9]+)_ASAP7_75t_(L|SL)(\s)/\1_ASAP7_75t_R\3/' $(XPROP_NETLIST) > $(XPROP_BUILD)/netlist_sim.v
+	@iverilog -g2012 -o $(XPROP_BUILD)/xprop_netlist.vvp -s xprop_tb tests/xprop/xprop_tb.sv tests/scan/scan_flop_delay.sv \
+	  $(XPROP_BUILD)/netlist_sim.v $(TEST_SRAM_MODELS) $(TEST_KIT_CELLS)/asap7sc7p5t_*.v > $(XPROP_BUILD)/compile_netlist.log 2>&1 \
+	  || { grep -E 'error|sorry' $(XPROP_BUILD)/compile_netlist.log | head -20; echo "Icarus compile: FAIL"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	@vvp -n $(XPROP_BUILD)/xprop_netlist.vvp $(XPROP_ARGS) | tee $(XPROP_BUILD)/xprop_netlist.log
+	@grep -qx '[0-9]* passed, 0 failed' $(XPROP_BUILD)/xprop_netlist.log
+
 .DEFAULT_GOAL := $(TEST_SAVED_GOAL)

@@ -23,3 +23,40 @@ compact_synth_equal: compact_synth synth
 compact_early:
 	test -f $(COMPACT_DIR)/4_place.odb
 	signoff run signoff/visalia_icc_compact.toml --early $(COMPACT_DIR)/4_place.odb --out $(COMPACT_DIR)/early
+
+# The derivative's own checks on its final database, as the base's: floorplan rules, clock tree at SS, TT and
+# FF, a scan flush of every chain of its final netlist and the four-state reset test on that netlist
+COMPACT_TESTS ?= build/tests_compact
+.PHONY: compact_scan_flush compact_xprop compact_signoff_run signoff_compact
+compact_scan_flush: compact_final
+	$(MAKE) --no-print-directory -f tests/test.mk scan_flush NETLIST=$(COMPACT_DIR)/6_final.v TEST_BUILD=$(COMPACT_TESTS)
+
+compact_xprop: compact_final
+	$(MAKE) --no-print-directory -f tests/test.mk xprop_netlist XPROP_NETLIST=$(COMPACT_DIR)/6_final.v TEST_BUILD=$(COMPACT_TESTS)
+
+# The sign-off command on the derivative, in one of the slots; its verdict is the last line of its output
+compact_signoff_run: compact_final
+	$(SIGNOFF_SLOT) signoff run signoff/visalia_icc_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(COMPACT_DIR)/signoff.txt
+	tail -1 $(COMPACT_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
+
+# The derivative's sign-off steps: the sign-off run first, then its own checks; each prints its result, the
+# last line counts them
+COMPACT_SIGNOFF_STEPS := compact_signoff_run compact_check_final compact_check_clock_tree compact_scan_flush compact_xprop
+signoff_compact: compact_final
+	@passed=0; failed=0; for step in $(COMPACT_SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "signoff_compact: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off views of the derivative in a folder of its own, from its final database with the base's
+# constraints; make views builds them beside the released revisions'
+.PHONY: views_compact views_compact_check
+views: views_compact
+views_compact: compact_final
+	$(MAKE) --no-print-directory views_one VIEWS_DB=$(COMPACT_DIR)/6_final VIEWS_DIR=$(VIEWS_ROOT)/compact
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(COMPACT_DIR)/6_final VIEWS_DIR=$(VIEWS_ROOT)/compact
+views_check: views_compact_check
+views_compact_check:
+	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(COMPACT_DIR)/6_final VIEWS_DIR=$(VIEWS_ROOT)/compact

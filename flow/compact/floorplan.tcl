@@ -150,12 +150,12 @@ lassign $caches cache_high cache_low
 place_at $cache_high $cache1_x 0 R0
 place_at $cache_low $cache0_x 0 MY
 
-# Soft placement blockage: the shared channel is the pins' escape. Global placement keeps out of it;
-# the buffers that repair puts on the pins' nets may still be legalized there.
+# Placement blockage: the shared channel is the pins' escape, and no cell is placed in it. A soft blockage
+# kept global placement out, but detailed placement then legalized 10 gates of the macros' read data into
+# the channel (runs/compact/trials.rst), so the blockage is hard.
 proc blockage {x1 y1 x2 y2} {
-  set box [odb::dbBlockage_create $::block [dbu [expr {$::x0 + $x1}]] [dbu [expr {$::y0 + $y1}]] \
-    [dbu [expr {$::x0 + $x2}]] [dbu [expr {$::y0 + $y2}]]]
-  $box setSoft
+  odb::dbBlockage_create $::block [dbu [expr {$::x0 + $x1}]] [dbu [expr {$::y0 + $y1}]] \
+    [dbu [expr {$::x0 + $x2}]] [dbu [expr {$::y0 + $y2}]]
 }
 blockage [expr {$cache0_x + $cache_width}] 0 $cache1_x $cache_top
 
@@ -212,14 +212,18 @@ set_io_pin_constraint -pin_names $control \
 set_io_pin_constraint -pin_names [bus_bits m_axi_*] \
   -region right:[expr {$y0 + $cache_top + 5}]-[expr {$y0 + $core_height - 2}]
 
-# Pins: register interface, clocks, resets and scan south, west of the counter cache. The clock and reset
-# pins sit in the east third of that span, nearest the middle of the block.
+# Pins: register interface, clocks, resets and scan south, west of the counter cache. The clock tree's roots
+# lie near the middle of the block, about 85 to 90 um from the west die edge: the clock pin takes the east end
+# of the span, nearest them, and the reset and scan-enable pins sit beside it. With the clock pin at 47 um,
+# trial B's trunk from the port buffer to the root was 183 um against 141 um in the released outline, and
+# the registers' insertion at SS reached 351.7 ps after global route (limit 350).
 set south_end [expr {$x0 + $cache0_x - 2}]
 set south_length [expr {$south_end - $x0 - 2}]
 set_io_pin_constraint -pin_names [concat [bus_bits s_axil_*] irq lite_clk lite_rst_n] \
-  -region bottom:[expr {$x0 + 2}]-[expr {$x0 + 2 + 0.62 * $south_length}]
-set_io_pin_constraint -pin_names {clk rst_n scan_en} \
-  -region bottom:[expr {$x0 + 2 + 0.66 * $south_length}]-[expr {$x0 + 2 + 0.80 * $south_length}]
+  -region bottom:[expr {$x0 + 2}]-[expr {$x0 + 2 + 0.78 * $south_length}]
+set_io_pin_constraint -pin_names {rst_n scan_en} \
+  -region bottom:[expr {$x0 + 2 + 0.82 * $south_length}]-[expr {$x0 + 2 + 0.92 * $south_length}]
+set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$south_end - 2}]-[expr {$south_end}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set centre [expr {$x0 + 2 + ($chain + 0.5) * ($south_end - $x0 - 2) / $scan_chains}]
   set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] \

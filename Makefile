@@ -157,7 +157,7 @@ ci_bench_signoff:
 ci_place:
 	$(MAKE) --no-print-directory -j 2 -Orecurse place compact_place
 
-ci_compact_floorplan: compact_check_floorplan
+ci_compact_floorplan: compact_check_floorplan compact_check_floorplan_bad
 
 ci_compact_early: compact_early
 

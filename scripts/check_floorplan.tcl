@@ -154,25 +154,39 @@ if {$floorplan_kind eq "compact"} {
     set b [$blockage getBBox]
     set c [$block getCoreArea]
     if {[um [expr {[$b xMin] - [$c xMin]}]] <= $ax2 + 0.05 && [um [expr {[$b xMax] - [$c xMin]}]] >= $bx1 - 0.05 &&
-        [um [expr {[$b yMin] - [$c yMin]}]] <= 0.05 && [um [expr {[$b yMax] - [$c yMin]}]] >= $cache_top - 0.05 &&
-        ![$blockage isSoft]} { set covered 1 }
+        [um [expr {[$b yMin] - [$c yMin]}]] <= 0.05 && [um [expr {[$b yMax] - [$c yMin]}]] >= $cache_top - 0.05} {
+      set covered 1
+    }
   }
-  check {$covered} "a hard placement blockage covers the counter-cache channel"
+  check {$covered} "a placement blockage covers the counter-cache channel"
   foreach inst [concat $banks $tags] {
     lassign [box $inst] x1 y1 x2 y2
     check {$y1 - $cache_top >= $min_edge_gap - 0.01 || $x2 <= $ax1 - $min_edge_gap + 0.01} \
       "[$inst getName] at least $min_edge_gap um from the counter cache"
   }
-  # Placed: at most buffers and inverters in the channel, for the pins' own nets
+  # Placed: only the pins' own cells in the channel: buffers and inverters, and cells with a pin on the net of
+  # a counter-cache macro pin
   if {$placed} {
     set inside {}
+    set own 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|BUF|INV|HB)} [$master getName]]} continue
       lassign [box $inst] x1 y1 x2 y2
-      if {$x2 > $ax2 + 0.01 && $x1 < $bx1 - 0.01 && $y1 < $cache_top - 0.01} { lappend inside [$inst getName] }
+      if {!($x2 > $ax2 + 0.01 && $x1 < $bx1 - 0.01 && $y1 < $cache_top - 0.01)} continue
+      set on_pin 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          if {[[$other getInst] getMaster] in [list [$cache0 getMaster]]} { set on_pin 1 }
+        }
+      }
+      if {$on_pin} { incr own; continue }
+      lappend inside [$inst getName]
     }
-    check {[llength $inside] == 0} "no logic but buffers in the counter-cache channel ([llength $inside]: [lrange $inside 0 4])"
+    puts "counter-cache channel: $own gates on the macros' pin nets"
+    check {[llength $inside] == 0} "no logic in the counter-cache channel but the pins' own cells ([llength $inside] other: [lrange $inside 0 4])"
   }
 } else {
   # Released: flush east in the south-east corner, stacked, pins west, 25 um clear in front

@@ -60,3 +60,29 @@ views_compact: compact_final
 views_check: views_compact_check
 views_compact_check:
 	$(MAKE) --no-print-directory views_one_check VIEWS_DB=$(COMPACT_DIR)/6_final VIEWS_DIR=$(VIEWS_ROOT)/compact
+
+# The floorplan check seen to fail on three bad inputs: the derivative held to the released figures, the
+# released floorplan held to the derivative's, and the derivative's placement with one logic cell moved into
+# the counter-cache channel (tests/floorplan/move_into_channel.tcl). Each must fail.
+.PHONY: compact_check_floorplan_bad
+compact_check_floorplan_bad:
+	test -f $(COMPACT_DIR)/3_pdn.odb -a -f $(COMPACT_DIR)/4_place.odb -a -f build/flow/3_pdn.odb
+	@mkdir -p $(COMPACT_DIR)/bad
+	! FLOW_SETTINGS= CHECK_DB=$(COMPACT_DIR)/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl > $(COMPACT_DIR)/bad/released_figures.log 2>&1
+	grep -E '^(floorplan|FAIL|[0-9]+ failed)' $(COMPACT_DIR)/bad/released_figures.log
+	! FLOW_SETTINGS=$(COMPACT_SETTINGS) CHECK_DB=build/flow/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl > $(COMPACT_DIR)/bad/compact_figures.log 2>&1
+	grep -E '^(floorplan|FAIL|[0-9]+ failed)' $(COMPACT_DIR)/bad/compact_figures.log
+	BAD_IN=$(COMPACT_DIR)/4_place.odb BAD_OUT=$(COMPACT_DIR)/bad/channel.odb $(OPENROAD) tests/floorplan/move_into_channel.tcl \
+	  > $(COMPACT_DIR)/bad/move.log 2>&1 || { tail -5 $(COMPACT_DIR)/bad/move.log; exit 1; }
+	! FLOW_SETTINGS=$(COMPACT_SETTINGS) CHECK_DB=$(COMPACT_DIR)/bad/channel.odb $(OPENROAD) scripts/check_floorplan.tcl > $(COMPACT_DIR)/bad/channel.log 2>&1
+	grep -E '^(floorplan|FAIL|[0-9]+ failed)' $(COMPACT_DIR)/bad/channel.log
+	@echo "floorplan check failed on each of the three bad inputs"
+
+# The four-state reset test on the derivative's final netlist seen to fail: with both resets held for no cycle,
+# outputs stay unknown. Must fail.
+.PHONY: compact_xprop_bad
+compact_xprop_bad: compact_final
+	! $(MAKE) --no-print-directory -f tests/test.mk xprop_netlist XPROP_NETLIST=$(COMPACT_DIR)/6_final.v \
+	  TEST_BUILD=$(COMPACT_TESTS)/bad XPROP_ARGS="+rst_cycles=0 +lite_rst_cycles=0" > $(COMPACT_DIR)/xprop_bad.log 2>&1
+	grep -E 'FAIL|passed' $(COMPACT_DIR)/xprop_bad.log | tail -3
+	@echo "four-state reset test failed without reset"

@@ -150,12 +150,14 @@ lassign $caches cache_high cache_low
 place_at $cache_high $cache1_x 0 R0
 place_at $cache_low $cache0_x 0 MY
 
-# Placement blockage: the shared channel is the pins' escape, and no cell is placed in it. A soft blockage
-# kept global placement out, but detailed placement then legalized 10 gates of the macros' read data into
-# the channel (runs/compact/trials.rst), so the blockage is hard.
+# Soft placement blockage: the shared channel is the pins' escape. Global placement keeps logic out of it,
+# and only the pins' own cells are legalized there: the buffers that repair puts on the pins' nets and the
+# first gate that a pin drives. A hard blockage left 40 such cells, placed at their pins, with no legal site
+# in reach, and detailed placement failed (runs/compact/trials.rst).
 proc blockage {x1 y1 x2 y2} {
-  odb::dbBlockage_create $::block [dbu [expr {$::x0 + $x1}]] [dbu [expr {$::y0 + $y1}]] \
-    [dbu [expr {$::x0 + $x2}]] [dbu [expr {$::y0 + $y2}]]
+  set box [odb::dbBlockage_create $::block [dbu [expr {$::x0 + $x1}]] [dbu [expr {$::y0 + $y1}]] \
+    [dbu [expr {$::x0 + $x2}]] [dbu [expr {$::y0 + $y2}]]]
+  $box setSoft
 }
 blockage [expr {$cache0_x + $cache_width}] 0 $cache1_x $cache_top
 

@@ -190,3 +190,78 @@ pipe``). Checks that do not exist yet are named as not run.
        ``+test=bus_errors``: each failed request is answered once.
 
 .. review-table-end
+
+Compact derivative
+------------------
+
+The findings below concern the first arrangement of the compact derivative (*Visalia-ICC
+specification*, section "Compact floorplan"), before it was placed. Each is answered by a run,
+recorded under ``runs/compact/``. CR-5 lists what was left to the runs rather than judged by
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Finding
+     - Case
+     - Decision
+     - Run
+   * - CR-1
+     - The outline is the derivative's own target. At 43,250 um2 of die the derivative is at 57.7%
+       utilization, not the 46% of the released outline; a check that holds every build to 46%
+       fails the derivative, and one that holds none lets the released outline drift.
+     - The released revisions keep the 46% outline. ``flow/compact/settings.tcl`` states the
+       derivative's die limit (43,250 um2) and utilization (57.7%), and
+       ``scripts/check_floorplan.tcl`` holds each build to the figures of the settings it reads:
+       the released ones (die at most 54,100 um2, 46%) by default.
+     - ``make compact_check_floorplan``: die 43,245.9 um2, utilization 57.7%, 0 failed.
+       ``make compact_check_floorplan_bad``: the derivative held to the released figures fails
+       (utilization 57.7% against 46.0%, counter-cache arrangement), the released floorplan
+       held to the derivative's fails (die 54,070.4 um2, utilization 45.9%), and a placement
+       with one gate moved into the counter-cache channel fails (``runs/compact/checks.txt``).
+   * - CR-2
+     - Regions sized by unit. The south-west (69.27 x 64.11 um, 4,448 um2 free) cannot hold the
+       AES engine, the hash, the sequencer and the register interface together: 3,864 um2 of
+       cells, 87% before the tree, while the east strip would stay nearly empty.
+     - Regions are sized from the freeze netlist's cell area by unit (section "Regions by unit"
+       of the specification). No region is planned above 45% before the tree; the hash and the
+       counter-cache logic go east. Global placement runs at 50% target density, so that no bin
+       fills beyond the cap.
+     - ``scripts/unit_regions.py`` on each trial's placement and on the record build's
+       (``runs/compact/trials.rst``, ``runs/compact/place-units.csv``). The placer put the
+       counter-cache logic in the east strip as planned, but the hash and part of the tag state
+       in the south-west and the AES engine in the central channel; every region holds 45.4% or
+       less (south-west 35.2%). Density and unit pictures in ``runs/compact/``.
+   * - CR-3
+     - The released scripts stay frozen. Writing the new arrangement into
+       ``flow/floorplan.tcl`` would change the script from which the frozen base, and so both
+       ECO revisions, are rebuilt.
+     - The derivative's floorplan and power grid are ``flow/compact/floorplan.tcl`` and
+       ``flow/compact/pdn.tcl``. The base's stage scripts gained two things whose defaults keep
+       the base's behaviour: ``flow/config.tcl`` reads ``FLOW_SETTINGS`` where it is set, and
+       holds the global route's layer adjustment that ``flow/grt.tcl`` set before (the same
+       0.25); the die limit for the floorplan check is a new variable no stage reads.
+     - ``make final`` in a clean clone of commit ``076c44d``, whose stage inputs equal every later
+       commit's: the final netlist and DEF compared with release 1.1's
+       (``runs/compact/base-rebuild.txt``).
+   * - CR-4
+     - The counter-cache channel is the pins' escape, not a placement region. In R0 and MY every
+       one of the 1,042 signal pins faces a pin of the other macro; the escapes take about 65%
+       of the 25 um mouth's vertical tracks before the straps, so logic placed there blocks them.
+     - The channel (25.2 um) is a soft placement blockage: global placement keeps logic out, and
+       only the pins' own cells (buffers, inverters, the gate that a pin drives) are legalized
+       there. A hard blockage was tried and made detailed placement fail on 40 such cells. M5
+       to M7 over the macros carry escapes.
+     - ``make compact_check_place`` on the record build: 5 gates in the channel, each on a
+       macro pin's net, no other logic (trial B: 10; ``runs/compact/checks.txt``). Global route of each trial and of the record build: 0 overflow; the
+       channel's mean usage 35.5% and its mouth's 36.8% (largest gcell 63.9%), power straps
+       included (``runs/compact/trials.rst``, ``runs/compact/grt-regions.txt``,
+       ``runs/compact/grt-congestion.png``).
+   * - CR-5
+     - Not judged by reading: static drop with the denser cells, and the paths between the
+       counter cache, the sequencer, the AES engine and the NoC pins.
+     - Left to the runs.
+     - Static drop: the sign-off run's ``ir`` check on the derivative. Paths:
+       ``scripts/report_key_paths.tcl`` at placement and global route (into and out of the
+       counter-cache macros, from and to the NoC pins), and the sign-off run's timing.

@@ -166,3 +166,40 @@ its own global route.
 
 Not done here: a third arrangement. Both trials route the counter-cache channel without
 overflow and meet setup at placement, so the first arrangement stands.
+
+After the decision: two floorplan changes
+-----------------------------------------
+
+Two findings on trial B changed the floorplan before the build for the record
+(``build/compact``, ``flow/compact/settings.tcl`` with density 0.50).
+
+============================ ============================================ =================================
+Finding on trial B           Change and its run                           Outcome
+============================ ============================================ =================================
+``make compact_check_place`` The blockage was made hard (commit          Detailed placement failed:
+found 10 NAND2 gates in the  ``80cb7ba``), and the record build was       ``DPL-0036`` on 40 instances
+counter-cache channel, each  started with it.                             (placement and repair buffers and
+the only load of a read-data                                              read-data gates, placed at the
+pin of CC1 (``rd_out``)                                                   macro pins with no legal site in
+                                                                          reach). The blockage is soft
+                                                                          again (commit ``afee4f0``), and
+                                                                          the check allows in the channel
+                                                                          only the pins' own cells:
+                                                                          buffers, inverters and cells on
+                                                                          a macro pin's net.
+``make                       The clock pin moved from 47.2 um to the east The record build places the pin
+compact_check_clock_tree``   end of the south span (67.4 to 69.4 um from  at the east end; its clock tree
+after global route:          the west die edge), nearest the tree roots   is judged after its own clock
+registers' insertion up to   (``clkbuf_0_clk`` at 90.3, 141.8 um). The    tree stage.
+351.7 ps at SS (limit 350),  trunk from the port buffer to the root of
+skew 76.7 ps. The trunk from the clock gates' tree was 183 um (76.9 ps of
+the pin to the root was      stage delay) against 141 um in the released
+42 um longer than the        outline.
+released one.
+============================ ============================================ =================================
+
+While the record build placed with the hard blockage, ``make compact_final`` on trial B's folder
+rebuilt its floorplan and placement from the changed floorplan script and stopped at the same
+detailed-placement failure. Trial B's post-route stages were then run from its own routed
+database by calling ``flow/eco.tcl``, ``flow/fill.tcl`` and ``flow/final.tcl`` directly, outside
+make.

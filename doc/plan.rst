@@ -719,8 +719,10 @@ bits 511:256) is flush with the east edge in R0 with its pins west. CC0 (``u_sra
 other macro across one shared channel of 25.2 um. The pair is 91.70 um wide and 46.8 um tall,
 which leaves a band of 17.31 um between its top and the bottom pair-row (rows under 14 um get no
 taps). The channel is the pins' escape, not a placement region: a soft placement blockage
-covers it, so global placement keeps logic out, and only the buffers that repair puts on the
-pins' nets may be legalized there. M5 to M7 over the two macros carry escapes as well.
+covers it, so global placement keeps logic out, and only the pins' own cells are legalized there:
+the buffers and inverters that repair puts on the pins' nets and the gate that a pin drives. A hard
+blockage left 40 such cells, placed at their pins, without a legal site in reach of detailed
+placement (``runs/compact/trials.rst``). M5 to M7 over the two macros carry escapes as well.
 
 =================== ======= ============= ======================== =========================
 Macro               Orient  Place (um)    Signal pins face         Address pins
@@ -797,6 +799,14 @@ together: they are about 3,860 um2, 87% of its free area before the tree. The ha
 counter-cache logic go east, and the sequencer's buffers with them, so that no region is planned
 above 45% before the tree and repair.
 
+Global placement runs at 50% target density (``flow/compact/settings.tcl``; the base's is 62%),
+so that no bin fills beyond the cap. The regions are not fenced: the placer puts each cell where
+its wires pull it. In the record build it put the counter-cache logic in the east strip as
+planned, but the hash and part of the tag state in the south-west and the AES engine in the
+central channel; every region stayed at 45.4% or less (``runs/compact/place-units.csv``). At the
+base's 62% the data store's channels reached 50 to 54%, and setup after global route missed by
+23.7 ps on the S0 request registers (``runs/compact/trials.rst``, trial A).
+
 Pins
 ~~~~
 
@@ -817,8 +827,11 @@ North        none                                                  0
 ============ ===================================================== ========== ===================
 
 The bottom quarters' pins lie beside the bottom pair-row only, since the south-west below it
-holds the AES engine and the sequencer. The clock, reset and scan-enable pins sit in the east part
-of the south span, nearest the middle of the block.
+holds the AES engine and the sequencer. The clock pin takes the east end of the south span (67.4 to
+69.4 um from the west die edge), nearest the clock tree's roots near the middle of the block, with
+the reset and scan-enable pins beside it. With the clock pin at 47.2 um (trial B) the trunk from
+the port buffer to the root of the gates' tree was 183 um, against 141 um in the released outline,
+and the registers' insertion at SS reached 351.7 ps after global route.
 
 Power grid
 ~~~~~~~~~~
@@ -832,9 +845,10 @@ channel holds a strap. The macros dissipate the same 48 mW in 80% of the area.
 Clock tree
 ~~~~~~~~~~
 
-The clock tree is the base's (``flow/cts.tcl``). The farthest sinks lie about 120 um across and
-257 um up from the clock pin, against about 90 and 289 um in the released outline, so insertion
-is expected at or below the released 325 ps at SS.
+The clock tree is the base's (``flow/cts.tcl``). The tree roots sit near the middle of the block,
+about 20 um east and 140 um north of the clock pin (released: 5 and 137 um), and the farthest
+sinks lie about 95 um across and 257 um up from it (released: about 90 and 289 um), so insertion
+is expected near the released 325 ps at SS.
 
 Constraints
 -----------

@@ -62,6 +62,11 @@ compact-A-grt       grt      78,464    -23.7      -181.9     -9.0   0        n/a
 compact-B-place     place    72,152    +4.3       0          n/a    n/a      n/a   core 41,420  `compact/trials.rst`
 compact-B-cts       cts      77,630    -11.3      -29.4      -4.8   n/a      n/a   core 41,420  `compact/trials.rst`
 compact-B-grt       grt      78,615    -5.3       -65.5      +9.5   0        n/a   core 41,420  `compact/trials.rst`
+compact-B-drt       drt      78,615    -121.8     -20,053    -2.7   0        0     core 41,420  `compact/trials.rst`
+compact-place       place    72,277    +2.8       0          n/a    n/a      n/a   core 41,420  `compact/trials.rst`
+compact-cts         cts      77,534    -8.3       -16.4      +2.9   n/a      n/a   core 41,420  `compact/trials.rst`
+compact-grt         grt      78,617    -3.4       -6.7       +9.7   0        n/a   core 41,420  `compact/trials.rst`
+compact-drt         drt      78,617    -113.9     -5,214     -1.1   0        0     core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give

@@ -200,6 +200,68 @@ released one.
 
 While the record build placed with the hard blockage, ``make compact_final`` on trial B's folder
 rebuilt its floorplan and placement from the changed floorplan script and stopped at the same
-detailed-placement failure. Trial B's post-route stages were then run from its own routed
-database by calling ``flow/eco.tcl``, ``flow/fill.tcl`` and ``flow/final.tcl`` directly, outside
-make.
+detailed-placement failure. Trial B's post-route ECO was then run from its own routed database by
+calling ``flow/eco.tcl`` directly, outside make. It stopped twice on a pin without an access point
+(``DRT-1231``, first on ``u_seq.engine_out[141]``'s scan-enable pin), which make's rule of the
+stage retries and a direct call does not; trial B ends at detailed route.
+
+The record build at placement and global route
+-----------------------------------------------
+
+``make compact_grt`` in ``build/compact`` (flow of commit ``afee4f0``), 19:53 to 20:50 UTC beside
+other runs. Pictures ``place-units.png``, ``place-density.png``, ``grt-congestion.png``; tables
+``place-units.csv``, ``grt-regions.txt``; named paths ``key-paths.txt``; floorplan checks
+``checks.txt``.
+
+====================================== ====================================================
+Figure                                 Record build
+====================================== ====================================================
+Placement                              72,277 cells, 2 SLVT; setup +2.8 ps, TNS 0 at SS
+Densities after repair                 south-west 35.2%, band 34.6%, east strip 35.8%,
+                                       west strip 31.6%, central channel 45.4%, pair
+                                       channels 44.8% and 45.3%
+Counter-cache channel                  8.5 um2 of cells: 5 gates on the macros' pin nets
+Clock tree stage                       77,534 cells; setup -8.3 ps, TNS -16.4 ps at SS; hold
+                                       +19.5 ps at SS, +2.9 ps at FF; registers' insertion
+                                       at SS up to 319.5 ps with placement parasitics
+                                       (``make compact_check_clock_tree`` on ``5_cts.odb``)
+Global route, first route              0 overflow; usage 31.44% (M2 35.26%, M3 49.90%, M4
+                                       24.57%, M5 34.11%, M6 25.88%, M7 14.18%)
+Global route, after repair             78,617 cells, 1,262 SLVT; 0 overflow; setup -3.4 ps,
+                                       TNS -6.7 ps at SS; hold +25.2 ps at SS, +9.7 ps at FF;
+                                       599 hold buffers in its repair
+Named paths after global route         tag to bank +68.4 ps, hash loop -1.5 ps, AES +1.8 ps,
+                                       into the counter cache +290.9 ps, out of it +385.7 ps,
+                                       from the NoC pins +11.2 ps, to them +100.8 ps
+Channel and mouth usage                35.5% mean, 83.3% largest gcell (macro edges); mouth
+                                       36.8% mean, 63.9% largest; no gcell at 100% anywhere
+====================================== ====================================================
+
+Detailed route
+--------------
+
+``reports/7_drt_summary.txt`` of trial B and of the record build (``build/compact``: density 0.50,
+soft blockage, clock pin at the east end), and the endpoints that miss setup at SS by name
+(an STA session on ``7_drt.odb`` with ``7_drt.spef``):
+
+====================================== ================== ==================
+Figure                                 B                  Record build
+====================================== ================== ==================
+Router violations                      0                  0
+Setup WNS, TNS at SS                   -121.8 ps,         -113.9 ps,
+                                       -20,053.3 ps       -5,213.9 ps
+Hold WNS at SS                         +3.8 ps            +2.1 ps
+Hold WNS, TNS at FF                    -2.7 ps, -5.7 ps   -1.1 ps, -1.1 ps
+Failing endpoints by register          ``u_seq.node`` 255,  ``u_pipe.s0_data`` 86,
+(largest groups)                       ``cmd_line`` 183,   ``cmd_line`` 86,
+                                       ``u_pipe.s0_data``  ``u_pipe.g_entry`` 23,
+                                       84, ``aes_key`` 50  ``u_seq.hash_word`` 22
+Worst path                             ``u_seq.hash_count`` ``u_seq.hash_word[30]``
+                                       to ``hash_word[43]``
+====================================== ================== ==================
+
+The released base read -74.8 ps and -2,297 ps at the same stage (``runs/freeze-pass.rst``); its
+post-route ECO and threshold swaps took it to +2.1 ps. Trial B's worst path ran from
+``u_seq.hash_count[0]``, launched 350.0 ps late, through two buffers of fanout 28 and 31 and
+gates with 100 to 190 ps of input slew, to ``hash_word[43]``, clocked 279.5 ps late: 70.5 ps of
+the miss is clock skew.

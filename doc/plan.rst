@@ -850,6 +850,37 @@ about 20 um east and 140 um north of the clock pin (released: 5 and 137 um), and
 sinks lie about 95 um across and 257 um up from it (released: about 90 and 289 um), so insertion
 is expected near the released 325 ps at SS.
 
+Routed result and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record build (``build/compact``, flow of commit ``afee4f0``) routed with 0 overflow and 0
+router violations. After detailed route setup at SS read -113.9 ps (TNS -5,214 ps); the
+post-route ECO and the threshold swaps (794 cells to SLVT, 2.6% SLVT in all) met setup at SS on
+the final database (+1.5 ps in an STA session with its SPEF; ``runs/compact/trials.rst``). Two
+targets are missed:
+
+========================== ================================ =======================================
+Target                     Found on the final database       Cause
+========================== ================================ =======================================
+Clock insertion at most    375.9 ps at SS (func), skew       The trunk from the clock port buffer to
+350 ps at SS               106.0 ps; 335.3 ps in shift       the two tree roots is about 160 um, and
+                           (``runs/compact/clock-tree.txt``) reads 171.9 ps of slew at the root's
+                                                             input (released: 114.8 ps); the whole
+                                                             register tree arrives about 30 ps later
+                                                             than the released one
+Hold at FF                 -6.8 ps on one scan stitch        The post-route ECO split the capture
+                           (``u_seq.mac_calc[1]`` to         flop's clock leaf (``clkbuf_leaf_193``)
+                           ``mac_calc[0]/SI``), func and     for slew, which made its clock 49 ps
+                           shift modes                       later than the launching flop's; the
+                                                             path holds no cell that the threshold
+                                                             swaps could slow
+========================== ================================ =======================================
+
+A repeater at the trunk's midpoint, tried on the tree database with placement parasitics, made
+the registers' insertion 4.1 ps later, so the trunk's routed resistance, not its length alone,
+sets the delay. The next changes are the derivative's own: the trunk's layer and width in a
+clock-tree script of its own, and a hold ECO on the routed database.
+
 Constraints
 -----------
 

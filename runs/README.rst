@@ -67,6 +67,9 @@ compact-place       place    72,277    +2.8       0          n/a    n/a      n/a
 compact-cts         cts      77,534    -8.3       -16.4      +2.9   n/a      n/a   core 41,420  `compact/trials.rst`
 compact-grt         grt      78,617    -3.4       -6.7       +9.7   0        n/a   core 41,420  `compact/trials.rst`
 compact-drt         drt      78,617    -113.9     -5,214     -1.1   0        0     core 41,420  `compact/trials.rst`
+compact-eco         eco      n/a       -112.7     -3,361     -6.8   0        0     core 41,420  `compact/trials.rst`
+compact-final       final    78,993    +1.5       0          -6.8   0        0     core 41,420  `compact/trials.rst`
+signoff-compact     signoff  78,993    +1.5       0          -6.8   0        0     core 41,420  `compact/signoff.txt`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -195,3 +198,11 @@ new step took 108 s there (11:45:01 to 11:46:49). Against the run at ``eacd832``
 beside the release build's ``make final`` at 4 threads), the same steps took 217 s longer in
 sum under the heavier load, most of it in placement (23.6 minutes from the power grid's log to
 the placement's, against 20.9), judged from the times of their log files.
+
+With the compact derivative's steps added (its placement beside the base's in the step
+``place``, then ``compact_floorplan``, ``compact_early`` and ``compact_check_place``), it ran in a
+clean clone of commit ``f9ccbcc`` with an empty build folder and an empty ``HOME``, through
+``.ci/run``, on 2026-12-27 from 21:42 to 22:16 UTC (2,044 s), beside the compact record build's
+post-route stages and a rebuild of the base: 14 of 14 steps passed. The step ``place``, which
+placed both, took 1,180 s (21:49:06 to 22:08:46); ``place_repeat`` found the base's placement
+equal to the reference record; the three compact steps took 29, 87 and 10 s.

@@ -265,3 +265,33 @@ post-route ECO and threshold swaps took it to +2.1 ps. Trial B's worst path ran 
 ``u_seq.hash_count[0]``, launched 350.0 ps late, through two buffers of fanout 28 and 31 and
 gates with 100 to 190 ps of input slew, to ``hash_word[43]``, clocked 279.5 ps late: 70.5 ps of
 the miss is clock skew.
+
+Post-route ECO, threshold swaps and final
+-----------------------------------------
+
+``make compact_final`` on the record build, 21:27 to 22:05 UTC (2,287 s with fill and final).
+
+====================================== ====================================================
+Figure                                 Record build
+====================================== ====================================================
+Post-route ECO (``8_eco_summary.txt``) 1 clock leaf split, 136 slew nets buffered, 236 hold
+                                       buffers, 2,246 nets routed again, 0 router
+                                       violations; worst load slew 277.1 ps at SS; setup
+                                       -112.7 ps, TNS -3,360.5 ps at SS; hold +14.7 ps at
+                                       SS, -6.8 ps at FF
+Threshold swaps (``8_fill.log``)       794 cells to SLVT on the paths to 209 endpoints in
+                                       the first round, none in the second; no hold swap
+Final                                  78,993 cells, 2,057 SLVT (2.6%)
+Setup at SS on the final database      +1.5 ps, TNS 0 (an STA session on ``6_final.odb``
+                                       with ``6_final.spef``; the worst path runs from the
+                                       tag macro to ``u_pipe.u_tag.dirty_bits[420]``)
+====================================== ====================================================
+
+The fill stage's own summary after the swaps reads setup -1,086.7 ps at SS and -714.5 ps at FF,
+TNS -10,850,527 ps. A fresh session on the stage's output database with the same parasitics
+(``8_eco.spef``, both corners) and constraints reads +1.5 ps, as does the sign-off run
+(``setup_slack_ns`` 0.001467). What makes the stage's in-session timing wrong after the swaps was
+not traced; the base's run of the same script read +2.5 ps at this point.
+
+The sign-off run and the project's own checks on the final database are in ``signoff.txt``,
+``own-checks.txt``, ``clock-tree.txt`` and ``views.txt``.

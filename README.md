@@ -15,6 +15,12 @@ swapped to SLVT), and the **1.15 GHz revision** (faster bin, level `visalia_icc_
 reached by two timing ECO rounds on the 1.10 GHz revision's database (1,376 more cells swapped
 to SLVT, 8 of round 1's swapped back for hold). No revision adds, moves or resizes a cell.
 
+A fourth level is in progress: the **compact derivative** (level `visalia_icc_compact`), the same
+RTL, constraints, clocks, modes, pins and pin sides in 80% of the die (165.294 x 261.630 um,
+43,246 um2, 57.7% utilization), with a floorplan, power grid and build folder of its own
+(`flow/compact/`, `doc/plan.rst` section "Compact floorplan", `runs/compact/`). It is routed and
+not yet signed off; see the status below.
+
 <img src="runs/closure3/layout.png" width="300" alt="Routed layout of the frozen base">
 
 Routed layout of the frozen base (third closure build, flow of commit `68d7388`; the ECO
@@ -50,6 +56,8 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
+**Compact derivative: open.** The record build (`build/compact`, flow of commit `afee4f0`, built on 2026-12-27 from 19:53 to 22:05 UTC beside other runs) is routed with 0 overflow, 0 router violations and setup met at SS after the post-route ECO and threshold swaps (+1.5 ps in an STA session on the final database with its SPEF). Two targets are missed and listed: the registers' clock insertion reaches 375.9 ps at SS (limit 350 ps; skew 106.0 ps; `make compact_check_clock_tree`), because the trunk from the clock port buffer to the roots of the tree is 160 um long and reads 171.9 ps of slew at the root's input; and one scan stitch (`u_seq.mac_calc[1]` to `mac_calc[0]/SI`) misses hold at FF by 6.8 ps, since the post-route ECO split the capture flop's clock leaf. Both need a change to the derivative's clock tree and a hold ECO on its routed database, which are not yet run. The level's `--record` run and its items are in `runs/compact/signoff.txt`; `signoff/pending` lists the failing items. Trials and decisions: `runs/compact/trials.rst`; findings: `doc/design_review.rst`, rows CR-1 to CR-5. Release 1.2 (the release run of all four levels) has not been run.
+
 **Release 1.1: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, ran alone on the machine from 12:56 to 16:52 UTC on 2026-12-27 (14,125 s, 3 hours 55 minutes: 2 hours 36 minutes for the final database, 1 hour 19 minutes for the three levels) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,242 s), the 1.10 GHz revision with 29 (2,396 s), the 1.15 GHz revision with 29 (2,479 s); `lock` is not applicable in a clone, and each `record` check found its 20 items within 2%. Every own step of the three levels passed. The rebuilt final netlists and DEFs are byte-equal to the record build's, the SPEF files equal but for `*DATE` and the GDS files but for dates (`runs/signoff-1.1.rst`, section on the release run). Used memory peaked at 40.9 GB of 47 GB. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`); the release note is `doc/release-1.1.rst`.
 
 The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a stage's inputs or commands, and every later change is an ECO. Release 1.0's release build rebuilt it exactly: its placement had two cells in the other orientation (ties of `optimize_mirroring`), which the later stages undid. An earlier rebuild (the fourth build) kept such a flip and gave an equivalent database, not an equal one, whose final figures moved by under 1 ps of slack; what decides the flips is not traced (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
@@ -75,10 +83,11 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement and its repeat check, `signoff run --early` on the placed database at all three levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, and the scan flush through every chain. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement for the base and the compact derivative side by side and the base's repeat check, `signoff run --early` on the placed database at all three released levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, the scan flush through every chain, and the compact derivative's floorplan check (with its three bad inputs), `signoff run --early` on its placement and its placement check. CI runs it through `.ci/run`; in a clean clone of commit `f9ccbcc` with an empty build folder and an empty `HOME` it passed 14 of 14 steps in 2,044 s (2026-12-27, 21:42 to 22:16 UTC, beside other runs). |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
-| `make signoff` | The final database, then the three levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`). At most two sign-off runs work at once (`SIGNOFF_SLOTS`, 2), since one holds 14 to 20 GB of the machine's 47 GB. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan and power grid, then the base's later stages with its settings (`flow/compact/settings.tcl`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
+| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's `signoff run`, floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`), which fails while its two misses stand (`SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together have not been run yet. At most two sign-off runs work at once (`SIGNOFF_SLOTS`, 2), since one holds 14 to 20 GB of the machine's 47 GB. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |

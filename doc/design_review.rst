@@ -242,9 +242,12 @@ reading.
        the base's behaviour: ``flow/config.tcl`` reads ``FLOW_SETTINGS`` where it is set, and
        holds the global route's layer adjustment that ``flow/grt.tcl`` set before (the same
        0.25); the die limit for the floorplan check is a new variable no stage reads.
-     - ``make final`` in a clean clone of commit ``076c44d``, whose stage inputs equal every later
-       commit's: the final netlist and DEF compared with release 1.1's
-       (``runs/compact/base-rebuild.txt``).
+     - ``make final`` in a clean clone of commit ``076c44d``, whose stage inputs equal those of the
+       later commits of this work: the final netlist and DEF byte-equal to release 1.1's, the
+       SPEF equal but for its date, the GDS but for its dates (``runs/compact/base-rebuild.txt``).
+       CI's placement repeat check found the base's placement equal to its reference record
+       (commit ``f9ccbcc``). ``make eco`` and ``make eco115`` were not rebuilt; the release run
+       does that.
    * - CR-4
      - The counter-cache channel is the pins' escape, not a placement region. In R0 and MY every
        one of the 1,042 signal pins faces a pin of the other macro; the escapes take about 65%

@@ -876,7 +876,8 @@ Hold at FF                 -6.8 ps on one scan stitch        The post-route ECO 
                                                              swaps could slow
 ========================== ================================ =======================================
 
-A repeater at the trunk's midpoint, tried on the tree database with placement parasitics, made
+A repeater at the trunk's midpoint, tried on the tree database with placement parasitics
+(``flow/compact/trials/trunk_repeater.tcl``: maximum 342.7 ps as built, 346.8 ps with it), made
 the registers' insertion 4.1 ps later, so the trunk's routed resistance, not its length alone,
 sets the delay. The next changes are the derivative's own: the trunk's layer and width in a
 clock-tree script of its own, and a hold ECO on the routed database.

@@ -6,10 +6,11 @@ SHELL := /bin/bash
 
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
-# A derivative's floorplan and power grid scripts, and its settings file that flow/config.tcl reads over the
-# base's (flow/compact/compact.mk sets all three; the defaults build the base)
+# A derivative's floorplan, power grid and clock tree scripts, and its settings file that flow/config.tcl reads
+# over the base's (flow/compact/compact.mk sets all four; the defaults build the base)
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
+CTS_TCL ?= flow/cts.tcl
 FLOW_SETTINGS ?=
 export FLOW_DIR DESIGN_JSON FLOW_SETTINGS
 

@@ -16,10 +16,10 @@ TT_LIB_NAMES := $(foreach vt,LVT RVT SLVT,\
 TT_LIBS := $(addprefix $(FLOW_DIR)/lib/,$(TT_LIB_NAMES))
 
 # Clock tree: gates cloned, register trees, SRAM taps, lite_clk balanced, repair at both corners
-$(FLOW_DIR)/5_cts.hash: flow/cts.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/4_place.odb FORCE
+$(FLOW_DIR)/5_cts.hash: $(CTS_TCL) flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/4_place.odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+	$(OPENROAD) $(CTS_TCL) > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
 	cat $(FLOW_DIR)/reports/5_cts_summary.txt
 
 # Global route and repair on its estimate; fails on overflow
@@ -53,8 +53,11 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
 	done
 	cat $(FLOW_DIR)/reports/8_eco_summary.txt
 
-# Threshold swaps on the parasitics after the ECO, and filler cells
-$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/8_eco.odb FORCE
+# Threshold swaps on the parasitics after the ECO, and filler cells. ECO_DB names the routed database and
+# parasitics that the stage reads, without their suffixes: the post-route ECO's by default.
+ECO_DB ?= $(FLOW_DIR)/8_eco
+export ECO_DB
+$(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(ECO_DB).odb FORCE
 	$(call hash_inputs)
 $(FLOW_DIR)/8_fill.odb: $(FLOW_DIR)/8_fill.hash
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/8_fill.log 2>&1 || { tail -20 $(LOGS)/8_fill.log; exit 1; }

@@ -2,13 +2,15 @@
 
 source flow/config.tcl
 open_views {ss ff}
-read_db $flow_dir/8_eco.odb
+# The routed database and its parasitics: the post-route ECO's, or those that ECO_DB names (a second ECO round)
+set eco_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$flow_dir/8_eco"}]
+read_db $eco_db.odb
 set block [ord::get_db_block]
 set ::scan_en_free 1
 set ::clock_tree_built 1
 
 # Routed parasitics, extracted by the ECO stage, read for each corner
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/8_eco.spef }
+foreach corner {ss ff} { read_spef -corner $corner $eco_db.spef }
 # The SDC comes after the parasitics: its port delays count from the register nearest the mean clock
 # arrival, chosen when it is read; read before them, the choice missed sign-off's by 21 ps at FF.
 read_sdc $func_sdc

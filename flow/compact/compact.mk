@@ -1,18 +1,35 @@
 # Compact derivative (level visalia_icc_compact): the base's stages from synthesis to the final database,
-# with the derivative's floorplan and power grid scripts and its settings, in a build folder of its own.
+# with the derivative's floorplan, power grid and clock tree scripts and its settings, in a build folder of
+# its own.
 # compact_X runs the base's target X there; COMPACT_SETTINGS may name a trial's settings file, which sources
 # flow/compact/settings.tcl and changes what it says.
 
 COMPACT_DIR ?= build/compact
 COMPACT_SETTINGS ?= flow/compact/settings.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) FLOORPLAN_TCL=flow/compact/floorplan.tcl \
-  PDN_TCL=flow/compact/pdn.tcl FLOW_SETTINGS=$(COMPACT_SETTINGS)
-COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco fill final check_floorplan check_place \
-  check_final check_clock_tree scan_flush_final pictures
+  PDN_TCL=flow/compact/pdn.tcl CTS_TCL=flow/compact/cts.tcl FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+  ECO_DB=$(COMPACT_DIR)/eco2/8_eco
+COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco route_eco2 fill final check_floorplan \
+  check_place check_final check_clock_tree scan_flush_final pictures
 .PHONY: $(addprefix compact_,$(COMPACT_TARGETS)) compact_early compact_synth_equal
 
 $(addprefix compact_,$(COMPACT_TARGETS)):
 	$(COMPACT_MAKE) $(patsubst compact_%,%,$@)
+
+# A second post-route ECO round: the base's stage (flow/eco.tcl, with its retries on DRT-1231) once more, on
+# the first round's routed database and parasitics, in the folder eco2. The first round's router moves the
+# clock arrival of what it touches: on the first compact build one scan stitch behind a split clock leaf then
+# missed hold at FF by 6.8 ps; this round repairs hold on the parasitics extracted after that route. The fill
+# stage reads its result (ECO_DB). The copies change only when the first round's result does, so the round
+# reruns only then.
+.PHONY: route_eco2
+route_eco2: $(FLOW_DIR)/eco2/8_eco.odb
+$(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
+	@mkdir -p $(@D)
+	ln -sfn ../lib $(@D)/lib
+	cmp -s $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb
+	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
+	$(MAKE) --no-print-directory FLOW_DIR=$(@D) -o $(@D)/7_drt.odb route_eco
 
 # The derivative synthesizes into its own folder; the same RTL and settings give the base's netlist
 compact_synth_equal: compact_synth synth

@@ -1,11 +1,11 @@
-# Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with two changes, marked "Compact:".
-# 1. Each clock gate drives its branch's cluster buffers itself; the tree builder's single buffer behind each
-#    gate is removed. On the first compact build the gated registers arrived 21.4 ps after the free ones at SS
-#    (352.4 and 331.0 ps mean, final SPEF), and the latest register, 375.9 ps by the clock tree check, sat
-#    behind a gate, that buffer and a leaf.
-# 2. Clock nets that feed only tree cells (trunks, upper levels, gate inputs) get double width and spacing.
-#    On that build the trunk from the clock port buffer ran about 160 um to the two roots, partly on M3, and
-#    the root read 171.9 ps of slew and 57 ps of wire delay; halving the wire resistance roughly halves both.
+# Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with one change, marked "Compact:".
+# Clock nets that feed only tree cells (trunks, upper levels, gate inputs) get double width and spacing on M4
+# to M7. On the first compact build the trunk from the clock port buffer ran about 160 um to the two roots,
+# partly on M3, and the root read 171.9 ps of slew and 57 ps of wire delay; the registers' insertion at SS
+# grew from 319.5 ps with placement parasitics to 375.9 ps extracted (limit 350 ps).
+# Removing the tree builder's single buffer behind each clock gate, so that the gate drove its cluster buffers,
+# was tried and left out: with placement parasitics the latest register came 11.6 ps later (330.3 against
+# 318.7 ps), since the ICGx2 then drove four buffers over up to 40 um (83 ps of slew at the leaf).
 # The base's script stays as released, so that its revisions rebuild unchanged.
 
 source flow/config.tcl
@@ -120,22 +120,6 @@ foreach inst [$block getInsts] {
 puts "Tree buffers removed: [llength $removed]"
 if {[llength $removed]} { remove_buffers {*}$removed }
 
-# Compact: a tree buffer that is the only load of a clock gate is removed, so that the gate drives the cluster
-# buffers of its registers. Each gate drives at most gate_group registers in a few clusters.
-set removed {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set loads [lmap iterm [$gated getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  if {[llength $loads] != 1} continue
-  set load [[lindex $loads 0] getInst]
-  if {![string match clkbuf* [$load getName]]} continue
-  lappend removed [$load getName]
-}
-puts "Gate branch root buffers removed: [llength $removed]"
-if {[llength $removed]} { remove_buffers {*}$removed }
-
 # Strong buffer at each clock port: the port's driver reaches the tree root 150 um away with a slow edge
 foreach net [list $clock_net $lite_net] {
   set box [[lindex [$net getBTerms] 0] getBBox]
@@ -146,7 +130,10 @@ foreach net [list $clock_net $lite_net] {
 # Compact: double width and spacing on every clock net that drives no register or macro clock pin. The rule is
 # set before the balancing, so that the placement estimate gives those nets their wider wire, and once more
 # at the end for the nets that the SRAM branches and repairs add. Global and detailed routing keep it.
-create_ndr -name clock_upper -width *2 -spacing *2
+# It holds on M4 to M7, the clock layers, only: with it on every layer, M2 and M3 included where the nets
+# reach the cell pins, the detailed router's first pass took 34 minutes, 4 h 22 min of CPU time and 28 GB
+# and left 46,747 violations (the base's: 11 minutes, 15 GB, 38,925).
+create_ndr -name clock_upper -width {M4:M7 *2} -spacing {M4:M7 *2}
 proc upper_nets_ndr {} {
   set ndr [$::block findNonDefaultRule clock_upper]
   set count 0

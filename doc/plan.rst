@@ -845,42 +845,34 @@ channel holds a strap. The macros dissipate the same 48 mW in 80% of the area.
 Clock tree
 ~~~~~~~~~~
 
-The clock tree is the base's (``flow/cts.tcl``). The tree roots sit near the middle of the block,
-about 20 um east and 140 um north of the clock pin (released: 5 and 137 um), and the farthest
-sinks lie about 95 um across and 257 um up from it (released: about 90 and 289 um), so insertion
-is expected near the released 325 ps at SS.
+The tree roots sit near the middle of the block, about 20 um east and 140 um north of the clock
+pin (released: 5 and 137 um), and the farthest sinks lie about 95 um across and 257 um up from it
+(released: about 90 and 289 um), so insertion was expected near the released 325 ps at SS. On
+the first build with the base's script (``flow/cts.tcl``) it was 375.9 ps extracted (limit
+350 ps; ``runs/compact/build1/clock-tree.txt``), against 319.5 ps with placement parasitics. The
+trunk from the clock port buffer ran about 160 um to the two roots, 32 um of it on M3, and read
+57 ps of wire delay and 171.9 ps of slew at the root's input (released: 114.8 ps); every tree net
+read slower than the placement estimate, which models clock wires on M5 alone.
 
-Routed result and open items
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.tcl`` (make's
+``CTS_TCL``; the base keeps ``flow/cts.tcl``). It is the base's script with one addition: every
+clock net that drives no register or macro clock pin (the trunks, the upper levels of both trees,
+the clock gates' inputs, the SRAM taps) gets a non-default rule of double width and double
+spacing on M4 to M7, the clock layers, before the balancing and again at the end of the stage.
+Double width halves such a net's resistance, and double spacing cuts its coupling. Two other
+forms were tried and left out (``runs/compact/trials.rst``, section on the clock tree):
 
-The record build (``build/compact``, flow of commit ``afee4f0``) routed with 0 overflow and 0
-router violations. After detailed route setup at SS read -113.9 ps (TNS -5,214 ps); the
-post-route ECO and the threshold swaps (794 cells to SLVT, 2.6% SLVT in all) met setup at SS on
-the final database (+1.5 ps in an STA session with its SPEF; ``runs/compact/trials.rst``). Two
-targets are missed:
-
-========================== ================================ =======================================
-Target                     Found on the final database       Cause
-========================== ================================ =======================================
-Clock insertion at most    375.9 ps at SS (func), skew       The trunk from the clock port buffer to
-350 ps at SS               106.0 ps; 335.3 ps in shift       the two tree roots is about 160 um, and
-                           (``runs/compact/clock-tree.txt``) reads 171.9 ps of slew at the root's
-                                                             input (released: 114.8 ps); the whole
-                                                             register tree arrives about 30 ps later
-                                                             than the released one
-Hold at FF                 -6.8 ps on one scan stitch        The post-route ECO split the capture
-                           (``u_seq.mac_calc[1]`` to         flop's clock leaf (``clkbuf_leaf_193``)
-                           ``mac_calc[0]/SI``), func and     for slew, which made its clock 49 ps
-                           shift modes                       later than the launching flop's; the
-                                                             path holds no cell that the threshold
-                                                             swaps could slow
-========================== ================================ =======================================
-
-A repeater at the trunk's midpoint, tried on the tree database with placement parasitics
-(``flow/compact/trials/trunk_repeater.tcl``: maximum 342.7 ps as built, 346.8 ps with it), made
-the registers' insertion 4.1 ps later, so the trunk's routed resistance, not its length alone,
-sets the delay. The next changes are the derivative's own: the trunk's layer and width in a
-clock-tree script of its own, and a hold ECO on the routed database.
+============================================ ===============================================
+Form                                         Result
+============================================ ===============================================
+The rule on every layer, M2 and M3 included  Detailed route's first pass took 34 minutes,
+                                             4 h 22 min of CPU time and 28 GB, and left
+                                             46,747 violations (base: 11 minutes, 15 GB,
+                                             38,925); stopped
+The single tree buffer behind each clock     Latest register 330.3 ps with placement
+gate removed, so that the gate drives its    parasitics, against 319.5 ps without: the
+cluster buffers                              ICGx2 drove four buffers over up to 40 um
+============================================ ===============================================
 
 Constraints
 -----------

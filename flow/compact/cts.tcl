@@ -1,11 +1,13 @@
 # Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with one change, marked "Compact:".
-# Clock nets that feed only tree cells (trunks, upper levels, gate inputs) get double width and spacing on M4
-# to M7. On the first compact build the trunk from the clock port buffer ran about 160 um to the two roots,
-# partly on M3, and the root read 171.9 ps of slew and 57 ps of wire delay; the registers' insertion at SS
-# grew from 319.5 ps with placement parasitics to 375.9 ps extracted (limit 350 ps).
-# Removing the tree builder's single buffer behind each clock gate, so that the gate drove its cluster buffers,
-# was tried and left out: with placement parasitics the latest register came 11.6 ps later (330.3 against
-# 318.7 ps), since the ICGx2 then drove four buffers over up to 40 um (83 ps of slew at the leaf).
+# Clock nets that feed only tree cells (trunks, upper levels, gate inputs) get double spacing on M4 to M7.
+# On the first compact build the trunk from the clock port buffer ran about 160 um to the two roots, partly
+# on M3, and the root read 171.9 ps of slew and 57 ps of wire delay; the registers' insertion at SS grew from
+# 319.5 ps with placement parasitics to 375.9 ps extracted (limit 350 ps).
+# Tried and left out (runs/compact/trials.rst): double width, which the kit's width tables do not allow
+# (M4 and M5 take 0.024 or 0.12 um, M6 and M7 0.032 or 0.16 um): on M4 to M7 the router kept about 400
+# RECTONLY markers on M4 and M5 after 16 passes; and removing the single buffer behind each clock gate,
+# so that the gate drove its cluster buffers: with placement parasitics the latest register came 10.8 ps
+# later (330.3 against 319.5 ps), since the ICGx2 then drove four buffers over up to 40 um.
 # The base's script stays as released, so that its revisions rebuild unchanged.
 
 source flow/config.tcl
@@ -127,18 +129,17 @@ foreach net [list $clock_net $lite_net] {
   insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location -buffer_name clock_port_buffer
 }
 
-# Compact: double width and spacing on every clock net that drives no register or macro clock pin. The rule is
-# set before the balancing, so that the placement estimate gives those nets their wider wire, and once more
-# at the end for the nets that the SRAM branches and repairs add. Global and detailed routing keep it.
-# It holds on M4 to M7, the clock layers, only: with it on every layer, M2 and M3 included where the nets
-# reach the cell pins, the detailed router's first pass took 34 minutes, 4 h 22 min of CPU time and 28 GB
-# and left 46,747 violations (the base's: 11 minutes, 15 GB, 38,925).
-create_ndr -name clock_upper -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Compact: double spacing on M4 to M7, the clock layers, for every clock net that drives no register or macro
+# clock pin, which halves the coupling to its neighbours. The rule is set before the balancing and once more
+# at the end for the nets that the SRAM branches and repairs add; global and detailed routing keep it.
+# A net that already has a rule keeps it.
+create_ndr -name clock_upper -spacing {M4:M7 *2}
 proc upper_nets_ndr {} {
   set ndr [$::block findNonDefaultRule clock_upper]
   set count 0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
     set sinks 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -149,7 +150,7 @@ proc upper_nets_ndr {} {
     $net setNonDefaultRule $ndr
     incr count
   }
-  puts "Clock nets with double width and spacing: $count"
+  puts "Clock nets given double spacing: $count"
   return $count
 }
 upper_nets_ndr
@@ -313,8 +314,11 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/5_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/5_cts_paths.txt
 report_design_area
 
-# Compact: clock nets that got double width and spacing, for the summary
+# Compact: clock nets with a rule, for the summary
+upper_nets_ndr
+set ruled 0
+foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { incr ruled } }
 set summary [open $report_dir/5_cts_summary.txt a]
-puts $summary "clock nets with double width and spacing: [upper_nets_ndr]"
+puts $summary "clock nets with a non-default rule: $ruled"
 close $summary
 write_db $flow_dir/5_cts.odb

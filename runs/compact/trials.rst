@@ -210,7 +210,7 @@ The record build at placement and global route
 
 ``make compact_grt`` in ``build/compact`` (flow of commit ``afee4f0``), 19:53 to 20:50 UTC beside
 other runs. Pictures ``place-units.png``, ``place-density.png``, ``grt-congestion.png``; tables
-``place-units.csv``, ``grt-regions.txt``; named paths ``key-paths.txt``; floorplan checks
+``place-units.csv``, ``grt-regions.txt``; named paths ``build1/key-paths.txt``; floorplan checks
 ``checks.txt``.
 
 ====================================== ====================================================
@@ -293,5 +293,71 @@ TNS -10,850,527 ps. A fresh session on the stage's output database with the same
 (``setup_slack_ns`` 0.001467). What makes the stage's in-session timing wrong after the swaps was
 not traced; the base's run of the same script read +2.5 ps at this point.
 
-The sign-off run and the project's own checks on the final database are in ``signoff.txt``,
-``own-checks.txt``, ``clock-tree.txt`` and ``views.txt``.
+The sign-off runs and the project's own checks on this first build's final database are in
+``build1/signoff.txt``, ``build1/own-checks.txt``, ``build1/clock-tree.txt`` and
+``build1/views.txt``.
+
+The derivative's clock tree (second record build)
+-------------------------------------------------
+
+The first build missed the clock insertion limit (375.9 ps at SS, limit 350 ps) and one scan
+stitch's hold at FF (-6.8 ps). The second record build (``build/compact``, rebuilt from the clock
+tree stage on 2026-12-28) has a clock-tree script of its own (``flow/compact/cts.tcl``) and a
+second post-route ECO round (``make compact_route_eco2``); placement is the first build's
+(stage inputs unchanged). The first figures of each run are ``make compact_check_clock_tree``
+at SS in functional mode on the stage's database (``CHECK_CORNER=ss CHECK_MODE=func``), with
+placement parasitics after the tree stage and the global route's estimate after global route.
+Each run but the last was stopped when its result decided it.
+
+=============================== ============================================== ==================================================
+Run (tree script)               Change against the base's ``flow/cts.tcl``      Result
+=============================== ============================================== ==================================================
+T1                              Double width and spacing on every layer for    Tree: registers mean 256.2, max 283.6 ps, skew
+                                every clock net that drives no register or     67.9 ps; ``lite_clk`` mean 291.4 ps, 35 ps after
+                                macro (set after the repairs); the single      ``clk`` (balanced before the rule); stopped in
+                                buffer behind each clock gate removed (41 of   global route, to set the rule before the
+                                157: names with escaped brackets did not       balancing
+                                match)
+T2                              As T1, the rule set before the balancing       Tree: mean 256.5, max 284.1 ps, skew 65.3 ps,
+                                                                               ``lite_clk`` mean 257.6 ps. Global route: 0
+                                                                               overflow, usage 31.75% (M3 50.06%), setup
+                                                                               -1.0 ps, TNS -1.7 ps, hold +8.7 ps at FF;
+                                                                               registers mean 265.8, max 308.1 ps, skew
+                                                                               82.7 ps. Detailed route's first pass: 34 min,
+                                                                               4 h 22 min CPU, 28 GB, 46,747 violations (the
+                                                                               base: 11 min, 15 GB, 38,925); stopped
+T3                              Rule on M4 to M7 only, otherwise T2            Tree: mean 286.6, max 318.7 ps: the placement
+                                                                               estimate reads the rule's width only when it
+                                                                               holds on every layer; stopped
+T4                              As T3, all 157 buffers behind the gates        Tree: mean 285.5, max 330.3 ps, skew 85.6 ps; hold
+                                removed                                        -3.3 ps at FF. The ICGx2 drove four buffers over
+                                                                               up to 40 um (83 ps of slew at the leaf); left out
+Record build 2                  Rule on M4 to M7 only, no buffer removed       See below
+=============================== ============================================== ==================================================
+
+The placement estimate models every clock wire on M5, so it cannot judge a rule on M4 to M7;
+the global route's estimate, which reads each net's layers and the rule's width, can.
+
+====================================== ====================================================
+Figure                                 Record build 2
+====================================== ====================================================
+Clock tree stage                       77,534 cells; 417 clock nets with the rule; setup
+                                       -8.3 ps, TNS -16.4 ps at SS; hold +19.5 ps at SS,
+                                       +2.9 ps at FF; registers mean 287.2, max 319.5 ps,
+                                       skew 74.8 ps, the first build's figures
+Global route                           0 overflow; usage 32.02% (M2 35.90%, M3 50.64%, M4
+                                       25.47%, M5 35.19%, M6 25.80%, M7 14.33%); 367 hold
+                                       buffers in its repair; setup -16.4 ps, TNS -207.0 ps
+                                       at SS (the worst endpoints: ``aes_key`` registers
+                                       and the enables of ``u_regs`` clock gates); hold
+                                       +17.3 ps at SS, +8.3 ps at FF
+Clock after global route               registers mean 262.0, max 293.7 ps, skew 76.8 ps
+                                       (first build: 305.4, 355.5, 99.8); gates mean
+                                       205.5 ps; SRAMs 32.4 ps before the register mean;
+                                       ``lite_clk`` mean 298.5 ps, 36.5 ps after ``clk``
+====================================== ====================================================
+
+``lite_clk`` was balanced on the placement estimate, which does not see the rule, so after
+global route its registers arrive 36.5 ps after those of ``clk``. Paths from the lite registers
+into the core domain (the AES key) lose that much setup; the post-route ECO and the threshold
+swaps are left to recover it.

@@ -857,18 +857,23 @@ read slower than the placement estimate, which models clock wires on M5 alone.
 The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.tcl`` (make's
 ``CTS_TCL``; the base keeps ``flow/cts.tcl``). It is the base's script with one addition: every
 clock net that drives no register or macro clock pin (the trunks, the upper levels of both trees,
-the clock gates' inputs, the SRAM taps) gets a non-default rule of double width and double
-spacing on M4 to M7, the clock layers, before the balancing and again at the end of the stage.
-Double width halves such a net's resistance, and double spacing cuts its coupling. Two other
-forms were tried and left out (``runs/compact/trials.rst``, section on the clock tree):
+the clock gates' inputs, the SRAM taps) gets a non-default rule of double spacing on M4 to M7,
+the clock layers, before the balancing and again at the end of the stage. Double spacing cuts
+the coupling of those nets. Double width, which would halve their resistance, is no legal width
+in the kit: the width tables allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and
+M7. Forms tried and left out (``runs/compact/trials.rst``, section on the clock tree):
 
 ============================================ ===============================================
 Form                                         Result
 ============================================ ===============================================
-The rule on every layer, M2 and M3 included  Detailed route's first pass took 34 minutes,
+Double width and spacing on every layer      Detailed route's first pass took 34 minutes,
                                              4 h 22 min of CPU time and 28 GB, and left
                                              46,747 violations (base: 11 minutes, 15 GB,
                                              38,925); stopped
+Double width and spacing on M4 to M7         Global route's estimate: latest register
+                                             293.7 ps (first build 355.5 ps); detailed
+                                             route kept about 400 RECTONLY markers on M4
+                                             and M5 after 16 passes; stopped
 The single tree buffer behind each clock     Latest register 330.3 ps with placement
 gate removed, so that the gate drives its    parasitics, against 319.5 ps without: the
 cluster buffers                              ICGx2 drove four buffers over up to 40 um

@@ -69,13 +69,20 @@ compact-grt         grt      78,617    -3.4       -6.7       +9.7   0        n/a
 compact-drt         drt      78,617    -113.9     -5,214     -1.1   0        0     core 41,420  `compact/trials.rst`
 compact-eco         eco      n/a       -112.7     -3,361     -6.8   0        0     core 41,420  `compact/trials.rst`
 compact-final       final    78,993    +1.5       0          -6.8   0        0     core 41,420  `compact/trials.rst`
-signoff-compact     signoff  78,993    +1.5       0          -6.8   0        0     core 41,420  `compact/signoff.txt`
+signoff-compact     signoff  78,993    +1.5       0          -6.8   0        0     core 41,420  `compact/build1/signoff.txt`
+compact-T2-grt      grt      78,120    -1.0       -1.7       +8.7   0        n/a   core 41,420  `compact/trials.rst`
+compact-T2-drt      drt      n/a       n/a        n/a        n/a    0        46747 core 41,420  `compact/trials.rst`
+compact-T5-grt      grt      78,555    -16.4      -207.0     +8.3   0        n/a   core 41,420  `compact/trials.rst`
+compact-T5-drt      drt      n/a       n/a        n/a        n/a    0        407   core 41,420  `compact/trials.rst`
+compact-sp-grt      grt      78,701    -7.0       -20.1      +9.7   0        n/a   core 41,420  `compact/trials.rst`
+compact-W-grt       grt      78,587    -5.1       -18.3      +3.0   0        n/a   core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
 each stage's own timing: placement parasitics and ideal clocks at placement, propagated clocks
 after the tree, the global route's estimate after global route. Their Hold is the worst hold at
-FF, and their area is the compact core.
+FF, and their area is the compact core. The rows T2 to W of 2026-12-28 are the clock-tree runs; a
+detailed route stopped before its end gives the violations of its last pass (T2: the first pass).
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

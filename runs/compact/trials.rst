@@ -297,17 +297,17 @@ The sign-off runs and the project's own checks on this first build's final datab
 ``build1/signoff.txt``, ``build1/own-checks.txt``, ``build1/clock-tree.txt`` and
 ``build1/views.txt``.
 
-The derivative's clock tree (second record build)
--------------------------------------------------
+The derivative's clock tree
+---------------------------
 
 The first build missed the clock insertion limit (375.9 ps at SS, limit 350 ps) and one scan
-stitch's hold at FF (-6.8 ps). The second record build (``build/compact``, rebuilt from the clock
-tree stage on 2026-12-28) has a clock-tree script of its own (``flow/compact/cts.tcl``) and a
-second post-route ECO round (``make compact_route_eco2``); placement is the first build's
-(stage inputs unchanged). The first figures of each run are ``make compact_check_clock_tree``
-at SS in functional mode on the stage's database (``CHECK_CORNER=ss CHECK_MODE=func``), with
-placement parasitics after the tree stage and the global route's estimate after global route.
-Each run but the last was stopped when its result decided it.
+stitch's hold at FF (-6.8 ps). The derivative therefore has a clock-tree script of its own
+(``flow/compact/cts.tcl``) and a second post-route ECO round (``make compact_route_eco2``). The
+runs below restart from the clock tree stage on 2026-12-28 with the first build's placement
+(stage inputs unchanged). The clock figures of each run are ``make compact_check_clock_tree`` at
+SS in functional mode on the stage's database (``CHECK_CORNER=ss CHECK_MODE=func``): with
+placement parasitics after the tree stage, with the global route's estimate after global route.
+Each of T1 to T5 was stopped once its result decided it.
 
 =============================== ============================================== ==================================================
 Run (tree script)               Change against the base's ``flow/cts.tcl``      Result
@@ -332,32 +332,60 @@ T3                              Rule on M4 to M7 only, otherwise T2            T
 T4                              As T3, all 157 buffers behind the gates        Tree: mean 285.5, max 330.3 ps, skew 85.6 ps; hold
                                 removed                                        -3.3 ps at FF. The ICGx2 drove four buffers over
                                                                                up to 40 um (83 ps of slew at the leaf); left out
-Record build 2                  Rule on M4 to M7 only, no buffer removed       See below
+T5                              Double width and spacing on M4 to M7, no       Tree: the first build's figures (mean 287.2, max
+                                buffer removed                                 319.5 ps). Global route: 0 overflow, usage
+                                                                               32.02% (M3 50.64%), 367 hold buffers, setup
+                                                                               -16.4 ps, TNS -207.0 ps, hold +8.3 ps at FF;
+                                                                               registers mean 262.0, max 293.7 ps, skew
+                                                                               76.8 ps (first build: 305.4, 355.5, 99.8);
+                                                                               ``lite_clk`` mean 298.5 ps, 36.5 ps after
+                                                                               ``clk``. Detailed route: 407 violations after
+                                                                               16 passes and 1 h 43 min; after 15, 417
+                                                                               of 426 were RECTONLY markers (174 on M4,
+                                                                               240 on M5, 3 on M6); stopped
 =============================== ============================================== ==================================================
 
-The placement estimate models every clock wire on M5, so it cannot judge a rule on M4 to M7;
-the global route's estimate, which reads each net's layers and the rule's width, can.
+T5's markers follow from the kit: the width tables allow 0.024 or 0.12 um on M4 and M5 and 0.032
+or 0.16 um on M6 and M7, so a double-width wire (0.048 or 0.064 um) is no legal width, and its
+joins with narrower shapes are not rectangles. T5's global route shows what lower resistance
+and coupling on the upper tree gain: 61.8 ps off the latest register and 43.4 ps off the mean.
+The placement estimate models every clock wire on M5, so it cannot judge a rule on M4 to M7; the
+global route's estimate, which reads each net's layers and rule, can. ``lite_clk`` was balanced
+on the placement estimate, so in T5 its registers arrived 36.5 ps after those of ``clk``, and
+the paths from the lite registers into the core domain (the AES key) lost that much setup.
 
-====================================== ====================================================
-Figure                                 Record build 2
-====================================== ====================================================
-Clock tree stage                       77,534 cells; 417 clock nets with the rule; setup
-                                       -8.3 ps, TNS -16.4 ps at SS; hold +19.5 ps at SS,
-                                       +2.9 ps at FF; registers mean 287.2, max 319.5 ps,
-                                       skew 74.8 ps, the first build's figures
-Global route                           0 overflow; usage 32.02% (M2 35.90%, M3 50.64%, M4
-                                       25.47%, M5 35.19%, M6 25.80%, M7 14.33%); 367 hold
-                                       buffers in its repair; setup -16.4 ps, TNS -207.0 ps
-                                       at SS (the worst endpoints: ``aes_key`` registers
-                                       and the enables of ``u_regs`` clock gates); hold
-                                       +17.3 ps at SS, +8.3 ps at FF
-Clock after global route               registers mean 262.0, max 293.7 ps, skew 76.8 ps
-                                       (first build: 305.4, 355.5, 99.8); gates mean
-                                       205.5 ps; SRAMs 32.4 ps before the register mean;
-                                       ``lite_clk`` mean 298.5 ps, 36.5 ps after ``clk``
-====================================== ====================================================
+The two runs that followed, side by side from the clock tree stage:
 
-``lite_clk`` was balanced on the placement estimate, which does not see the rule, so after
-global route its registers arrive 36.5 ps after those of ``clk``. Paths from the lite registers
-into the core domain (the AES key) lose that much setup; the post-route ECO and the threshold
-swaps are left to recover it.
+=============================== ==============================================================
+Run                             Tree script
+=============================== ==============================================================
+Record build                    ``flow/compact/cts.tcl``: double spacing on M4 to M7, no width
+                                change, for every clock net that drives no register or macro
+W                               ``flow/compact/trials/cts_wide_trunk.tcl``: the same, and the
+                                two nets from the clock port buffers to the roots 0.16 um wide
+                                on M6 and M7 (the tables' second width)
+=============================== ==============================================================
+
+Both trees are the first build's with placement parasitics (registers mean 287.2, max 319.5 ps,
+skew 74.8 ps; 427 clock nets with a rule). After global route:
+
+====================================== ========================== ==========================
+Figure                                 Spacing only (record)      W (wide trunk)
+====================================== ========================== ==========================
+Overflow                               0                          0
+Setup WNS, TNS at SS                   -7.0 ps, -20.1 ps          -5.1 ps, -18.3 ps
+Hold WNS at SS, FF                     +24.5 ps, +9.7 ps          +29.3 ps, +3.0 ps
+Registers' insertion at SS             mean 297.4, max 346.9 ps,  mean 293.0, max 334.7 ps,
+                                       skew 95.0 ps               skew 87.7 ps
+Clock gates, mean                      240.4 ps                   233.2 ps
+``lite_clk`` registers, mean           301.1 ps                   301.0 ps
+====================================== ========================== ==========================
+
+Against the first build's 355.5 ps at this stage, double spacing took 8.6 ps off the latest
+register and the wide trunk 12.2 ps more; T5's double width had taken 61.8 ps. On the first
+build the latest register read 20.4 ps later extracted than on the global route's estimate, so
+neither run is expected to meet 350 ps on the final database, and the resistance of the upper
+tree, not its coupling, sets the insertion. A rule that the kit allows and that lowers that
+resistance takes the tables' second width, 0.12 um on M4 and M5 or 0.16 um on M6 and M7; its
+detailed route is judged on W's two trunk nets first. Both runs went on into detailed route.
+

@@ -724,22 +724,22 @@ the buffers and inverters that repair puts on the pins' nets and the gate that a
 blockage left 40 such cells, placed at their pins, without a legal site in reach of detailed
 placement (``runs/compact/trials.rst``). M5 to M7 over the two macros carry escapes as well.
 
-=================== ======= ============= ======================== =========================
-Macro               Orient  Place (um)    Signal pins face         Address pins
-=================== ======= ============= ======================== =========================
-D0, D1 (bottom row) MY      x 15.00,      east, the pair channel   north end, the central
-                            63.56; y 64.11                         channel
-D4, D5 (bottom row) R0      x 46.84,      west, the pair channel   north end
-                            95.40; y 64.11
-D2, D3 (top row)    R180    x 15.00,      east, the pair channel   south end, the central
-                            63.56; y 173.31                        channel
-D6, D7 (top row)    MX      x 46.84,      west, the pair channel   south end
-                            95.40; y 173.31
-Tag                 MY      x 15.00,      east, the compare logic  (one group)
+=================== ======= ================ ======================== =========================
+Macro               Orient  Place (um)       Signal pins face         Address pins
+=================== ======= ================ ======================== =========================
+D0, D1 (bottom row) MY      x 15.00, 63.56;  east, the pair channel   north end, the central
+                            y 64.11                                   channel
+D4, D5 (bottom row) R0      x 46.84, 95.40;  west, the pair channel   north end
+                            y 64.11
+D2, D3 (top row)    R180    x 15.00, 63.56;  east, the pair channel   south end, the central
+                            y 173.31                                  channel
+D6, D7 (top row)    MX      x 46.84, 95.40;  west, the pair channel   south end
+                            y 173.31
+Tag                 MY      x 15.00,         east, the compare logic  (one group)
                             y 149.91
-CC0 ``u_sram_low``  MY      x 69.27, y 0  east, the shared channel
-CC1 ``u_sram_high`` R0      x 127.72, y 0 west, the shared channel
-=================== ======= ============= ======================== =========================
+CC0 ``u_sram_low``  MY      x 69.27, y 0     east, the shared channel
+CC1 ``u_sram_high`` R0      x 127.72, y 0    west, the shared channel
+=================== ======= ================ ======================== =========================
 
 Places are the lower-left corners in core coordinates before the flow snaps pins to tracks.
 
@@ -780,9 +780,9 @@ Hash                            573 um2    east strip, where node words and NoC 
 NoC master                      421 um2    east strip, beside the NoC pins
 =============================== ========== =================================================
 
-=============================== ========== ===================== ========== ========
-Region                          Free area  Planned units         Cells      Density
-=============================== ========== ===================== ========== ========
+=============================== ========== ===================== ============ ========
+Region                          Free area  Planned units         Cells        Density
+=============================== ========== ===================== ============ ========
 Data store channels and west    10,122 um2 request pipeline, tag about 3,450  34%
 strip                                      state, data store     um2
 South-west                      4,448 um2  AES engine, registers about 2,000  45%
@@ -791,8 +791,8 @@ South-west                      4,448 um2  AES engine, registers about 2,000  45
 East strip and band above the   10,908 um2 counter cache, hash,  about 4,050  37%
 counter cache                              NoC master, sequencer um2
                                            buffers
-Counter-cache channel           1,175 um2  pins' buffers only    0          0%
-=============================== ========== ===================== ========== ========
+Counter-cache channel           1,175 um2  pins' buffers only    0            0%
+=============================== ========== ===================== ============ ========
 
 The south-west cannot hold the AES engine, the hash, the sequencer and the register interface
 together: they are about 3,860 um2, 87% of its free area before the tree. The hash and the
@@ -820,8 +820,8 @@ West         packet pipeline, ``req_*`` and ``rsp_*``              1,070      qu
                                                                               top (82 um),
                                                                               control beside the
                                                                               central channel
-East         NoC master, ``m_axi_*``, above the counter cache       730        203.5 um
-South        ``s_axil_*``, ``irq``, clocks, resets and scan         128        65.3 um, west of
+East         NoC master, ``m_axi_*``, above the counter cache      730        203.5 um
+South        ``s_axil_*``, ``irq``, clocks, resets and scan        128        65.3 um, west of
                                                                               CC0
 North        none                                                  0
 ============ ===================================================== ========== ===================

@@ -106,7 +106,7 @@ Cells                                  78,464, 1,258 SLVT 78,615, 1,256 SLVT
 Overflow markers                       0                  0
 Setup WNS, TNS at SS                   -23.7 ps,          -5.3 ps, -65.5 ps
                                        -181.9 ps
-Worst setup endpoints                  ``u_pipe.s0_data``  ``u_seq.hash_word``,
+Worst setup endpoints                  ``u_pipe.s0_data`` ``u_seq.hash_word``,
                                        (request inputs)   ``aes_key``,
                                                           ``root_counters``
 Hold WNS at SS                         +25.2 ps           +30.5 ps
@@ -176,7 +176,7 @@ Two findings on trial B changed the floorplan before the build for the record
 ============================ ============================================ =================================
 Finding on trial B           Change and its run                           Outcome
 ============================ ============================================ =================================
-``make compact_check_place`` The blockage was made hard (commit          Detailed placement failed:
+``make compact_check_place`` The blockage was made hard (commit           Detailed placement failed:
 found 10 NAND2 gates in the  ``80cb7ba``), and the record build was       ``DPL-0036`` on 40 instances
 counter-cache channel, each  started with it.                             (placement and repair buffers and
 the only load of a read-data                                              read-data gates, placed at the
@@ -187,8 +187,8 @@ pin of CC1 (``rd_out``)                                                   macro 
                                                                           only the pins' own cells:
                                                                           buffers, inverters and cells on
                                                                           a macro pin's net.
-``make                       The clock pin moved from 47.2 um to the east The record build places the pin
-compact_check_clock_tree``   end of the south span (67.4 to 69.4 um from  at the east end; its clock tree
+make                         The clock pin moved from 47.2 um to the east The record build places the pin
+``compact_check_clock_tree`` end of the south span (67.4 to 69.4 um from  at the east end; its clock tree
 after global route:          the west die edge), nearest the tree roots   is judged after its own clock
 registers' insertion up to   (``clkbuf_0_clk`` at 90.3, 141.8 um). The    tree stage.
 351.7 ps at SS (limit 350),  trunk from the port buffer to the root of
@@ -244,21 +244,20 @@ Detailed route
 soft blockage, clock pin at the east end), and the endpoints that miss setup at SS by name
 (an STA session on ``7_drt.odb`` with ``7_drt.spef``):
 
-====================================== ================== ==================
-Figure                                 B                  Record build
-====================================== ================== ==================
-Router violations                      0                  0
-Setup WNS, TNS at SS                   -121.8 ps,         -113.9 ps,
-                                       -20,053.3 ps       -5,213.9 ps
-Hold WNS at SS                         +3.8 ps            +2.1 ps
-Hold WNS, TNS at FF                    -2.7 ps, -5.7 ps   -1.1 ps, -1.1 ps
-Failing endpoints by register          ``u_seq.node`` 255,  ``u_pipe.s0_data`` 86,
-(largest groups)                       ``cmd_line`` 183,   ``cmd_line`` 86,
-                                       ``u_pipe.s0_data``  ``u_pipe.g_entry`` 23,
-                                       84, ``aes_key`` 50  ``u_seq.hash_word`` 22
-Worst path                             ``u_seq.hash_count`` ``u_seq.hash_word[30]``
-                                       to ``hash_word[43]``
-====================================== ================== ==================
+====================================== ======================== ========================
+Figure                                 B                        Record build
+====================================== ======================== ========================
+Router violations                      0                        0
+Setup WNS, TNS at SS                   -121.8 ps, -20,053.3 ps  -113.9 ps, -5,213.9 ps
+Hold WNS at SS                         +3.8 ps                  +2.1 ps
+Hold WNS, TNS at FF                    -2.7 ps, -5.7 ps         -1.1 ps, -1.1 ps
+Failing endpoints by register          ``u_seq.node`` 255,      ``u_pipe.s0_data`` 86,
+(largest groups)                       ``cmd_line`` 183,        ``cmd_line`` 86,
+                                       ``u_pipe.s0_data`` 84,   ``u_pipe.g_entry`` 23,
+                                       ``aes_key`` 50           ``u_seq.hash_word`` 22
+Worst path                             ``u_seq.hash_count`` to  ``u_seq.hash_word[30]``
+                                       ``hash_word[43]``
+====================================== ======================== ========================
 
 The released base read -74.8 ps and -2,297 ps at the same stage (``runs/freeze-pass.rst``); its
 post-route ECO and threshold swaps took it to +2.1 ps. Trial B's worst path ran from

@@ -388,3 +388,11 @@ tree, not its coupling, sets the insertion. A rule that the kit allows and that 
 resistance takes the tables' second width, 0.12 um on M4 and M5 or 0.16 um on M6 and M7; its
 detailed route is judged on W's two trunk nets first. Both runs went on into detailed route.
 
+W's detailed route: the first pass took 16 min and left 38,061 violations, none of them a
+RECTONLY marker (T5's first pass: 417 of its later markers were), so wires at the tables' second
+width join cleanly. A third trial, ``flow/compact/trials/cts_wide_upper.tcl`` in
+``build/compact_wu``, gives that width to every upper-tree net whose pins span 15 um or more
+(half perimeter): with 0.12 um on M4 and M5 and 0.16 um on M6 and M7, global route stopped on
+``GRT-0228`` (an edge usage of 65,458 against a limit of 3,300 at gcell 124, 87); with 0.16 um on
+M6 and M7 only it was rerun at the end of the session.
+

@@ -394,5 +394,8 @@ width join cleanly. A third trial, ``flow/compact/trials/cts_wide_upper.tcl`` in
 ``build/compact_wu``, gives that width to every upper-tree net whose pins span 15 um or more
 (half perimeter): with 0.12 um on M4 and M5 and 0.16 um on M6 and M7, global route stopped on
 ``GRT-0228`` (an edge usage of 65,458 against a limit of 3,300 at gcell 124, 87); with 0.16 um on
-M6 and M7 only it was rerun at the end of the session.
+M6 and M7 only it stopped the same way (65,442 against 3,300 at gcell 125, 71). FastRoute takes
+the two trunk nets at that width (run W) but not the 171 nets of this trial (256 more take double spacing only); the count that it
+takes, or a rule of the second width on the trunk and the first tree levels only, is the next
+run. W's detailed route was stopped in its second pass at the end of the session.
 

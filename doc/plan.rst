@@ -855,13 +855,25 @@ trunk from the clock port buffer ran about 160 um to the two roots, 32 um of it 
 read slower than the placement estimate, which models clock wires on M5 alone.
 
 The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.tcl`` (make's
-``CTS_TCL``; the base keeps ``flow/cts.tcl``). It is the base's script with one addition: every
-clock net that drives no register or macro clock pin (the trunks, the upper levels of both trees,
-the clock gates' inputs, the SRAM taps) gets a non-default rule of double spacing on M4 to M7,
-the clock layers, before the balancing and again at the end of the stage. Double spacing cuts
-the coupling of those nets. Double width, which would halve their resistance, is no legal width
-in the kit: the width tables allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and
-M7. Forms tried and left out (``runs/compact/trials.rst``, section on the clock tree):
+``CTS_TCL``; the base keeps ``flow/cts.tcl``). It is the base's script with two additions:
+
+- The two trunks, the nets from the clock port buffers to the tree roots, take the kit's second
+  legal width with double spacing: 0.12 um on M4 and M5, 0.16 um on M6 and M7 (the width tables
+  allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and M7, so double width is no
+  legal width). Global route takes M5 for about 139 of the ``clk`` trunk's 173 um. In run s7 the
+  latest register came 41.8 ps earlier after global route than with double spacing alone
+  (305.1 against 346.9 ps) and the mean 34.3 ps earlier.
+- Every other clock net that drives no register or macro clock pin (the upper levels of both
+  trees, the clock gates' inputs, the SRAM taps) gets double spacing on M4 to M7, the clock
+  layers, before the balancing and again at the end of the stage.
+
+The placement estimate models every clock wire on M5 and reads a rule's width only when the rule
+sets every layer. Until the end of the stage the trunks therefore carry a model rule with the same
+widths on every layer, so that ``lite_clk`` and the SRAM branches are balanced against the
+registers' arrival with the wide trunk; the routing rule, on M4 to M7 only, replaces it before the
+database is written. Balanced without it, the ``lite_clk`` registers arrived 35.7 ps after those
+of ``clk`` in run s7. Forms tried and left out (``runs/compact/trials.rst``, section on the clock
+tree):
 
 ============================================ ===============================================
 Form                                         Result
@@ -874,6 +886,15 @@ Double width and spacing on M4 to M7         Global route's estimate: latest reg
                                              293.7 ps (first build 355.5 ps); detailed
                                              route kept about 400 RECTONLY markers on M4
                                              and M5 after 16 passes; stopped
+The second width on the 171 upper nets       Global route stopped on GRT-0228 (an edge
+whose pins span 15 um or more                usage of 65,458 against 3,300)
+The trunk wide on M6 and M7 only             Global route took M5 for 141 of its 194 um;
+                                             latest register 334.7 ps
+Clock-gate groups bounded to 30 or 20 um     341 or 493 gates; the registers' mean 9 to
+as well as to 32 registers                   12 ps later with placement parasitics
+The widest upper nets split between their    Latest register not earlier with placement
+driver and a clone of it                     parasitics (325.5 against 319.5 ps); one
+                                             gcell overflowed in each of three global routes
 The single tree buffer behind each clock     Latest register 330.3 ps with placement
 gate removed, so that the gate drives its    parasitics, against 319.5 ps without: the
 cluster buffers                              ICGx2 drove four buffers over up to 40 um

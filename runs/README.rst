@@ -76,13 +76,21 @@ compact-T5-grt      grt      78,555    -16.4      -207.0     +8.3   0        n/a
 compact-T5-drt      drt      n/a       n/a        n/a        n/a    0        407   core 41,420  `compact/trials.rst`
 compact-sp-grt      grt      78,701    -7.0       -20.1      +9.7   0        n/a   core 41,420  `compact/trials.rst`
 compact-W-grt       grt      78,587    -5.1       -18.3      +3.0   0        n/a   core 41,420  `compact/trials.rst`
+compact-s1-grt      grt      78,568    -6.4       -14.9      +8.4   0        n/a   core 41,420  `compact/trials.rst`
+compact-s4-grt      grt      n/a       n/a        n/a        n/a    1        n/a   core 41,420  `compact/trials.rst`
+compact-s5-grt      grt      n/a       n/a        n/a        n/a    1        n/a   core 41,420  `compact/trials.rst`
+compact-s6-grt      grt      78,497    -3.9       -21.4      +9.1   1        n/a   core 41,420  `compact/trials.rst`
+compact-s7-grt      grt      78,516    -6.4       -16.7      +4.9   0        n/a   core 41,420  `compact/trials.rst`
+compact-r2-grt      grt      78,346    -22.6      -121.8     +0.7   0        n/a   core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
 each stage's own timing: placement parasitics and ideal clocks at placement, propagated clocks
 after the tree, the global route's estimate after global route. Their Hold is the worst hold at
-FF, and their area is the compact core. The rows T2 to W of 2026-12-28 are the clock-tree runs; a
-detailed route stopped before its end gives the violations of its last pass (T2: the first pass).
+FF, and their area is the compact core. The rows T2 to W and s1 to s7 of 2026-12-28 are the
+clock-tree runs; a detailed route stopped before its end gives the violations of its last pass
+(T2: the first pass). A global route stopped on an overflow marker gives its marker count (s4 and
+s5 after the first pass, s6 after the repairs).
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

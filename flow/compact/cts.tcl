@@ -1,13 +1,19 @@
-# Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with one change, marked "Compact:".
-# Clock nets that feed only tree cells (trunks, upper levels, gate inputs) get double spacing on M4 to M7.
-# On the first compact build the trunk from the clock port buffer ran about 160 um to the two roots, partly
-# on M3, and the root read 171.9 ps of slew and 57 ps of wire delay; the registers' insertion at SS grew from
-# 319.5 ps with placement parasitics to 375.9 ps extracted (limit 350 ps).
+# Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with two changes, marked "Compact:".
+# 1. The two trunks, the nets from the clock port buffers to the tree roots, take the kit's second legal
+#    width with double spacing: 0.12 um on M4 and M5, 0.16 um on M6 and M7. The trunk of clk runs about
+#    140 um north from the clock pin to the roots, mostly on M5; at the default width it read about 40 ps of
+#    wire delay and 120 to 170 ps of slew at the roots. With the wide trunk (run s7) the registers' insertion
+#    at SS after global route fell from 346.9 to 305.1 ps (mean 297.4 to 263.1 ps).
+# 2. Clock nets that feed only tree cells (upper levels, gate inputs) get double spacing on M4 to M7.
 # Tried and left out (runs/compact/trials.rst): double width, which the kit's width tables do not allow
 # (M4 and M5 take 0.024 or 0.12 um, M6 and M7 0.032 or 0.16 um): on M4 to M7 the router kept about 400
-# RECTONLY markers on M4 and M5 after 16 passes; and removing the single buffer behind each clock gate,
-# so that the gate drove its cluster buffers: with placement parasitics the latest register came 10.8 ps
-# later (330.3 against 319.5 ps), since the ICGx2 then drove four buffers over up to 40 um.
+# RECTONLY markers on M4 and M5 after 16 passes; the second width on the 171 longest upper nets, which
+# stopped global route (GRT-0228); the trunk wide on M6 and M7 only, where global route took M5 for 141 of
+# its 194 um; clock-gate groups bounded to 30 or 20 um as well as to 32 registers, and the widest upper
+# nets split between their driver and a clone (both later registers, and the split left a global-route
+# overflow); and removing the single buffer behind each clock gate, so that the gate drove its cluster
+# buffers: with placement parasitics the latest register came 10.8 ps later (330.3 against 319.5 ps), since
+# the ICGx2 then drove four buffers over up to 40 um.
 # The base's script stays as released, so that its revisions rebuild unchanged.
 
 source flow/config.tcl
@@ -127,6 +133,23 @@ foreach net [list $clock_net $lite_net] {
   set box [[lindex [$net getBTerms] 0] getBBox]
   set location [list [um [$box xMin]] [expr {[um [$box yMax]] + 1}]]
   insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location -buffer_name clock_port_buffer
+}
+
+# Compact: the trunks at the width tables' second width with double spacing. The placement estimate reads a
+# rule's width only when the rule sets every layer, so until the end of the stage the trunks carry a model
+# rule with the same widths on every layer, and the balancing of lite_clk and of the SRAM branches sees the
+# wide trunk (the mean register arrival of clk at SS fell from 307.5 to 268.2 ps with it on run s7's tree;
+# balanced without it, the lite_clk registers arrived 35.7 ps after those of clk after global route).
+# The routing rule, on M4 to M7 only, replaces the model rule before the database is written.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk_model -width {M1:M5 0.12 M6:M9 0.16} -spacing {M1:M9 *2}
+set trunk_nets [lmap inst [$block getInsts] {
+  if {![string match clock_port_buffer* [$inst getName]]} continue
+  [$inst findITerm Y] getNet
+}]
+foreach net $trunk_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk_model]
+  puts "Trunk: [$net getName]"
 }
 
 # Compact: double spacing on M4 to M7, the clock layers, for every clock net that drives no register or macro
@@ -314,7 +337,8 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/5_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/5_cts_paths.txt
 report_design_area
 
-# Compact: clock nets with a rule, for the summary
+# Compact: the trunks' routing rule, and clock nets with a rule, for the summary
+foreach net $trunk_nets { $net setNonDefaultRule [$block findNonDefaultRule clock_trunk] }
 upper_nets_ndr
 set ruled 0
 foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { incr ruled } }

@@ -399,3 +399,92 @@ the two trunk nets at that width (run W) but not the 171 nets of this trial (256
 takes, or a rule of the second width on the trunk and the first tree levels only, is the next
 run. W's detailed route was stopped in its second pass at the end of the session.
 
+
+Clock-tree runs s1 to s7
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+W's trunk did not take the wide width where it mattered: its global-route guides put 140.8 of
+the trunk's 194 um on M5 (default width) and 14.3 um on M6. The tree probe on the global route's
+estimate (late arrival at SS, func) of the double-spacing run showed where the remaining tail
+came from:
+
+============================================ ==============================================
+Net or part                                  Global route's estimate
+============================================ ==============================================
+Trunk of ``clk`` (port buffer to the roots)  40.4 ps of wire delay, 122.9 ps of slew at the
+                                             root's input; the root buffer then took 42 ps
+                                             (a buffer with a sharp input edge: about 29 ps)
+Upper-tree nets with over 30 ps of wire      5 of 433; 11 to 13 buffer loads over 70 to
+delay                                        130 um, 110 to 131 ps of slew at their loads
+Clock-gate groups                            Of 157 groups of at most 32 registers, 56 span
+                                             over 40 um (half perimeter), the widest 45 x
+                                             48 um; a gated register sits behind a leaf
+                                             buffer, the gate and two buffers
+============================================ ==============================================
+
+Seven runs from the tree stage on the first build's placement, with the trial script
+``flow/compact/trials/cts_split.tcl`` (the committed script of the time with W's trunk, and three
+knobs: a span bound on the clock-gate groups, a split of the widest upper nets between their
+driver and a clone of it, and the trunk rule's widths). Figures are ``make
+compact_check_clock_tree`` at SS in functional mode (registers of ``clk``, mean and max of the
+midpoint of early and late arrival): on the tree stage's database with placement parasitics, and
+on the global route's database with its estimate. First build's tree: mean 287.2, max 319.5 ps.
+
+===== ============================================ ========================================================
+Run   Change                                       Result
+===== ============================================ ========================================================
+s1    Gate groups at most 30 um (half perimeter),  341 gates, 10 nets split. Tree: mean 296.5, max 333.4 ps.
+      upper nets over 60 um with 4 or more tree    Global route: 0 overflow, setup -6.4 ps, TNS -14.9 ps,
+      loads split, W's trunk                       hold +8.4 ps at FF; mean 301.7, max 332.6 ps;
+                                                   ``lite_clk`` mean 318.3 ps
+s2    Gate groups at most 30 um, no split          341 gates. Tree: mean 297.0, max 356.8 ps; stopped
+s3    Gate groups at most 20 um, split at 60 um    493 gates, 8 nets split. Tree: mean 299.4, max 343.0 ps;
+                                                   stopped
+s4    Split at 60 um, gate groups as released      8 nets split. Tree: mean 288.1, max 325.5 ps. Global
+                                                   route stopped after its first pass on one overflow
+                                                   marker (usage 26 of 25 at 81.5, 65.6 um; the trunk among
+                                                   its nets)
+s5    Split at 40 um, gate groups as released      36 nets split. Tree: mean 290.7, max 331.6 ps. Global
+                                                   route stopped the same way (usage 28 of 27 at 82.7,
+                                                   138.5 um)
+s6    s4 with the trunk 0.12 um wide on M4 and M5  First pass 0 markers; after the repairs 1 marker, so the
+      and 0.16 um on M6 and M7                     stage failed (setup -3.9 ps, hold +9.1 ps at FF)
+s7    Trunk 0.12 um on M4 and M5, 0.16 um on M6    Global route: 0 overflow, usage 31.74% (M3 50.09%),
+      and M7; no split; gate groups as released    setup -6.4 ps, TNS -16.7 ps, hold +4.9 ps at FF;
+                                                   registers mean 263.1, max 305.1 ps, skew 88.6 ps; gates
+                                                   mean 203.7 ps; ``lite_clk`` mean 298.8 ps
+===== ============================================ ========================================================
+
+Findings:
+
+- Bounding the gate groups in span made the tree later: more gates (341 or 493 against 157) make
+  the gate tree deeper, and the registers' mean rose by 9 to 12 ps. Left out.
+- Splitting the widest upper nets did not lower the latest register with placement parasitics
+  (325.5 against 319.5 ps), and in three of three global routes with it one gcell overflowed by
+  one track. Left out.
+- The trunk at the second width on M5 is what lowers the insertion: s7's guides put 139.1 of its
+  trunk's 173.4 um on M5 and 27.4 um on M4, at 0.12 um. Against the double-spacing run, the
+  latest register came 41.8 ps earlier and the mean 34.3 ps earlier after global route.
+- ``lite_clk`` was balanced on the placement estimate, which models the trunk at the default
+  width, so in s7 its registers arrived 35.7 ps after those of ``clk``. The worst setup path ran
+  from a lite register (``laddr[8]``, clock at 321.9 ps) to a core register (``lrdata[28]``,
+  clock at 229.8 ps) and failed by 6.4 ps. In a session on s7's tree database, a rule with the
+  same widths on every layer made the placement estimate see the wide trunk: the mean late
+  arrival of the ``clk`` registers fell from 307.5 to 268.2 ps, while that of ``lite_clk`` stayed
+  at 312.6 to 314.6 ps.
+
+The committed script (``flow/compact/cts.tcl``) takes s7's trunk rule, and gives the trunks a
+model rule with those widths on every layer until the end of the stage, so that the balancing of
+``lite_clk`` and of the SRAM branches sees the wide trunk; the routing rule, on M4 to M7 only,
+replaces it before the database is written.
+
+The committed script's run (second record build, from the tree stage on 2026-12-28 at 07:41 UTC):
+``lite_clk`` was balanced to 267.9 ps (late arrival, placement estimate with the model rule); the
+SRAM branches came 6.4 to 18.3 ps after their target of 217.9 ps. After global route: 0 overflow,
+78,346 cells, setup -22.6 ps and TNS -121.8 ps at SS, hold +0.7 ps at FF; registers mean 260.1,
+max 312.2 ps, skew 97.0 ps; clock gates mean 202.7 ps; SRAM clock pins mean 222.1 ps (37.9 ps
+before the register mean); ``lite_clk`` registers mean 264.2 ps, 4.1 ps after those of ``clk``.
+The worst setup paths are from ``u_seq.state`` to ``u_pipe.s0_data`` (launch clock 270.4 ps,
+capture 215.2 ps) and from the lite registers to ``lrdata`` (launch 283.4 ps, capture 222.3 ps):
+the earliest registers of ``clk`` capture them. The worst slew in the tree is 140.5 ps at SS, at a
+register clock pin (``cmd_line[82]``). It went on into detailed route.

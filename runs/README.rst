@@ -82,6 +82,7 @@ compact-s5-grt      grt      n/a       n/a        n/a        n/a    1        n/a
 compact-s6-grt      grt      78,497    -3.9       -21.4      +9.1   1        n/a   core 41,420  `compact/trials.rst`
 compact-s7-grt      grt      78,516    -6.4       -16.7      +4.9   0        n/a   core 41,420  `compact/trials.rst`
 compact-r2-grt      grt      78,346    -22.6      -121.8     +0.7   0        n/a   core 41,420  `compact/trials.rst`
+compact-r2-drt      drt      78,346    -132.1     -6,386     -13.7  0        0     core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give

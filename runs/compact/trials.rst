@@ -488,3 +488,12 @@ The worst setup paths are from ``u_seq.state`` to ``u_pipe.s0_data`` (launch clo
 capture 215.2 ps) and from the lite registers to ``lrdata`` (launch 283.4 ps, capture 222.3 ps):
 the earliest registers of ``clk`` capture them. The worst slew in the tree is 140.5 ps at SS, at a
 register clock pin (``cmd_line[82]``). It went on into detailed route.
+
+Its detailed route (``flow/drt.tcl``, 8 threads, 08:30 to 09:50 UTC, 80 min) ended with 0
+violations after eight passes (37,941, 7,208, 5,683, 202, 9, 8, 8, 0). The first pass left 37
+RECTONLY markers (M2 6, M4 3, M5 4, M7 24) and the second and third 21 to 27; none was left after
+the fourth. The stage's summary with the routed parasitics: 78,346 cells, setup -132.1 ps and
+TNS -6,386.5 ps at SS, hold -7.9 ps at SS and -13.7 ps at FF (the first build: -113.9 ps and
+-1.1 ps), which the post-route ECO and the fill stage's threshold swaps work on. The post-route
+ECO's first attempt stopped on ``DRT-1231`` at ``u_seq.mac_calc[10]/SE`` and the make rule ran it
+again with that pin's net routed anew.

@@ -6,9 +6,13 @@
 
 COMPACT_DIR ?= build/compact
 COMPACT_SETTINGS ?= flow/compact/settings.tcl
+# ECO_FREE_PINS names the pin on which the first post-route ECO round's router stopped without an access point
+# (DRT-1231) on the record build; the round routes its net anew from the first attempt, as the base's stage did
+# on its second attempt there, and so saves that attempt's 25 min. The second round is given none.
+COMPACT_FREE_PINS := u_seq.mac_calc\[10\]$$$$_SDFFE_PP0P_/SE
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) FLOORPLAN_TCL=flow/compact/floorplan.tcl \
   PDN_TCL=flow/compact/pdn.tcl CTS_TCL=flow/compact/cts.tcl FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-  ECO_DB=$(COMPACT_DIR)/eco2/8_eco
+  ECO_DB=$(COMPACT_DIR)/eco2/8_eco ECO_FREE_PINS='$(COMPACT_FREE_PINS)'
 COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco route_eco2 fill final check_floorplan \
   check_place check_final check_clock_tree scan_flush_final pictures
 .PHONY: $(addprefix compact_,$(COMPACT_TARGETS)) compact_early compact_synth_equal
@@ -29,7 +33,7 @@ $(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
 	ln -sfn ../lib $(@D)/lib
 	cmp -s $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb
 	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
-	$(MAKE) --no-print-directory FLOW_DIR=$(@D) -o $(@D)/7_drt.odb route_eco
+	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= -o $(@D)/7_drt.odb route_eco
 
 # The derivative synthesizes into its own folder; the same RTL and settings give the base's netlist
 compact_synth_equal: compact_synth synth

@@ -60,15 +60,26 @@ compact_signoff_run: compact_final
 	$(SIGNOFF_SLOT) signoff run signoff/visalia_icc_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) | tee $(COMPACT_DIR)/signoff.txt
 	tail -1 $(COMPACT_DIR)/signoff.txt | grep -q '^SIGNOFF PASS'
 
-# The derivative's sign-off steps: the sign-off run first, then its own checks; each prints its result, the
-# last line counts them
-COMPACT_SIGNOFF_STEPS := compact_signoff_run compact_check_final compact_check_clock_tree compact_scan_flush compact_xprop
-signoff_compact: compact_final
-	@passed=0; failed=0; for step in $(COMPACT_SIGNOFF_STEPS); do \
+# The derivative's sign-off steps. Its detailed route and both post-route ECO rounds hold 15 to 19 GB, as a
+# sign-off run does, so they hold one of the sign-off slots: beside the base's levels, at most two such jobs run
+# at once (flow/back.mk). The sign-off run then starts in a slot, and the own checks (about 1 to 3 GB) run beside
+# it, so that the level's last steps add the run's time only; the run's lines follow the checks'. Each step
+# prints its result; the last line counts them.
+COMPACT_OWN_STEPS := compact_check_final compact_check_clock_tree compact_scan_flush compact_xprop
+signoff_compact:
+	$(MAKE) --no-print-directory compact_grt
+	$(SIGNOFF_SLOT) $(MAKE) --no-print-directory compact_route_eco2
+	$(MAKE) --no-print-directory compact_final
+	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory compact_signoff_run > $(COMPACT_DIR)/signoff_step.log 2>&1 & run=$$!; \
+	for step in $(COMPACT_OWN_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
+	echo "== compact_signoff_run"; \
+	if wait $$run; then passed=$$((passed + 1)); cat $(COMPACT_DIR)/signoff_step.log; echo "step compact_signoff_run: PASS"; \
+	else failed=$$((failed + 1)); cat $(COMPACT_DIR)/signoff_step.log; echo "step compact_signoff_run: FAIL"; fi; \
 	echo "signoff_compact: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Hand-off views of the derivative in a folder of its own, from its final database with the base's

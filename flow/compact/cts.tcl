@@ -1,6 +1,7 @@
 # Clock tree of the compact derivative: the base's stage (flow/cts.tcl) with two changes, marked "Compact:".
 # 1. The two trunks, the nets from the clock port buffers to the tree roots, take the kit's second legal
-#    width with double spacing: 0.12 um on M4 and M5, 0.16 um on M6 and M7. The trunk of clk runs about
+#    width, 0.12 um on M4 and M5 and 0.16 um on M6 and M7, with the LEF's wide-metal spacing of 0.072 um
+#    (double spacing fell short of it: see the rule below). The trunk of clk runs about
 #    140 um north from the clock pin to the roots, mostly on M5; at the default width it read about 40 ps of
 #    wire delay and 120 to 170 ps of slew at the roots. With the wide trunk (run s7) the registers' insertion
 #    at SS after global route fell from 346.9 to 305.1 ps (mean 297.4 to 263.1 ps).
@@ -141,8 +142,12 @@ foreach net [list $clock_net $lite_net] {
 # wide trunk (the mean register arrival of clk at SS fell from 307.5 to 268.2 ps with it on run s7's tree;
 # balanced without it, the lite_clk registers arrived 35.7 ps after those of clk after global route).
 # The routing rule, on M4 to M7 only, replaces the model rule before the database is written.
-create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 *2}
-create_ndr -name clock_trunk_model -width {M1:M5 0.12 M6:M9 0.16} -spacing {M1:M9 *2}
+# Spacing: the LEF's spacing tables ask 0.072 um from any wire wider than 0.025 um on M4 and M5 and than
+# 0.033 um on M6 and M7. The router spaces a net with a rule by the rule's spacing alone, so double spacing
+# (0.048 and 0.064 um) left 33 wide-metal spacing errors beside the trunks that the router did not report
+# and the sign-off's routing check did (second record build); the rule asks 0.072 um on every layer.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+create_ndr -name clock_trunk_model -width {M1:M5 0.12 M6:M9 0.16} -spacing {M1:M9 0.072}
 set trunk_nets [lmap inst [$block getInsts] {
   if {![string match clock_port_buffer* [$inst getName]]} continue
   [$inst findITerm Y] getNet
@@ -337,8 +342,17 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/5_
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/5_cts_paths.txt
 report_design_area
 
-# Compact: the trunks' routing rule, and clock nets with a rule, for the summary
-foreach net $trunk_nets { $net setNonDefaultRule [$block findNonDefaultRule clock_trunk] }
+# Compact: the trunks' routing rule on every net that carries the model rule, found by query: the balancing's
+# delay buffers on lite_clk split a trunk, and their nets take its rule (on the second record build one such
+# net kept the model rule, was routed 0.12 um wide on M2 and M3, and broke the LEF's spacing to a rail)
+set model [$block findNonDefaultRule clock_trunk_model]
+set trunk [$block findNonDefaultRule clock_trunk]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $model} {
+    $net setNonDefaultRule $trunk
+    puts "Trunk rule: [$net getName]"
+  }
+}
 upper_nets_ndr
 set ruled 0
 foreach net [$block getNets] { if {[$net getNonDefaultRule] ne "NULL"} { incr ruled } }

@@ -197,7 +197,7 @@ Compact derivative
 The findings below concern the first arrangement of the compact derivative (*Visalia-ICC
 specification*, section "Compact floorplan"), before it was placed. Each is answered by a run,
 recorded under ``runs/compact/``. CR-5 lists what was left to the runs rather than judged by
-reading.
+reading; CR-6 and CR-7 are findings of the runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -267,4 +267,31 @@ reading.
      - Left to the runs.
      - Static drop: the sign-off run's ``ir`` check on the derivative. Paths:
        ``scripts/report_key_paths.tcl`` at placement and global route (into and out of the
-       counter-cache macros, from and to the NoC pins), and the sign-off run's timing.
+       counter-cache macros, from and to the NoC pins), and the sign-off run's timing. On the
+       second record build (``runs/compact/build2/``): static drop 1.81% on each rail (limit
+       3%), at the tag macro; after global route the tag-to-bank path +90.6 ps, into the
+       counter-cache macros +274.1 ps, out of them +420.5 ps, NoC inputs +24.6 ps, NoC outputs
+       +133.1 ps, the hash loop -2.5 ps before the post-route repairs; on the final database
+       setup +0.4 ps at SS (``rst_active`` to a clock-gate enable of the AES engine).
+   * - CR-6
+     - Found by a run: the first record build's clock insertion reached 375.9 ps at SS (limit
+       350 ps). The trunk from the clock port buffer ran about 160 um to the roots at the
+       default width and read 171.9 ps of slew at the root's input.
+     - The derivative has a clock-tree script of its own (``flow/compact/cts.tcl``): the
+       trunks at the kit's second legal width, a model rule during the stage so that the
+       balancing sees them, double spacing on the upper tree. The base keeps ``flow/cts.tcl``.
+     - Seven runs from the tree stage (``runs/compact/trials.rst``, section on the clock
+       tree). Second record build, extracted: registers at most 335.5 ps at SS, skew
+       92.0 ps; clock-pin slew 39.9 ps at TT (``runs/compact/build2/clock-tree.txt``,
+       ``signoff-items.txt``).
+   * - CR-7
+     - Found by a run: a non-default rule's spacing must meet the LEF's spacing tables. The
+       trunk rule asked double spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7); the
+       LEF asks 0.072 um from any wire wider than 0.025 or 0.033 um. The router spaced the
+       trunks by the rule and reported no violation.
+     - Both trunk rules ask 0.072 um on every layer, and every net that carries the model rule
+       at the end of the tree stage takes the routing rule (a ``lite_clk`` delay net had kept
+       the model rule, 0.12 um wide on M2 and M3).
+     - The second record build's ``signoff run --record`` failed its routing check on 35
+       errors, 33 beside the trunks and 2 on that delay net (``runs/compact/build2/signoff.txt``).
+       The build with the fix has not yet reached its sign-off run.

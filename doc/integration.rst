@@ -2,7 +2,8 @@ Visalia-ICC integration notes
 =============================
 
 Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.572 x
-292.95 um in ASAP7, in three revisions with the same pins. You get, for each revision, its layout,
+292.95 um in ASAP7, in three revisions with the same pins, and as a compact derivative with the
+same ports in 165.294 x 261.63 um (section "Compact derivative"). You get, for each, its layout,
 an abstract, a timing model for each corner, two netlists, its parasitics, its constraints for
 each mode and the order of its pins. Every view is written by ``make`` from the routed database
 of its revision, so the views always describe the same layout.
@@ -362,3 +363,64 @@ Netlists
 the filler and tap cells. Use it with the timing models and the SPEF. ``visalia_icc_pg.v``
 adds the ``VDD`` and ``VSS`` ports and connections and keeps every cell of the layout, so
 that you can compare it with the GDS.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``visalia_icc_compact``, release 1.2) is the same block for a
+smaller slot: the same RTL, synthesis netlist, constraints, clocks, modes, ports and pin sides,
+in 80% of the die. It is a fourth set of views, built by ``make views_compact`` from
+the derivative's final database (``build/compact/6_final.*``) with the base's
+``constraints/func.sdc`` and ``constraints/shift.sdc``, into ``build/views/compact``. Its files,
+formats and the ways to read them are those of the sections above; the module is still
+``visalia_icc``, so a top instantiates it the same way and picks the set by its folder. What
+differs:
+
+============================ =================================== ===================================
+Item                         1.06 GHz base                       Compact derivative
+============================ =================================== ===================================
+Outline (LEF ``SIZE``)       184.572 x 292.95 um, 54,070 um2     165.294 x 261.63 um, 43,246 um2
+Core                         180.252 x 288.630 um                160.974 x 257.310 um
+Clock period                 943.4 ps                            943.4 ps (the same SDC)
+M9 supply pins               nine straps of each net, 1.6 um     eight straps of each net, 1.6 um
+                             wide, y = 2.151 to 290.799 um       wide, y = 2.151 to 259.479 um
+                             ``VSS`` from x = 3.36 um, ``VDD``   ``VSS`` from x = 3.36 um, ``VDD``
+                             from x = 6.56 um, pitch 21.6 um     from x = 6.56 um, pitch 21.6 um
+Clock tree                   ``flow/cts.tcl``                    ``flow/compact/cts.tcl``: the trunks
+                                                                 0.12 um on M4/M5 and 0.16 um on
+                                                                 M6/M7, spaced 0.072 um
+============================ =================================== ===================================
+
+Pins. The 1,928 signal ports keep their edges; their positions follow the smaller outline and
+the new arrangement, and only 2 keep their place. On the west edge every port keeps its layer
+and its order. On the east edge 400 ports are on the other of M4 and M6 and 477 changed their
+order; on the south edge 44 changed layer and 126 their order. The count on each layer is nearly
+the base's:
+
+======== ====== =================== =================== =====================================
+Edge     Pins   Base: layers        Compact: layers     Compact: span along the edge
+======== ====== =================== =================== =====================================
+West     1,070  M4 1,070            M4 1,070            y = 67.356 to 257.388 um (base 4.332
+                                                        to 288.732 um)
+East     730    M4 451, M6 279      M4 451, M6 279      y = 53.964 to 143.504 um (base 105.084
+                                                        to 156.24 um)
+South    128    M5 86, M7 42        M5 76, M7 52        x = 4.188 to 67.452 um (base 4.188 to
+                                                        136.272 um)
+North    0
+======== ====== =================== =================== =====================================
+
+Place the block from the derivative's pin order (``pins/visalia_icc_pins.csv``), not from the
+base's. On the east edge the NoC pins sit above the counter-cache macros, which fill the
+south-east corner; on the west edge the packet pins sit above the south-west logic. The pin
+figures compare the pin order of the derivative's first record build (``make views_compact``,
+2026-12-27) with that of release 1.1's base; the floorplan script that places the pins has not
+changed since, and the outline and straps are read from the same LEF.
+
+Clock latency, port timing and power. The derivative's tree is its own, so its insertion and the
+mean clock arrivals from which its written SDC counts the port budgets differ from the base's; the
+budgets themselves are the base's, since the SDC is the same. Balance your tree against the
+derivative's figures, not the base's. Those figures, the timing models' area and the power come
+from the views and the sign-off run of the derivative's signed-off build, which are not yet
+written: its last complete build failed the sign-off's routing check (README, status). The views
+of the first record build (``runs/compact/build1/views.txt``) show their form; that build's tree
+was replaced, so its figures do not apply.

@@ -858,9 +858,12 @@ The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.
 ``CTS_TCL``; the base keeps ``flow/cts.tcl``). It is the base's script with two additions:
 
 - The two trunks, the nets from the clock port buffers to the tree roots, take the kit's second
-  legal width with double spacing: 0.12 um on M4 and M5, 0.16 um on M6 and M7 (the width tables
-  allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and M7, so double width is no
-  legal width). Global route takes M5 for about 139 of the ``clk`` trunk's 173 um. In run s7 the
+  legal width, 0.12 um on M4 and M5 and 0.16 um on M6 and M7 (the width tables allow 0.024 or
+  0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and M7, so double width is no legal width),
+  with 0.072 um spacing. That is the LEF's spacing from any wire wider than 0.025 um on M4 and M5
+  or 0.033 um on M6 and M7. The router spaces a net with a rule by the rule's spacing alone: on
+  the second record build, whose rule asked double spacing (0.048 and 0.064 um), the sign-off's
+  routing check found 33 spacing errors beside the trunks that the router had not reported. Global route takes M5 for about 139 of the ``clk`` trunk's 173 um. In run s7 the
   latest register came 41.8 ps earlier after global route than with double spacing alone
   (305.1 against 346.9 ps) and the mean 34.3 ps earlier.
 - Every other clock net that drives no register or macro clock pin (the upper levels of both
@@ -870,8 +873,9 @@ The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.
 The placement estimate models every clock wire on M5 and reads a rule's width only when the rule
 sets every layer. Until the end of the stage the trunks therefore carry a model rule with the same
 widths on every layer, so that ``lite_clk`` and the SRAM branches are balanced against the
-registers' arrival with the wide trunk; the routing rule, on M4 to M7 only, replaces it before the
-database is written. Balanced without it, the ``lite_clk`` registers arrived 35.7 ps after those
+registers' arrival with the wide trunk; the routing rule, on M4 to M7 only, replaces it on every
+net that carries it before the database is written (the balancing's delay buffers on ``lite_clk``
+split a trunk, and their nets take its rule). Balanced without it, the ``lite_clk`` registers arrived 35.7 ps after those
 of ``clk`` in run s7. Forms tried and left out (``runs/compact/trials.rst``, section on the clock
 tree):
 

@@ -83,6 +83,11 @@ compact-s6-grt      grt      78,497    -3.9       -21.4      +9.1   1        n/a
 compact-s7-grt      grt      78,516    -6.4       -16.7      +4.9   0        n/a   core 41,420  `compact/trials.rst`
 compact-r2-grt      grt      78,346    -22.6      -121.8     +0.7   0        n/a   core 41,420  `compact/trials.rst`
 compact-r2-drt      drt      78,346    -132.1     -6,386     -13.7  0        0     core 41,420  `compact/trials.rst`
+compact-r2-eco      eco      n/a       -142.5     -4,332     -28.1  0        0     core 41,420  `compact/trials.rst`
+compact-r2-eco2     eco      n/a       -142.9     -4,788     +2.2   0        0     core 41,420  `compact/trials.rst`
+compact-r2-final    final    79,057    +0.4       0          +2.2   0        0     core 41,420  `compact/trials.rst`
+signoff-compact-r2  signoff  79,057    +0.4       0          +2.2   0        35    core 41,420  `compact/build2/signoff.txt`
+compact-r3-grt      grt      78,391    -1.1       -3.4       +4.3   1        n/a   core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -91,7 +96,9 @@ after the tree, the global route's estimate after global route. Their Hold is th
 FF, and their area is the compact core. The rows T2 to W and s1 to s7 of 2026-12-28 are the
 clock-tree runs; a detailed route stopped before its end gives the violations of its last pass
 (T2: the first pass). A global route stopped on an overflow marker gives its marker count (s4 and
-s5 after the first pass, s6 after the repairs).
+s5 after the first pass, s6 and r3 after the repairs). The rows r2 are the second record build,
+whose ``signoff-compact-r2`` run failed only its routing check; its DRC column gives the routing
+check's 35 errors. r3 is the third record build with the trunk spacing fixed.
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

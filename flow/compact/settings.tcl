@@ -18,3 +18,10 @@ set cache_channel 25.2
 # share of spread: at the base's 62% the data store's channels reached 50 to 54% and setup after global
 # route missed by 23.7 ps on the S0 request registers (runs/compact/trials.rst, trials A and B)
 set place_density 0.50
+
+# Global route: 20% of each layer's tracks held back (base 25%). With 25% the third record build's global
+# route kept one vertical congestion marker after the repairs (usage 27 of 26 tracks at 46.7, 149.3 um, at the
+# north end of pair channel 0, where bank pins escape into the central channel), while the router's layer
+# table showed no overflow on any layer and the usage was 31.9% (M3 50.5%); a second full route of every net
+# kept the same marker (runs/compact/trials.rst).
+set layer_adjustment 0.20

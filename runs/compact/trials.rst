@@ -497,3 +497,69 @@ TNS -6,386.5 ps at SS, hold -7.9 ps at SS and -13.7 ps at FF (the first build: -
 -1.1 ps), which the post-route ECO and the fill stage's threshold swaps work on. The post-route
 ECO's first attempt stopped on ``DRT-1231`` at ``u_seq.mac_calc[10]/SE`` and the make rule ran it
 again with that pin's net routed anew.
+
+The second attempt ended at 11:34 UTC: 4 clock leaves split, 138 slew nets buffered, 507 hold
+buffers, 3,997 nets routed again, 0 router violations; setup -142.5 ps at SS, hold -28.1 ps at FF
+(the first build's round 1: -6.8 ps). Why this round left hold worse than the first build's is
+not traced. The second round (``route_eco2``, 11:34 to 12:35 UTC) split 1 leaf, buffered 5 slew
+nets, added 52 hold buffers and routed 403 nets again: hold +24.8 ps at SS and +2.2 ps at FF.
+The fill stage's threshold swaps then brought setup at SS to +0.4 ps (79,057 cells, 2,329 SLVT,
+2.9%). The final database was written at 12:43 UTC.
+
+Checks of the second build's final database (``runs/compact/build2/``):
+
+============================================= ==================================================
+Check                                         Result
+============================================= ==================================================
+``make compact_check_clock_tree``             pass in both modes at SS, TT and FF: registers at
+                                              SS min 243.5, mean 276.8, max 335.5 ps, skew
+                                              92.0 ps (limit 350 ps; first build 375.9 ps);
+                                              SRAM clock pins 37.7 ps before the register mean;
+                                              ``lite_clk`` mean 259.3 ps
+Hold at FF, an STA session with the SPEF      +2.16 ps in both modes, at ``u_seq.mac_calc[1]``
+                                              to ``mac_calc[0]/SI``
+``make compact_check_final``                  0 failed; utilization 60.9%
+``make compact_scan_flush``                   every chain passes, 12,633 of 12,633 scan flops
+``make compact_xprop``                        25 passed, 0 failed
+``scripts/report_key_paths.tcl`` on the       tag to bank address +90.6 ps, hash loop -2.5 ps,
+global route                                  AES rounds +2.1 ps, NoC inputs +24.6 ps, counter
+                                              cache in +274.1 ps and out +420.5 ps
+``make compact_signoff_run``                  ``SIGNOFF FAIL``: 27 passed, ``routing`` failed
+``SIGNOFF_ARGS=--record``                     (5 of 13 items), every other check passed; slack
+(15:16 to 15:48 UTC)                          36 of 36 (setup +0.4 ps at SS, hold +2.2 ps at FF)
+============================================= ==================================================
+
+The routing check's 35 errors all touch three clock nets. 33 lie beside the two trunks
+(``net21412`` of ``clk``, ``net21413`` of ``lite_clk``): metal spacing on M4 to M7 (31), a corner
+spacing and an end-of-line spacing on M5. The LEF's spacing tables ask 0.072 um from a wire wider
+than 0.025 um (M4, M5) or 0.033 um (M6, M7); the trunk rule asked double spacing, 0.048 um on M4
+and M5 and 0.064 um on M6 and M7, and the router spaced the trunks' neighbours by the rule's
+spacing alone, so its own check reported 0 violations. The other 2 errors, on M2 and M3 beside a
+rail, lie on ``net21419``, a delay net that the ``lite_clk`` balancing inserted into the trunk: it
+kept the model rule (0.12 um on every layer), since the script gave the routing rule back only to
+the two port buffers' nets. The check's note says nets with a rule were held to the LEF's spacing,
+which the geometry breaks; so these are the layout's errors, not the check's.
+
+The fix, in ``flow/compact/cts.tcl``: the trunk rule and the model rule ask 0.072 um spacing on
+every layer, and every net that carries the model rule at the end of the stage takes the routing
+rule, found by query. The third record build runs from the tree stage with it.
+
+Third record build
+------------------
+
+The third record build started from the tree stage at 15:58 UTC on 2026-12-28 with the fixed trunk
+rule. The tree stage's summary equals the second build's (77,270 cells, setup -17.8 ps at SS,
+hold +0.7 ps at FF), and 10 delay nets of ``lite_clk`` took the routing rule from the model rule.
+Global route (16:10 to 16:35 UTC): the first route had 0 overflow (usage 31.94%, M3 50.53%), but
+after the repairs one vertical congestion marker was left (usage 27 of 26 tracks in the gcell at
+46.74, 149.34 um), so the stage stopped as the base's script requires. Setup at SS after the
+repairs was -1.1 ps (TNS -3.4 ps), hold at FF +4.3 ps, 78,391 cells. The gcell lies at the north
+end of pair channel 0 (x = 33.88 to 49.00 um), just below the top of bank 4, where the banks' pin
+escapes turn into the central channel; its nets include three clock-gate nets of ``u_pipe`` that
+span 54 um each. The router's own layer table showed no overflow on any layer. A second full
+route of every net on that database, with 100 congestion iterations, kept the same marker.
+
+The repairs differ from the second build's (45 cells more), so the marker moved with them; the
+second build had none. The derivative holds back 20% of each layer's tracks in global route
+(``layer_adjustment`` in ``flow/compact/settings.tcl``) instead of the base's 25%; the base keeps
+25%. The settings file is an input of every stage, so the build reran from synthesis.

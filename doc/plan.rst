@@ -807,6 +807,13 @@ central channel; every region stayed at 45.4% or less (``runs/compact/place-unit
 base's 62% the data store's channels reached 50 to 54%, and setup after global route missed by
 23.7 ps on the S0 request registers (``runs/compact/trials.rst``, trial A).
 
+Global route holds back 20% of each layer's tracks for the detailed router (the base's is 25%).
+With 25%, the third record build's global route kept one congestion marker after its repairs:
+27 nets crossing a gcell of 26 vertical tracks at the north end of pair channel 0, where the
+banks' pin escapes turn into the central channel. The first route had none, the router's layer
+table showed no overflow, and a second full route kept the marker (``runs/compact/trials.rst``,
+section on the third record build).
+
 Pins
 ~~~~
 

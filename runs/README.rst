@@ -88,6 +88,7 @@ compact-r2-eco2     eco      n/a       -142.9     -4,788     +2.2   0        0  
 compact-r2-final    final    79,057    +0.4       0          +2.2   0        0     core 41,420  `compact/trials.rst`
 signoff-compact-r2  signoff  79,057    +0.4       0          +2.2   0        35    core 41,420  `compact/build2/signoff.txt`
 compact-r3-grt      grt      78,391    -1.1       -3.4       +4.3   1        n/a   core 41,420  `compact/trials.rst`
+compact-r3b-grt     grt      78,019    -0.7       -0.7       +6.9   0        n/a   core 41,420  `compact/build3/`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -98,7 +99,8 @@ clock-tree runs; a detailed route stopped before its end gives the violations of
 (T2: the first pass). A global route stopped on an overflow marker gives its marker count (s4 and
 s5 after the first pass, s6 and r3 after the repairs). The rows r2 are the second record build,
 whose ``signoff-compact-r2`` run failed only its routing check; its DRC column gives the routing
-check's 35 errors. r3 is the third record build with the trunk spacing fixed.
+check's 35 errors. r3 is the third record build with the trunk spacing fixed, r3b the same with 20% of the tracks
+held back in global route.
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

@@ -5,7 +5,7 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 read_db $::env(PICTURE_DB)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $layer_adjustment
 global_route -start_incremental
 global_route -end_incremental
 gui::set_heatmap Routing rebuild

@@ -563,3 +563,16 @@ The repairs differ from the second build's (45 cells more), so the marker moved 
 second build had none. The derivative holds back 20% of each layer's tracks in global route
 (``layer_adjustment`` in ``flow/compact/settings.tcl``) instead of the base's 25%; the base keeps
 25%. The settings file is an input of every stage, so the build reran from synthesis.
+
+Run again from synthesis with 20% held back (17:00 to 17:41 UTC): the synthesis netlist and the
+placement summary equal the second build's, and the tree stage's summary equals the first
+attempt's. Global route: 0 overflow markers after the first route and after the repairs; usage
+29.01% (M2 32.97%, M3 48.44%, M4 22.90%, M5 32.15%, M6 23.62%, M7 11.65%); 78,019 cells; setup
+-0.7 ps and TNS -0.7 ps at SS, hold +6.9 ps at FF. On the global route's estimate the registers
+of ``clk`` read min 216.3, mean 261.1, max 289.8 ps at SS, skew 73.5 ps (second build: max
+312.2 ps); the worst slew in the tree is 124.7 ps; ``lite_clk`` mean 264.5 ps, 3.4 ps after
+``clk``. Named paths at SS: tag to bank address +82.6 ps, hash loop +14.4 ps, AES rounds +5.0 ps,
+NoC inputs +46.0 ps, NoC outputs +141.2 ps, counter cache in +281.1 ps and out +400.0 ps
+(``runs/compact/build3/grt-clock-tree.txt``, ``grt-key-paths.txt``, ``grt-congestion.png``;
+the congestion map counts capacity with the level's 20%). It went on into detailed route at
+17:41 UTC.

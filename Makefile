@@ -124,6 +124,7 @@ clean_flow:
 -include eco/eco.mk
 -include eco/eco115/eco115.mk
 -include flow/compact/compact.mk
+-include flow/release.mk
 -include tests/test.mk
 
 # Test command of the README, run by CI on a clean checkout

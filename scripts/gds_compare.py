@@ -29,9 +29,10 @@ def digest(path):
     return sha.hexdigest(), cut
 
 
-first = digest(sys.argv[1])
-second = digest(sys.argv[2])
-print(f'{sys.argv[1]}: {first[0]} ({first[1]} dated headers)')
-print(f'{sys.argv[2]}: {second[0]} ({second[1]} dated headers)')
-print('equal without dates' if first == second else 'differ')
-sys.exit(0 if first == second else 1)
+if __name__ == '__main__':
+    first = digest(sys.argv[1])
+    second = digest(sys.argv[2])
+    print(f'{sys.argv[1]}: {first[0]} ({first[1]} dated headers)')
+    print(f'{sys.argv[2]}: {second[0]} ({second[1]} dated headers)')
+    print('equal without dates' if first == second else 'differ')
+    sys.exit(0 if first == second else 1)

@@ -87,7 +87,8 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
 | `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) and a second post-route ECO round (`make compact_route_eco2`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
-| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together have not been run yet. At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together have not been run yet. At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |

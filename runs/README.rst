@@ -89,6 +89,7 @@ compact-r2-final    final    79,057    +0.4       0          +2.2   0        0  
 signoff-compact-r2  signoff  79,057    +0.4       0          +2.2   0        35    core 41,420  `compact/build2/signoff.txt`
 compact-r3-grt      grt      78,391    -1.1       -3.4       +4.3   1        n/a   core 41,420  `compact/trials.rst`
 compact-r3b-grt     grt      78,019    -0.7       -0.7       +6.9   0        n/a   core 41,420  `compact/build3/`
+compact-r3b-drt     drt      78,019    -119.1     -5,148     -6.5   0        0     core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give

@@ -576,3 +576,8 @@ NoC inputs +46.0 ps, NoC outputs +141.2 ps, counter cache in +281.1 ps and out +
 (``runs/compact/build3/grt-clock-tree.txt``, ``grt-key-paths.txt``, ``grt-congestion.png``;
 the congestion map counts capacity with the level's 20%). It went on into detailed route at
 17:41 UTC.
+
+Its detailed route (17:41 to 18:35 UTC, 54 min beside the base's rebuild) ended with 0 violations
+after eight passes (37,486, 7,146, 5,766, 220, 9, 3, 3, 0). The stage's summary with the routed
+parasitics: 78,019 cells, setup -119.1 ps and TNS -5,148.4 ps at SS, hold +1.9 ps at SS and
+-6.5 ps at FF (second build: -132.1 ps, -13.7 ps at FF).

@@ -90,6 +90,9 @@ signoff-compact-r2  signoff  79,057    +0.4       0          +2.2   0        35 
 compact-r3-grt      grt      78,391    -1.1       -3.4       +4.3   1        n/a   core 41,420  `compact/trials.rst`
 compact-r3b-grt     grt      78,019    -0.7       -0.7       +6.9   0        n/a   core 41,420  `compact/build3/`
 compact-r3b-drt     drt      78,019    -119.1     -5,148     -6.5   0        0     core 41,420  `compact/trials.rst`
+compact-r3b-eco     eco      n/a       -122.8     -4,469     +6.7   0        0     core 41,420  `compact/trials.rst`
+compact-r3b-eco2    eco      n/a       -122.8     -4,279     +8.3   0        0     core 41,420  `compact/trials.rst`
+compact-r3b-final   final    78,529    +1.7       0          +1.3   0        0     core 41,420  `compact/trials.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give

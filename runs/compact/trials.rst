@@ -581,3 +581,15 @@ Its detailed route (17:41 to 18:35 UTC, 54 min beside the base's rebuild) ended 
 after eight passes (37,486, 7,146, 5,766, 220, 9, 3, 3, 0). The stage's summary with the routed
 parasitics: 78,019 cells, setup -119.1 ps and TNS -5,148.4 ps at SS, hold +1.9 ps at SS and
 -6.5 ps at FF (second build: -132.1 ps, -13.7 ps at FF).
+
+Post-route ECO round 1 (18:35 to 19:38 UTC): the first attempt ran to its end, with the net of
+``u_seq.mac_calc[10]/SE`` routed anew from the start (``ECO_FREE_PINS``). It split 1 clock leaf,
+buffered 106 slew nets, added 378 hold buffers and routed 3,085 nets again, with 0 router
+violations: setup -122.8 ps at SS (TNS -4,468.7 ps), hold +25.9 ps at SS and +6.7 ps at FF; worst
+load slew 265.5 ps at SS.
+
+The second round (19:38 to 20:14 UTC) split no leaf, buffered 5 slew nets, added 18 hold
+buffers and routed 131 nets again: hold +8.3 ps at FF. The fill stage's threshold swaps brought
+setup at SS to +1.7 ps and hold at FF to +1.3 ps (78,529 cells, 2,256 SLVT, 2.9%); the final
+database was written at 20:19 UTC (``make compact_final``, code 0). Its sign-off run and
+own checks follow (``runs/compact/build3/``).

@@ -294,4 +294,7 @@ reading; CR-6 and CR-7 are findings of the runs themselves.
        the model rule, 0.12 um wide on M2 and M3).
      - The second record build's ``signoff run --record`` failed its routing check on 35
        errors, 33 beside the trunks and 2 on that delay net (``runs/compact/build2/signoff.txt``).
-       The build with the fix has not yet reached its sign-off run.
+       The third record build, with the fix, failed the same check on 33 errors beside the
+       ``clk`` trunk at 0.024 um spacing (``runs/compact/build3/signoff.txt``): the router
+       keeps neither the rule's spacing nor the LEF's wide-metal spacing from a wide trunk.
+       Open.

@@ -416,11 +416,48 @@ figures compare the pin order of the derivative's first record build (``make vie
 2026-12-27) with that of release 1.1's base; the floorplan script that places the pins has not
 changed since, and the outline and straps are read from the same LEF.
 
-Clock latency, port timing and power. The derivative's tree is its own, so its insertion and the
-mean clock arrivals from which its written SDC counts the port budgets differ from the base's; the
-budgets themselves are the base's, since the SDC is the same. Balance your tree against the
-derivative's figures, not the base's. Those figures, the timing models' area and the power come
-from the views and the sign-off run of the derivative's signed-off build, which are not yet
-written: its last complete build failed the sign-off's routing check (README, status). The views
-of the first record build (``runs/compact/build1/views.txt``) show their form; that build's tree
-was replaced, so its figures do not apply.
+Timing models. Each corner's model has 2,752 arcs, as the base's, and an ``area`` of
+24,824.8 um2 (base 24,805.2 um2; the derivative has other repair and hold buffers).
+
+Clock latency. The derivative's tree is its own, so its insertion differs from the base's; balance
+your tree against these figures, not the base's (rising edge, first and last arrival at the
+registers' clock pins, no derates):
+
+============ ======== ============================ ============================
+Clock        Corner   Earliest (ps), compact/base  Latest (ps), compact/base
+============ ======== ============================ ============================
+``clk``      SS       218.2 / 220.4                294.8 / 315.3
+``clk``      TT       175.4 / 174.9                240.5 / 256.9
+``clk``      FF       152.0 / 149.8                214.5 / 225.9
+``lite_clk`` SS       234.5 / 269.4                250.9 / 287.3
+``lite_clk`` TT       175.6 / 201.8                188.8 / 216.4
+``lite_clk`` FF       141.8 / 163.0                153.2 / 175.8
+============ ======== ============================ ============================
+
+Port timing. The port budgets are the base's, since the SDC is the same; the written SDC counts
+them from the mean clock arrival at the registers, as above, so only the reference arrivals move:
+
+================== ============ ================================ ================================
+File               Clock        Base: mean arrival SS, TT, FF    Compact: mean arrival SS, TT, FF
+                                (ps)                             (ps)
+================== ============ ================================ ================================
+``_func.sdc``      ``clk``      292.3, 233.4, 201.5              278.1, 224.7, 196.1
+``_func.sdc``      ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
+``_shift.sdc``     ``clk``      296.7, 237.9, 206.1              275.4, 223.8, 196.3
+``_shift.sdc``     ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
+================== ============ ================================ ================================
+
+In the derivative ``lite_clk`` arrives about 21 ps before ``clk`` at SS (base: 1.9 ps after).
+Its margins are smaller than the base's: setup at SS +1.7 ps (base +2.5 ps) and hold at FF
++1.3 ps (base +8.5 ps), both from its sign-off run.
+
+Power. The macros are the same eleven SRAMs and dissipate the same power in 80% of the area; the
+grid is the base's scheme with the M5 straps fitted to the smaller core (31 at 5.299 um). The
+sign-off run measured 105.7 mW on the workload at TT (base 106.0 mW) and a static drop of
+1.81% on ``VDD`` and 1.81% on ``VSS`` (base 1.83% and 1.81%; limit 3%).
+
+Figures in this section come from ``make views_compact`` and ``make signoff_compact
+SIGNOFF_ARGS=--record`` on the derivative's third record build (flow of commit ``59b48bc``,
+2026-12-28; ``runs/compact/build3/``). That build is not signed off: its sign-off run failed the
+routing check on 33 spacing errors beside the ``clk`` trunk (README, status), so its layout, and
+with it these figures, will change.

@@ -93,6 +93,7 @@ compact-r3b-drt     drt      78,019    -119.1     -5,148     -6.5   0        0  
 compact-r3b-eco     eco      n/a       -122.8     -4,469     +6.7   0        0     core 41,420  `compact/trials.rst`
 compact-r3b-eco2    eco      n/a       -122.8     -4,279     +8.3   0        0     core 41,420  `compact/trials.rst`
 compact-r3b-final   final    78,529    +1.7       0          +1.3   0        0     core 41,420  `compact/trials.rst`
+signoff-compact-r3b signoff  78,529    +1.7       0          +1.3   0        33    core 41,420  `compact/build3/signoff.txt`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -103,7 +104,7 @@ clock-tree runs; a detailed route stopped before its end gives the violations of
 (T2: the first pass). A global route stopped on an overflow marker gives its marker count (s4 and
 s5 after the first pass, s6 and r3 after the repairs). The rows r2 are the second record build,
 whose ``signoff-compact-r2`` run failed only its routing check; its DRC column gives the routing
-check's 35 errors. r3 is the third record build with the trunk spacing fixed, r3b the same with 20% of the tracks
+check's 35 errors (r3b: 33). r3 is the third record build with the trunk spacing fixed, r3b the same with 20% of the tracks
 held back in global route.
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The

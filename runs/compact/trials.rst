@@ -593,3 +593,18 @@ buffers and routed 131 nets again: hold +8.3 ps at FF. The fill stage's threshol
 setup at SS to +1.7 ps and hold at FF to +1.3 ps (78,529 cells, 2,256 SLVT, 2.9%); the final
 database was written at 20:19 UTC (``make compact_final``, code 0). Its sign-off run and
 own checks follow (``runs/compact/build3/``).
+
+Sign-off of the third record build (``make signoff_compact SIGNOFF_ARGS=--record``, 20:25 to
+20:58 UTC; ``runs/compact/build3/``): every own step passed (floorplan and scan checks, clock tree
+in both modes at SS, TT and FF, scan flush of every chain, four-state reset test); the registers'
+insertion at SS reads min 234.9, mean 278.1, max 302.9 ps, skew 68.0 ps (second build: max
+335.5 ps, skew 92.0 ps). The sign-off run ended ``SIGNOFF FAIL``, 27 passed, only ``routing``
+failed again: 33 errors, all between the ``clk`` trunk (``net21412``) and its neighbours, metal
+spacing on M4 (7) and M5 (24), a corner and an end-of-line spacing on M4. The spacing at the
+markers is 0.024 um, the LEF's spacing for narrow wires, over parallel runs up to 13 um: the
+router placed the neighbours by neither the rule's 0.072 um nor the LEF's wide-metal spacing, and
+its own checks counted 0 violations in the detailed route and in both post-route ECO rounds.
+Slack, IR drop, power and every other check passed: setup +1.7 ps at SS, hold +1.3 ps at FF,
+1.81% drop on each rail, 105.7 mW. So a rule's spacing does not keep the detailed router off a
+wide trunk; the next change has to make the trunk's width visible to the router's spacing check
+itself, or keep the trunk at a width that has no wide-metal rule. Not yet run.

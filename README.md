@@ -56,7 +56,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
-**Compact derivative: open.** Its first record build (flow of commit `afee4f0`, `runs/compact/build1/`) missed the clock insertion limit (375.9 ps at SS against 350 ps) and hold at FF on one scan stitch (-6.8 ps). The derivative now has a clock-tree script of its own (`flow/compact/cts.tcl`): the two trunks at the kit's second legal width (0.12 um on M4 and M5, 0.16 um on M6 and M7), a model rule during the stage so that `lite_clk` and the SRAM branches balance against the wide trunk, and double spacing on the upper tree; seven runs from the tree stage chose it (`runs/compact/trials.rst`, section on the clock tree). A second post-route ECO round (`make compact_route_eco2`) repairs hold after the first round's route. The second record build (flow of commit `3682a1e`, 2026-12-28) closed what the first missed: after global route 0 overflow; detailed route 0 violations after eight passes; on the final database setup +0.4 ps at SS and hold +2.2 ps at FF in both modes, the registers' insertion at most 335.5 ps at SS (skew 92.0 ps), and every own check passed (floorplan, clock tree at SS, TT and FF in both modes, scan flush of every chain, four-state reset test; `runs/compact/build2/`), so the two rows of `signoff/pending` were removed. Its `signoff run signoff/visalia_icc_compact.toml --record` ended `SIGNOFF FAIL` with 27 checks passed and only `routing` failed: 33 spacing errors beside the two trunks, whose rule asked double spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) where the LEF asks 0.072 um from any wide wire, so the router, which spaced them by the rule, reported none; and 2 on a `lite_clk` delay net that kept the model rule. The fix (commit `d2f3187`): both rules ask 0.072 um, and every net with the model rule takes the routing rule. The third record build (flow of commit `59b48bc`; its global route holds back 20% of each layer's tracks, since with the base's 25% one 2D congestion marker stayed after the repairs) reached its final database with 0 overflow and 0 router violations, setup +1.7 ps at SS, hold +1.3 ps at FF, insertion at most 302.9 ps at SS (skew 68.0 ps), and every own check passed; its views were written (`runs/compact/build3/views.txt`). Its sign-off run ended `SIGNOFF FAIL` again on `routing` only: 33 errors beside the `clk` trunk, where the router left neighbours at 0.024 um, honouring neither the rule's spacing nor the LEF's wide-metal spacing, and reported none itself. The trunk needs another form (a width that the router's own check holds to the LEF, or a trunk without a wide-metal rule); not yet run. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7. The derivative's integration notes are in `doc/integration.rst` (section "Compact derivative"), with the third build's figures, which will change. Release 1.2 (the release run of all four levels) has not been run.
+**Compact derivative: open.** Its first record build (flow of commit `afee4f0`, `runs/compact/build1/`) missed the clock insertion limit (375.9 ps at SS against 350 ps) and hold at FF on one scan stitch (-6.8 ps). The derivative now has a clock-tree script of its own (`flow/compact/cts.tcl`): the two trunks at the kit's second legal width (0.12 um on M4 and M5, 0.16 um on M6 and M7), a model rule during the stage so that `lite_clk` and the SRAM branches balance against the wide trunk, and double spacing on the upper tree; seven runs from the tree stage chose it (`runs/compact/trials.rst`, section on the clock tree). A second post-route ECO round (`make compact_route_eco2`) repairs hold after the first round's route. The second record build (flow of commit `3682a1e`, 2026-12-28) closed what the first missed: after global route 0 overflow; detailed route 0 violations after eight passes; on the final database setup +0.4 ps at SS and hold +2.2 ps at FF in both modes, the registers' insertion at most 335.5 ps at SS (skew 92.0 ps), and every own check passed (floorplan, clock tree at SS, TT and FF in both modes, scan flush of every chain, four-state reset test; `runs/compact/build2/`), so the two rows of `signoff/pending` were removed. Its `signoff run signoff/visalia_icc_compact.toml --record` ended `SIGNOFF FAIL` with 27 checks passed and only `routing` failed: 33 spacing errors beside the two trunks, whose rule asked double spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) where the LEF asks 0.072 um from any wide wire, so the router, which spaced them by the rule, reported none; and 2 on a `lite_clk` delay net that kept the model rule. The fix (commit `37d0bae`): both rules ask 0.072 um, and every net with the model rule takes the routing rule. The third record build (flow of commit `59b48bc`; its global route holds back 20% of each layer's tracks, since with the base's 25% one 2D congestion marker stayed after the repairs) reached its final database with 0 overflow and 0 router violations, setup +1.7 ps at SS, hold +1.3 ps at FF, insertion at most 302.9 ps at SS (skew 68.0 ps), and every own check passed; its views were written (`runs/compact/build3/views.txt`). Its sign-off run ended `SIGNOFF FAIL` again on `routing` only: 33 errors beside the `clk` trunk, where the router left neighbours at 0.024 um, honouring neither the rule's spacing nor the LEF's wide-metal spacing, and reported none itself. The trunk needs another form (a width that the router's own check holds to the LEF, or a trunk without a wide-metal rule); not yet run. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7. The derivative's integration notes are in `doc/integration.rst` (section "Compact derivative"), with the third build's figures, which will change. Release 1.2 (the release run of all four levels) has not been run.
 
 **Release 1.1: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, ran alone on the machine from 12:56 to 16:52 UTC on 2026-12-27 (14,125 s, 3 hours 55 minutes: 2 hours 36 minutes for the final database, 1 hour 19 minutes for the three levels) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,242 s), the 1.10 GHz revision with 29 (2,396 s), the 1.15 GHz revision with 29 (2,479 s); `lock` is not applicable in a clone, and each `record` check found its 20 items within 2%. Every own step of the three levels passed. The rebuilt final netlists and DEFs are byte-equal to the record build's, the SPEF files equal but for `*DATE` and the GDS files but for dates (`runs/signoff-1.1.rst`, section on the release run). Used memory peaked at 40.9 GB of 47 GB. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`); the release note is `doc/release-1.1.rst`.
 

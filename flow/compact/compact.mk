@@ -12,8 +12,8 @@ COMPACT_SETTINGS ?= flow/compact/settings.tcl
 COMPACT_FREE_PINS := u_seq.mac_calc\[10\]$$$$_SDFFE_PP0P_/SE
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) FLOORPLAN_TCL=flow/compact/floorplan.tcl \
   PDN_TCL=flow/compact/pdn.tcl CTS_TCL=flow/compact/cts.tcl FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-  ECO_DB=$(COMPACT_DIR)/eco2/8_eco ECO_FREE_PINS='$(COMPACT_FREE_PINS)'
-COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco route_eco2 fill final check_floorplan \
+  ECO_DB=$(COMPACT_DIR)/space/8_eco ECO_FREE_PINS='$(COMPACT_FREE_PINS)'
+COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco route_eco2 route_space fill final check_floorplan \
   check_place check_final check_clock_tree scan_flush_final pictures
 .PHONY: $(addprefix compact_,$(COMPACT_TARGETS)) compact_early compact_synth_equal
 
@@ -34,6 +34,25 @@ $(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
 	cmp -s $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb
 	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
 	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= -o $(@D)/7_drt.odb route_eco
+
+# Wide-metal spacing beside the clock trunks (flow/compact/trunk_space.tcl), on the second round's routed
+# database: the trunks' wide segments are patched so that the router's check sees them, and the signal nets
+# in its markers beside a trunk are routed again, one attempt a session, at most three, until an attempt
+# finds none. The fill stage reads its result (ECO_DB).
+.PHONY: route_space
+route_space: $(FLOW_DIR)/space/8_eco.odb
+$(FLOW_DIR)/space/8_eco.hash: flow/compact/trunk_space.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/eco2/8_eco.odb FORCE
+	$(call hash_inputs)
+$(FLOW_DIR)/space/8_eco.odb: $(FLOW_DIR)/space/8_eco.hash
+	rm -f $(@D)/attempt.odb $(@D)/attempt_in.odb $(FLOW_DIR)/reports/8_space_summary.txt
+	in=$(FLOW_DIR)/eco2/8_eco; for attempt in 1 2 3 4; do \
+	  if [ $$attempt = 4 ]; then echo "trunk spacing: markers left after three attempts"; exit 1; fi; \
+	  SPACE_IN=$$in $(OPENROAD) flow/compact/trunk_space.tcl > $(LOGS)/8_space_$$attempt.log 2>&1 || \
+	    { tail -20 $(LOGS)/8_space_$$attempt.log; exit 1; }; \
+	  if grep -q '^TRUNK SPACE: CLEAN' $(LOGS)/8_space_$$attempt.log; then break; fi; \
+	  cp $(@D)/attempt.odb $(@D)/attempt_in.odb; in=$(@D)/attempt_in; \
+	done
+	cat $(FLOW_DIR)/reports/8_space_summary.txt
 
 # The derivative synthesizes into its own folder; the same RTL and settings give the base's netlist
 compact_synth_equal: compact_synth synth
@@ -68,7 +87,7 @@ compact_signoff_run: compact_final
 COMPACT_OWN_STEPS := compact_check_final compact_check_clock_tree compact_scan_flush compact_xprop
 signoff_compact:
 	$(MAKE) --no-print-directory compact_grt
-	$(SIGNOFF_SLOT) $(MAKE) --no-print-directory compact_route_eco2
+	$(SIGNOFF_SLOT) $(MAKE) --no-print-directory compact_route_space
 	$(MAKE) --no-print-directory compact_final
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory compact_signoff_run > $(COMPACT_DIR)/signoff_step.log 2>&1 & run=$$!; \

@@ -65,8 +65,10 @@ proc swap_flavour {cells from to {min_setup ""}} {
 
 # Setup: SLVT on the paths that the routed parasitics make fail. On the first routed database the global route
 # estimate had read the worst path 83 ps faster than extraction, with the total wire capacitance within 1%.
+# fill_setup_margin (ps, from the level's settings) swaps also where the slack is below it; unset, 0 ps.
+set setup_margin [expr {[info exists ::fill_setup_margin] ? $::fill_setup_margin : 0}]
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin]
   set swapped [swap_flavour [path_cells $ends] {L|R} SL]
   puts "Setup swaps to SLVT: $swapped on the paths to [llength $ends] endpoints"
   if {!$swapped} break

@@ -143,9 +143,11 @@ foreach net [list $clock_net $lite_net] {
 # balanced without it, the lite_clk registers arrived 35.7 ps after those of clk after global route).
 # The routing rule, on M4 to M7 only, replaces the model rule before the database is written.
 # Spacing: the LEF's spacing tables ask 0.072 um from any wire wider than 0.025 um on M4 and M5 and than
-# 0.033 um on M6 and M7. The router spaces a net with a rule by the rule's spacing alone, so double spacing
-# (0.048 and 0.064 um) left 33 wide-metal spacing errors beside the trunks that the router did not report
-# and the sign-off's routing check did (second record build); the rule asks 0.072 um on every layer.
+# 0.033 um on M6 and M7. The rule asks 0.072 um on every layer. The detailed router's own check does not see
+# the width of a path segment that a rule widens, so neither spacing is kept from it: the third record build
+# had 33 wide-metal spacing errors at 0.024 um beside the clk trunk that the router did not report and the
+# sign-off's routing check did. The trunk spacing stage (flow/compact/trunk_space.tcl), after the second
+# post-route ECO round, writes those segments as shapes that the check sees and routes the nets beside them again.
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 create_ndr -name clock_trunk_model -width {M1:M5 0.12 M6:M9 0.16} -spacing {M1:M9 0.072}
 set trunk_nets [lmap inst [$block getInsts] {

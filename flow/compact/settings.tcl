@@ -25,3 +25,9 @@ set place_density 0.50
 # table showed no overflow on any layer and the usage was 31.9% (M3 50.5%); a second full route of every net
 # kept the same marker (runs/compact/trials.rst).
 set layer_adjustment 0.20
+
+# Fill stage: setup swaps to SLVT also where the routed setup slack at SS is below 2 ps. The record build's
+# fill closed setup to 0.0 ps by its own reading and +0.037 ps by sign-off's; the margin keeps a rebuild whose
+# placement takes another tie (runs/compact/base-rebuild.txt describes such ties for the base) from ending
+# a fraction of a picosecond short.
+set fill_setup_margin 2.0

@@ -297,4 +297,15 @@ reading; CR-6 and CR-7 are findings of the runs themselves.
        The third record build, with the fix, failed the same check on 33 errors beside the
        ``clk`` trunk at 0.024 um spacing (``runs/compact/build3/signoff.txt``): the router
        keeps neither the rule's spacing nor the LEF's wide-metal spacing from a wide trunk.
-       Open.
+       Cause, from checks in a box around the trunk on that build's final database: the
+       detailed router's own check found 0 markers on the trunk as routed and 0 with the rule
+       removed in memory; on the nets file that the sign-off routing check writes, where the
+       widened segments are plain shapes, it found 40, and 0 spacing markers once those shapes
+       were taken out. It does not see the width of a path segment that a rule widens. The trunk spacing stage (``flow/compact/trunk_space.tcl``, ``make
+       compact_route_space``, after the second post-route ECO round) adds those shapes, checks
+       a box 1 um around them and routes the signal nets in its markers again. On the third
+       record build its first attempt found 44 markers beside the trunks and routed 18 nets
+       again; its second found 0 (``runs/compact/build3-space/space-fill.txt``). The record run
+       on that database, ``make signoff_compact SIGNOFF_ARGS=--record`` at commit ``5011e43``,
+       ended ``SIGNOFF PASS`` with 28 checks passed, ``routing`` 6 of 6
+       (``runs/compact/build3-space/signoff.txt``). Closed.

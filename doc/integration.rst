@@ -426,9 +426,9 @@ registers' clock pins, no derates):
 ============ ======== ============================ ============================
 Clock        Corner   Earliest (ps), compact/base  Latest (ps), compact/base
 ============ ======== ============================ ============================
-``clk``      SS       218.2 / 220.4                294.8 / 315.3
-``clk``      TT       175.4 / 174.9                240.5 / 256.9
-``clk``      FF       152.0 / 149.8                214.5 / 225.9
+``clk``      SS       214.8 / 220.4                291.1 / 315.3
+``clk``      TT       172.2 / 174.9                237.3 / 256.9
+``clk``      FF       148.9 / 149.8                211.4 / 225.9
 ``lite_clk`` SS       234.5 / 269.4                250.9 / 287.3
 ``lite_clk`` TT       175.6 / 201.8                188.8 / 216.4
 ``lite_clk`` FF       141.8 / 163.0                153.2 / 175.8
@@ -441,15 +441,17 @@ them from the mean clock arrival at the registers, as above, so only the referen
 File               Clock        Base: mean arrival SS, TT, FF    Compact: mean arrival SS, TT, FF
                                 (ps)                             (ps)
 ================== ============ ================================ ================================
-``_func.sdc``      ``clk``      292.3, 233.4, 201.5              278.1, 224.7, 196.1
+``_func.sdc``      ``clk``      292.3, 233.4, 201.5              274.7, 221.5, 193.0
 ``_func.sdc``      ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
-``_shift.sdc``     ``clk``      296.7, 237.9, 206.1              275.4, 223.8, 196.3
+``_shift.sdc``     ``clk``      296.7, 237.9, 206.1              272.0, 220.6, 193.3
 ``_shift.sdc``     ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
 ================== ============ ================================ ================================
 
-In the derivative ``lite_clk`` arrives about 21 ps before ``clk`` at SS (base: 1.9 ps after).
-Its margins are smaller than the base's: setup at SS +1.7 ps (base +2.5 ps) and hold at FF
-+1.3 ps (base +8.5 ps), both from its sign-off run.
+In the derivative ``lite_clk`` arrives about 18 ps before ``clk`` at SS (base: 1.9 ps after).
+Its margins are smaller than the base's: setup at SS +0.037 ps (base +2.5 ps), on a ``lite_clk``
+path from ``laddr[1]`` to ``lrdata[13]``, and hold at FF +4.5 ps (base +8.5 ps), both from its
+record run. The release build's fill stage swaps cells to SLVT up to 2 ps of setup slack at SS
+(``fill_setup_margin``); the release note gives that build's figures.
 
 Power. The macros are the same eleven SRAMs and dissipate the same power in 80% of the area; the
 grid is the base's scheme with the M5 straps fitted to the smaller core (31 at 5.299 um). The
@@ -457,7 +459,7 @@ sign-off run measured 105.7 mW on the workload at TT (base 106.0 mW) and a stati
 1.81% on ``VDD`` and 1.81% on ``VSS`` (base 1.83% and 1.81%; limit 3%).
 
 Figures in this section come from ``make views_compact`` and ``make signoff_compact
-SIGNOFF_ARGS=--record`` on the derivative's third record build (flow of commit ``59b48bc``,
-2026-12-28; ``runs/compact/build3/``). That build is not signed off: its sign-off run failed the
-routing check on 33 spacing errors beside the ``clk`` trunk (README, status), so its layout, and
-with it these figures, will change.
+SIGNOFF_ARGS=--record`` on the derivative's third record build with the trunk spacing stage (flow
+of commit ``5011e43``, 2026-12-28 and 2026-12-29; ``runs/compact/build3-space/``), whose
+sign-off run ended ``SIGNOFF PASS``. The pin figures above are from the first record build, as
+stated.

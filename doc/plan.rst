@@ -868,12 +868,17 @@ The derivative therefore has a clock-tree script of its own, ``flow/compact/cts.
   legal width, 0.12 um on M4 and M5 and 0.16 um on M6 and M7 (the width tables allow 0.024 or
   0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and M7, so double width is no legal width),
   with 0.072 um spacing. That is the LEF's spacing from any wire wider than 0.025 um on M4 and M5
-  or 0.033 um on M6 and M7. The router spaces a net with a rule by the rule's spacing alone: on
-  the second record build, whose rule asked double spacing (0.048 and 0.064 um), the sign-off's
-  routing check found 33 spacing errors beside the trunks that the router had not reported.
-  With 0.072 um the third record build's check found 33 again beside the ``clk`` trunk, with
-  neighbours at 0.024 um: the detailed router keeps neither spacing from a wide net with a rule.
-  This form is open (``runs/compact/trials.rst``, section on the third record build). Global route takes M5 for about 139 of the ``clk`` trunk's 173 um. In run s7 the
+  or 0.033 um on M6 and M7. On the second record build, whose rule asked double spacing (0.048
+  and 0.064 um), the sign-off's routing check found 33 spacing errors beside the trunks that the
+  router had not reported. With 0.072 um the third record build's check found 33 again beside
+  the ``clk`` trunk, with neighbours at 0.024 um. The detailed router's own check does not see
+  the width of a path segment that a rule widens, so it keeps neither spacing from it. The trunk
+  spacing stage (``flow/compact/trunk_space.tcl``, ``make compact_route_space``), after the
+  second post-route ECO round, writes those segments as plain shapes of the same size, checks a
+  box 1 um around them, and routes the signal nets in its markers again, one attempt a session,
+  at most three. On the third record build it routed 18 nets again after 44 markers and then
+  found none; the record run on the result passed the routing check
+  (``runs/compact/build3-space/``). Global route takes M5 for about 139 of the ``clk`` trunk's 173 um. In run s7 the
   latest register came 41.8 ps earlier after global route than with double spacing alone
   (305.1 against 346.9 ps) and the mean 34.3 ps earlier.
 - Every other clock net that drives no register or macro clock pin (the upper levels of both

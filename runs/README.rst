@@ -94,6 +94,9 @@ compact-r3b-eco     eco      n/a       -122.8     -4,469     +6.7   0        0  
 compact-r3b-eco2    eco      n/a       -122.8     -4,279     +8.3   0        0     core 41,420  `compact/trials.rst`
 compact-r3b-final   final    78,529    +1.7       0          +1.3   0        0     core 41,420  `compact/trials.rst`
 signoff-compact-r3b signoff  78,529    +1.7       0          +1.3   0        33    core 41,420  `compact/build3/signoff.txt`
+compact-r3s-space   eco      n/a       -122.9     -4,250     +8.6   0        0     core 41,420  `compact/trials.rst`
+compact-r3s-final   final    78,529    0.0        0          +4.6   0        0     core 41,420  `compact/trials.rst`
+signoff-compact-r3s signoff  78,529    +0.04      0          +4.5   0        0     core 41,420  `compact/build3-space/`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -105,7 +108,10 @@ clock-tree runs; a detailed route stopped before its end gives the violations of
 s5 after the first pass, s6 and r3 after the repairs). The rows r2 are the second record build,
 whose ``signoff-compact-r2`` run failed only its routing check; its DRC column gives the routing
 check's 35 errors (r3b: 33). r3 is the third record build with the trunk spacing fixed, r3b the same with 20% of the tracks
-held back in global route.
+held back in global route. r3s is r3b with the trunk spacing stage after the second post-route
+ECO round (commit ``5011e43``): ``compact-r3s-space`` is that stage's result, and
+``signoff-compact-r3s`` the record run on its final database, which ended ``SIGNOFF PASS``
+(setup +0.037 ps at SS).
 
 The cells of a placement run include the scan flops, port and repair buffers and taps. The
 area of a synthesis run is cells plus macros. ``place-one-engine-2`` is commit ``939e3a4``.

@@ -608,3 +608,44 @@ Slack, IR drop, power and every other check passed: setup +1.7 ps at SS, hold +1
 1.81% drop on each rail, 105.7 mW. So a rule's spacing does not keep the detailed router off a
 wide trunk; the next change has to make the trunk's width visible to the router's spacing check
 itself, or keep the trunk at a width that has no wide-metal rule. Not yet run.
+
+Trunk spacing stage on the third record build
+---------------------------------------------
+
+Cause. On the third record build's final database, ``drt::check_drc`` (the detailed router's own
+check) in a box around the ``clk`` trunk found 0 markers on the trunk as routed, and 0 with the
+rule taken off the net in memory. Read from the nets file that the sign-off routing check writes,
+in which the trunk's widened path segments are plain shapes, the same box gave 40 markers, and
+0 spacing markers once those shapes were taken out of that file. So the router's check does not
+see the width of a path segment that a rule widens, whatever the rule's spacing. Example: the M5
+via stub of ``_004806_`` at x = 83.244 um, 0.024 um from the 0.12 um trunk segment at x =
+83.148 um.
+
+Stage. ``flow/compact/trunk_space.tcl`` (``make compact_route_space``, commit ``5011e43``) runs
+after the second post-route ECO round: for each trunk it decodes the wire, appends each widened
+segment as a plain shape of the same size to the wire, checks a box 1 um around those shapes at
+8 threads, takes the wires of the signal nets in the markers that involve a trunk, and routes
+them again. An attempt is one session, since a second detailed route in one session was not
+reliable; make runs at most three. On the third record build (2026-12-28, 22:16 to 22:38 UTC;
+``runs/compact/build3-space/space-fill.txt``): attempt 1 added 25 shapes on five trunks (``clk``
+14, ``lite_clk`` 4, two upper tree nets 3 each, one 1), found 44 markers beside the trunks and
+routed 18 nets again (the router converged from 238 to 0 violations in about 14 minutes, peak
+about 15.5 GB); attempt 2 found 0 markers. The same stage in a second folder gave a
+byte-equal result. Setup at SS after the stage: -122.9 ps (second round -122.8 ps); hold +26.3 ps
+at SS and +8.6 ps at FF. The fill stage then swapped 977 cells to SLVT: setup 0.0 ps at SS by
+its own reading, hold +4.6 ps at FF, 78,529 cells, 2,240 SLVT (2.9%).
+
+Record run (``make signoff_compact SIGNOFF_ARGS=--record`` at commit ``5011e43``, 2026-12-28
+22:48 to 23:18 UTC; ``runs/compact/build3-space/``): ``SIGNOFF PASS``, 28 checks passed, 6 not
+applicable; ``routing`` 6 of 6 items, 0 violations. Setup +0.037 ps at SS (``laddr[1]`` to
+``lrdata[13]``, ``lite_clk``), hold +4.5 ps at FF (``req_data[72]`` to ``u_pipe.s0_data[72]``),
+105.7 mW, static drop 1.81% on each rail. Every own step passed; the registers' insertion at SS
+reads min 231.5, mean 274.7, max 299.2 ps, skew 67.7 ps; the worst clock-pin slew at TT is
+41.6 ps (limit 60 ps).
+
+Fill margin. With setup at +0.037 ps, a rebuild that takes another placement tie could end a
+fraction of a picosecond short. The derivative's settings therefore set ``fill_setup_margin`` to
+2 ps (commit ``0487657``): the fill stage swaps also where setup slack at SS is below 2 ps. Run
+as a trial on the same routed database (the fill stage alone, into a scratch folder): 1,099
+swaps, setup +2.1 ps at SS, hold +26.3 ps at SS and +4.6 ps at FF. The record build above has no
+margin; the release 1.2 run builds with it.

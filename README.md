@@ -15,11 +15,11 @@ swapped to SLVT), and the **1.15 GHz revision** (faster bin, level `visalia_icc_
 reached by two timing ECO rounds on the 1.10 GHz revision's database (1,376 more cells swapped
 to SLVT, 8 of round 1's swapped back for hold). No revision adds, moves or resizes a cell.
 
-A fourth level is in progress: the **compact derivative** (level `visalia_icc_compact`), the same
+A fourth level, for release 1.2, is the **compact derivative** (level `visalia_icc_compact`), the same
 RTL, constraints, clocks, modes, pins and pin sides in 80% of the die (165.294 x 261.630 um,
-43,246 um2, 57.7% utilization), with a floorplan, power grid, clock-tree script and build folder of its own
-(`flow/compact/`, `doc/plan.rst` section "Compact floorplan", `runs/compact/`). It is routed and
-not yet signed off; see the status below.
+43,246 um2, 57.7% utilization), with a floorplan, power grid, clock-tree script, trunk spacing stage and build folder of its own
+(`flow/compact/`, `doc/plan.rst` section "Compact floorplan", `runs/compact/`). Its record run ended
+`SIGNOFF PASS`; the release 1.2 run of all four levels is not yet complete (status below).
 
 <img src="runs/closure3/layout.png" width="300" alt="Routed layout of the frozen base">
 
@@ -29,25 +29,25 @@ grey (eight data banks in two pair-rows, the tag macro at the west end of the ce
 the two counter-cache macros in the south-east corner), standard cells coloured by unit, pins
 in red.
 
-Figures of the base and the 1.10 GHz revision are from the frozen base (flow of commit `68d7388`, `runs/closure.rst`) and ECO round 1 on it (`runs/eco/round1.rst`); figures of the 1.15 GHz revision from its two rounds (`runs/eco115/`, rounds of commit `2d12f54`). Sign-off figures of all three are from one `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3` (`runs/signoff-1.1.rst`), on a build folder holding release 1.0's build, whose databases equal the frozen base and its round. The release 1.1 run (`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, `runs/signoff-1.1.rst`) rebuilt all three revisions equal to that build and gave the same figures to the last digit; release 1.0's release run (commit `eacd832`, `runs/signoff-release.rst`) had given them for the first two. Figures of the compact derivative come from its third record build (flow of commit `59b48bc`, `runs/compact/trials.rst`) and its `make signoff_compact SIGNOFF_ARGS=--record` of 2026-12-28 (`runs/compact/build3/`), which failed its routing check; it is open (below), and its figures will change.
+Figures of the base and the 1.10 GHz revision are from the frozen base (flow of commit `68d7388`, `runs/closure.rst`) and ECO round 1 on it (`runs/eco/round1.rst`); figures of the 1.15 GHz revision from its two rounds (`runs/eco115/`, rounds of commit `2d12f54`). Sign-off figures of all three are from one `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3` (`runs/signoff-1.1.rst`), on a build folder holding release 1.0's build, whose databases equal the frozen base and its round. The release 1.1 run (`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, `runs/signoff-1.1.rst`) rebuilt all three revisions equal to that build and gave the same figures to the last digit; release 1.0's release run (commit `eacd832`, `runs/signoff-release.rst`) had given them for the first two. Figures of the compact derivative come from its third record build with the trunk spacing stage (flow of commit `5011e43`, `runs/compact/trials.rst`) and its `make signoff_compact SIGNOFF_ARGS=--record` at that commit, 2026-12-28 22:48 to 23:18 UTC (`runs/compact/build3-space/`), which ended `SIGNOFF PASS`. The release 1.2 build adds a 2 ps setup margin to the derivative's fill stage (commit `0487657`), so its figures will differ slightly.
 
-| Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | 1.15 GHz revision (`visalia_icc_eco115`) | Compact derivative (`visalia_icc_compact`), open | Run |
+| Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | 1.15 GHz revision (`visalia_icc_eco115`) | Compact derivative (`visalia_icc_compact`) | Run |
 |---|---|---|---|---|---|---|
-| Core clock | 943.4 / 909.1 / 869.5 ps at SS, setup uncertainty 3% | setup +2.5 ps at SS, +161.1 at TT, +233.1 at FF (extracted, 5% OCV, func); shift +4,988.2 ps at SS | setup +6.0 ps at SS, +144.9 at TT, +217.0 at FF; shift +4,988.2 ps | setup +5.8 ps at SS, +131.8 at TT, +196.7 at FF; shift +4,988.2 ps | setup +0.4 ps at SS, +167.4 at TT, +242.2 at FF; shift +4,922.5 ps at SS | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff-items.txt` |
-| Hold | 8 ps uncertainty, every corner | +8.5 ps at FF, +16.5 at TT, +23.2 at SS, both modes | the same | the same (+2.1 ps at FF after round 1, restored by round 2) | +2.2 ps at FF, +11.6 at TT, +24.8 at SS, both modes | `runs/signoff-1.1.rst`, `runs/eco115/round2.rst`, `runs/compact/build2/signoff-items.txt` |
-| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | 5 cycles (same RTL) | 5 cycles (same RTL) | 5 cycles (same RTL) | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff.txt` |
-| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | 68 cycles | 68 cycles | 68 cycles | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff.txt` |
-| Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,278 routed | 78,278 routed (none added) | 78,278 routed (none added) | the same synthesis netlist (byte-equal), 79,057 routed | `runs/synthesis-size.rst`, `runs/closure.rst`, `runs/compact/trials.rst`, `runs/compact/build2/signoff.txt` |
+| Core clock | 943.4 / 909.1 / 869.5 ps at SS, setup uncertainty 3% | setup +2.5 ps at SS, +161.1 at TT, +233.1 at FF (extracted, 5% OCV, func); shift +4,988.2 ps at SS | setup +6.0 ps at SS, +144.9 at TT, +217.0 at FF; shift +4,988.2 ps | setup +5.8 ps at SS, +131.8 at TT, +196.7 at FF; shift +4,988.2 ps | setup +0.037 ps at SS (a `lite_clk` path), +176.9 at TT, +247.1 at FF; shift +4,921.8 ps at SS | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff-items.txt` |
+| Hold | 8 ps uncertainty, every corner | +8.5 ps at FF, +16.5 at TT, +23.2 at SS, both modes | the same | the same (+2.1 ps at FF after round 1, restored by round 2) | +4.5 ps at FF, +13.5 at TT, +26.3 at SS, both modes | `runs/signoff-1.1.rst`, `runs/eco115/round2.rst`, `runs/compact/build3-space/signoff-items.txt` |
+| Hit latency | response at most 5 cycles after acceptance | 5 cycles (`bench_hit_latency_cycles`) | 5 cycles (same RTL) | 5 cycles (same RTL) | 5 cycles (same RTL) | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff.txt` |
+| Hit throughput | 64 back-to-back hits in at most 68 cycles | 68 cycles (`bench_hit_burst_cycles`) | 68 cycles | 68 cycles | 68 cycles | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff.txt` |
+| Size | 68,500 cells (the specification's estimate of about 52,000, corrected at trial synthesis) | 68,548 cells synthesized (`AES_ENGINES` = 1), 78,278 routed | 78,278 routed (none added) | 78,278 routed (none added) | the same synthesis netlist (byte-equal), 78,529 routed | `runs/synthesis-size.rst`, `runs/closure.rst`, `runs/compact/trials.rst` |
 | Outline | rectangle, height 1.6 x width; die at most 54,100 um2 | die 184.572 x 292.950 um (54,070 um2), core 180.252 x 288.630 um | the same | the same | its own target, die at most 43,250 um2: die 165.294 x 261.630 um (43,246 um2), core 160.974 x 257.310 um, 57.7% | `runs/closure.rst`, `runs/compact/checks.txt` |
-| SLVT share | at most 35% | 2.2% (1,698 cells) | 3.9% (3,042 cells) | 5.6% (4,418 cells) | 2.9% (2,329 cells) | `runs/eco/round1.rst`, `runs/eco115/round2.rst`, `runs/compact/build2/own-checks.txt` |
+| SLVT share | at most 35% | 2.2% (1,698 cells) | 3.9% (3,042 cells) | 5.6% (4,418 cells) | 2.9% (2,240 cells) | `runs/eco/round1.rst`, `runs/eco115/round2.rst`, `runs/compact/build3-space/space-fill.txt` |
 | ECO caps | instances added or moved at most 3% of the frozen base's (2,348), over both ECO levels | n/a | 0 of 2,348; 1,344 threshold swaps | 0 of 2,348; 1,392 threshold swaps in two rounds, 2,720 cells of another flavour than the base's | n/a | `runs/eco/round1.rst`, `runs/eco115/round2.rst` |
-| Clock tree | insertion at most 350 ps at SS; clock-pin slew at most 60 ps at TT | 325.4 ps worst register at SS, skew 74.1 ps; clock-pin slew 47.7 ps at TT | the same tree, unchanged | the same tree, unchanged; port skew 40.0 ps against 43.5 | 335.5 ps worst register at SS, skew 92.0 ps; clock-pin slew 39.9 ps at TT | `runs/closure.rst`, `runs/signoff-1.1.rst`, `runs/compact/build2/clock-tree.txt` |
-| Slew and load | Liberty's limits (320 ps slew) | pass; worst slew 269.1 ps at SS | pass, 0 violations | pass, 0 violations | pass; worst slew 300.3 ps at SS | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff-items.txt` |
-| Static IR drop | at most 3% per rail | pass: 1.83% on VDD, 1.81% on VSS | pass: 1.87%, 1.85% | pass: 1.92%, 1.90% | pass: 1.81% on VDD, 1.81% on VSS | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff-items.txt` |
-| Power | workload at TT, as sign-off measures it | 106.0 mW (macros 80.8 mW, leakage 1.54 mW) | 108.1 mW (macros 81.9 mW, leakage 1.55 mW), the workload at 909.1 ps | 110.8 mW (macros 83.4 mW, leakage 1.56 mW), the workload at 869.5 ps | 105.9 mW | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff-items.txt` |
-| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | no wire changed | no wire changed | routed on M2 to M7: 0 overflow, 0 router markers; **the sign-off routing check failed**: 35 spacing errors beside the clock trunks | `runs/closure.rst`, `runs/compact/trials.rst`, `runs/compact/build2/signoff.txt` |
-| DRC and LVS | no class of error beyond a stock block's | pass: DRC on a sample of windows; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass, the same way | pass, the same way | pass, the same way | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff.txt` |
-| Coverage, mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | pass | pass | pass | `runs/signoff-1.1.rst`, `runs/compact/build2/signoff.txt` |
+| Clock tree | insertion at most 350 ps at SS; clock-pin slew at most 60 ps at TT | 325.4 ps worst register at SS, skew 74.1 ps; clock-pin slew 47.7 ps at TT | the same tree, unchanged | the same tree, unchanged; port skew 40.0 ps against 43.5 | 299.2 ps worst register at SS, skew 67.7 ps; clock-pin slew 41.6 ps at TT | `runs/closure.rst`, `runs/signoff-1.1.rst`, `runs/compact/build3-space/clock-tree.txt` |
+| Slew and load | Liberty's limits (320 ps slew) | pass; worst slew 269.1 ps at SS | pass, 0 violations | pass, 0 violations | pass; worst slew 268.8 ps at SS | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff-items.txt` |
+| Static IR drop | at most 3% per rail | pass: 1.83% on VDD, 1.81% on VSS | pass: 1.87%, 1.85% | pass: 1.92%, 1.90% | pass: 1.81% on VDD, 1.81% on VSS | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff-items.txt` |
+| Power | workload at TT, as sign-off measures it | 106.0 mW (macros 80.8 mW, leakage 1.54 mW) | 108.1 mW (macros 81.9 mW, leakage 1.55 mW), the workload at 909.1 ps | 110.8 mW (macros 83.4 mW, leakage 1.56 mW), the workload at 869.5 ps | 105.7 mW | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff-items.txt` |
+| Layers | M1 to M7 for signal, M8 and M9 for power | routed on M2 to M7, M8/M9 mesh: 0 overflow, 0 router markers | no wire changed | no wire changed | routed on M2 to M7: 0 overflow, 0 router markers; sign-off routing check 0 violations after the trunk spacing stage | `runs/closure.rst`, `runs/compact/trials.rst`, `runs/compact/build3-space/signoff.txt` |
+| DRC and LVS | no class of error beyond a stock block's | pass: DRC on a sample of windows; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass, the same way | pass, the same way | pass, the same way | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff.txt` |
+| Coverage, mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | pass | pass | pass | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff.txt` |
 
 ## Status
 **1.06 GHz base: signed off.** `signoff run signoff/visalia_icc.toml --record` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) in `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3`, on a build whose final database equals the frozen base (RTL of commit `6ad8f7b`, flow of commit `68d7388`), and every own step of the level passed (`runs/signoff-1.1.rst`). Its figures equal its release 1.0 record to the last digit. Release 1.0's `--release` runs, and its release run, also ended `SIGNOFF PASS` (`runs/signoff-release.rst`).
@@ -56,7 +56,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
-**Compact derivative: open.** Its first record build (flow of commit `afee4f0`, `runs/compact/build1/`) missed the clock insertion limit (375.9 ps at SS against 350 ps) and hold at FF on one scan stitch (-6.8 ps). The derivative now has a clock-tree script of its own (`flow/compact/cts.tcl`): the two trunks at the kit's second legal width (0.12 um on M4 and M5, 0.16 um on M6 and M7), a model rule during the stage so that `lite_clk` and the SRAM branches balance against the wide trunk, and double spacing on the upper tree; seven runs from the tree stage chose it (`runs/compact/trials.rst`, section on the clock tree). A second post-route ECO round (`make compact_route_eco2`) repairs hold after the first round's route. The second record build (flow of commit `3682a1e`, 2026-12-28) closed what the first missed: after global route 0 overflow; detailed route 0 violations after eight passes; on the final database setup +0.4 ps at SS and hold +2.2 ps at FF in both modes, the registers' insertion at most 335.5 ps at SS (skew 92.0 ps), and every own check passed (floorplan, clock tree at SS, TT and FF in both modes, scan flush of every chain, four-state reset test; `runs/compact/build2/`), so the two rows of `signoff/pending` were removed. Its `signoff run signoff/visalia_icc_compact.toml --record` ended `SIGNOFF FAIL` with 27 checks passed and only `routing` failed: 33 spacing errors beside the two trunks, whose rule asked double spacing (0.048 um on M4 and M5, 0.064 um on M6 and M7) where the LEF asks 0.072 um from any wide wire, so the router, which spaced them by the rule, reported none; and 2 on a `lite_clk` delay net that kept the model rule. The fix (commit `37d0bae`): both rules ask 0.072 um, and every net with the model rule takes the routing rule. The third record build (flow of commit `59b48bc`; its global route holds back 20% of each layer's tracks, since with the base's 25% one 2D congestion marker stayed after the repairs) reached its final database with 0 overflow and 0 router violations, setup +1.7 ps at SS, hold +1.3 ps at FF, insertion at most 302.9 ps at SS (skew 68.0 ps), and every own check passed; its views were written (`runs/compact/build3/views.txt`). Its sign-off run ended `SIGNOFF FAIL` again on `routing` only: 33 errors beside the `clk` trunk, where the router left neighbours at 0.024 um, honouring neither the rule's spacing nor the LEF's wide-metal spacing, and reported none itself. The trunk needs another form (a width that the router's own check holds to the LEF, or a trunk without a wide-metal rule); not yet run. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7. The derivative's integration notes are in `doc/integration.rst` (section "Compact derivative"), with the third build's figures, which will change. Release 1.2 (the release run of all four levels) has not been run.
+**Compact derivative: signed off at its record run; release 1.2 open.** `make signoff_compact SIGNOFF_ARGS=--record` at commit `5011e43` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on the derivative's third record build with the trunk spacing stage, and every own step passed: floorplan and scan checks, clock tree at SS, TT and FF in both modes, scan flush of every chain of the final netlist, four-state reset test (`runs/compact/build3-space/`). Setup at SS is +0.037 ps, hold at FF +4.5 ps, the registers' insertion at most 299.2 ps at SS (skew 67.7 ps). The road there (`runs/compact/trials.rst`): the first record build (flow of commit `afee4f0`) missed the insertion limit (375.9 ps) and hold at FF on one scan stitch; the derivative's own clock-tree script (`flow/compact/cts.tcl`: wide trunks, a model rule during the stage, double spacing on the upper tree) and a second post-route ECO round (`make compact_route_eco2`) closed both on the second record build, whose sign-off run then failed only `routing`: spacing errors beside the wide trunks, which the router had not reported. The cause is that the detailed router's own check does not see the width of a path segment that a rule widens. The trunk spacing stage (`flow/compact/trunk_space.tcl`, `make compact_route_space`) writes those segments as plain shapes, checks a box around them, and routes the nets in its markers again; on the third record build it routed 18 nets again after 44 markers and then found none. With setup at +0.037 ps, the derivative's fill stage now swaps cells to SLVT up to 2 ps of setup slack (commit `0487657`; on the same routed database +2.1 ps at SS, hold at FF unchanged); the record run predates that change. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's once (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7, all closed by runs. The derivative's views were built and checked (`runs/compact/build3-space/views.txt`) and its integration notes are in `doc/integration.rst` (section "Compact derivative"). Release 1.2, the release run of all four levels from a clean clone (commit `0487657`), has started and is not yet complete.
 
 **Release 1.1: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, ran alone on the machine from 12:56 to 16:52 UTC on 2026-12-27 (14,125 s, 3 hours 55 minutes: 2 hours 36 minutes for the final database, 1 hour 19 minutes for the three levels) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,242 s), the 1.10 GHz revision with 29 (2,396 s), the 1.15 GHz revision with 29 (2,479 s); `lock` is not applicable in a clone, and each `record` check found its 20 items within 2%. Every own step of the three levels passed. The rebuilt final netlists and DEFs are byte-equal to the record build's, the SPEF files equal but for `*DATE` and the GDS files but for dates (`runs/signoff-1.1.rst`, section on the release run). Used memory peaked at 40.9 GB of 47 GB. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`); the release note is `doc/release-1.1.rst`.
 
@@ -67,11 +67,12 @@ Python reference model, two Murphi models of the ordering and replay rules, the 
 full size, the self-checking testbench (eleven runs), coverage and mutants, the constraints of
 both modes and all three revisions, scan (eight chains, flushed through on every final
 netlist), the power grid, routing to GDS with a post-route ECO stage, the ECO rounds at
-1.10 GHz and 1.15 GHz with their caps, the project's own checks on every final database, and
-the three revisions' hand-off views (`doc/integration.rst`, `doc/release-1.0.rst`,
-`doc/release-1.1.rst`).
+1.10 GHz and 1.15 GHz with their caps, the compact derivative's floorplan, clock tree, trunk
+spacing stage and record sign-off, the project's own checks on every final database, and the
+hand-off views of the three revisions and the derivative (`doc/integration.rst`,
+`doc/release-1.0.rst`, `doc/release-1.1.rst`).
 
-Open: no sign-off item is open at the three released levels. The compact derivative is open: its last sign-off run (third record build) failed the routing check on 33 spacing errors beside the wide `clk` trunk, which the detailed router does not keep apart; release 1.2 has not been run. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so the release run's byte-equality of the released revisions is not assured. The known limits are in `doc/release-1.0.rst` and `doc/release-1.1.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
+Open: no sign-off item is open at any of the four levels. Release 1.2 is open until its release run, which rebuilds all four levels from an empty build folder, is complete. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so the release run's byte-equality of the released revisions is not assured. The known limits are in `doc/release-1.0.rst` and `doc/release-1.1.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
 52,000 was an estimate, corrected at trial synthesis for the reasons in
 `runs/synthesis-size.rst`, and the limits now name 68,500.
 
@@ -86,13 +87,13 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 | `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement for the base and the compact derivative side by side and the base's repeat check, `signoff run --early` on the placed database at all three released levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, the scan flush through every chain, and the compact derivative's floorplan check (with its three bad inputs), `signoff run --early` on its placement and its placement check. CI runs it through `.ci/run`; in a clean clone of commit `f9ccbcc` with an empty build folder and an empty `HOME` it passed 14 of 14 steps in 2,044 s (2026-12-27, 21:42 to 22:16 UTC, beside other runs). |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
-| `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) and a second post-route ECO round (`make compact_route_eco2`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
-| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together have not been run yet. At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) a second post-route ECO round (`make compact_route_eco2`) and the trunk spacing stage (`make compact_route_space`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
+| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together run first in the release 1.2 run. At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |
-| `make views` | The hand-off views of the three revisions, each into its own folder (`build/views/base`, `build/views/eco`, `build/views/eco115`): GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF for each corner, SDC for each mode and the pin order (`doc/integration.rst`); `make views_base`, `make views_eco` or `make views_eco115` builds one; 850 s for the 1.15 GHz revision's |
+| `make views` | The hand-off views of the three revisions and the compact derivative, each into its own folder (`build/views/base`, `build/views/eco`, `build/views/eco115`, `build/views/compact`): GDS, LEF, Liberty for SS, TT and FF (one session each), netlists, SPEF for each corner, SDC for each mode and the pin order (`doc/integration.rst`); `make views_base`, `make views_eco`, `make views_eco115` or `make views_compact` builds one; 850 s for the 1.15 GHz revision's, about 9 minutes for the derivative's |
 | `make pictures` | The layout, density and congestion pictures of `runs/` |
 | `make -f tb/bench.mk all` | Every run of the top-level testbench, with its wall time |
 | `make -C model/murphi model` | The two Murphi models and their broken variants (about five minutes; outside CI) |
@@ -107,7 +108,7 @@ content of its inputs changes.
 |---|---|
 | `doc/plan.rst` | The specification: units, pipeline, memories, counter tree, clocks, resets, scan, floorplan |
 | `doc/interface.rst` | Ports, registers, host memory format and the outcome wherever requests meet |
-| `doc/integration.rst` | The hand-off views of the three revisions and how a top uses them |
+| `doc/integration.rst` | The hand-off views of the three revisions and the compact derivative, and how a top uses them |
 | `doc/release-1.0.rst`, `doc/release-1.1.rst` | The release notes: contents, building, sign-off and known limits |
 | `doc/design_review.rst` | The review findings, their fixes and the tests that cover them |
 | `doc/model_check.rst` | What the Murphi models check and what they found |

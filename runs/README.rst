@@ -56,6 +56,9 @@ release11-final     final    78,278    +2.5       0          +8.5   0        0  
 release11-base      signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 release11-eco       signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
 release11-eco115    signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.1.rst`
+release12-base      signoff  78,278    +2.5       0          +8.5   0        0     core 52,026  `signoff-1.2.rst`
+release12-eco       signoff  78,278    +6.0       0          +8.5   0        0     core 52,026  `signoff-1.2.rst`
+release12-eco115    signoff  78,278    +5.8       0          +8.5   0        0     core 52,026  `signoff-1.2.rst`
 compact-A-place     place    71,547    +1.1       0          n/a    n/a      n/a   core 41,420  `compact/trials.rst`
 compact-A-cts       cts      76,992    -7.7       -61.0      -12.6  n/a      n/a   core 41,420  `compact/trials.rst`
 compact-A-grt       grt      78,464    -23.7      -181.9     -9.0   0        n/a   core 41,420  `compact/trials.rst`
@@ -97,6 +100,7 @@ signoff-compact-r3b signoff  78,529    +1.7       0          +1.3   0        33 
 compact-r3s-space   eco      n/a       -122.9     -4,250     +8.6   0        0     core 41,420  `compact/trials.rst`
 compact-r3s-final   final    78,529    0.0        0          +4.6   0        0     core 41,420  `compact/trials.rst`
 signoff-compact-r3s signoff  78,529    +0.04      0          +4.5   0        0     core 41,420  `compact/build3-space/`
+release12-compact   signoff  78,554    +2.7       0          +3.9   0        0     core 41,420  `signoff-1.2.rst`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
@@ -172,7 +176,11 @@ release 1.1 run: one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of
 GDS files (but dates) equal those of the ``rec11-*`` build for all three revisions
 (``signoff-1.1.rst``, section on the release run); the ``release11-eco`` row is timed at
 909.1 ps and the ``release11-eco115`` row at 869.5 ps. Their check and step lines are in
-``release/`` (``release11-*.txt``, ``make-signoff-release11.txt``).
+``release/`` (``release11-*.txt``, ``make-signoff-release11.txt``). ``release12-*`` is the release 1.2
+run: one ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit ``0487657`` with an
+empty build folder, which rebuilt the three released revisions equal to release 1.1 and built
+the compact derivative anew (``signoff-1.2.rst``); its check and step lines are in
+``release/`` (``release12-*.txt``, ``make-signoff-release12.txt``).
 
 ECO rounds at 1.10 GHz
 ----------------------

@@ -18,8 +18,8 @@ to SLVT, 8 of round 1's swapped back for hold). No revision adds, moves or resiz
 A fourth level, for release 1.2, is the **compact derivative** (level `visalia_icc_compact`), the same
 RTL, constraints, clocks, modes, pins and pin sides in 80% of the die (165.294 x 261.630 um,
 43,246 um2, 57.7% utilization), with a floorplan, power grid, clock-tree script, trunk spacing stage and build folder of its own
-(`flow/compact/`, `doc/plan.rst` section "Compact floorplan", `runs/compact/`). Its record run ended
-`SIGNOFF PASS`; the release 1.2 run of all four levels is not yet complete (status below).
+(`flow/compact/`, `doc/plan.rst` section "Compact floorplan", `runs/compact/`). Its record run and the
+release 1.2 run ended `SIGNOFF PASS` (status below).
 
 <img src="runs/closure3/layout.png" width="300" alt="Routed layout of the frozen base">
 
@@ -56,7 +56,9 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 **1.15 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco115.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable), with the 1.10 GHz revision as `[frozen] start` (logic, ports, pins, pin order, outline and clock tree kept; `equiv` against its netlist) and every own step passing (`eco115_check` caps counted from the frozen base, floorplan rules, clock tree, scan flush). At 869.5 ps the 1.10 GHz revision failed setup at SS on 275 endpoints (WNS -32.4 ps, TNS -3,369.5 ps; `runs/eco115-outlook.rst`). Round 1 swapped 1,384 cells to SLVT (WNS +5.8 ps, TNS 0) and left hold at FF at +2.1 ps; round 2 swapped 8 of them back to their earlier flavour, which restored hold at FF to +8.5 ps with setup unchanged (`runs/eco115/`). `signoff run --release` on the same build then also ended `SIGNOFF PASS` (30 passed, its `record` check within 2% on all 20 items).
 
-**Compact derivative: signed off at its record run; release 1.2 open.** `make signoff_compact SIGNOFF_ARGS=--record` at commit `5011e43` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on the derivative's third record build with the trunk spacing stage, and every own step passed: floorplan and scan checks, clock tree at SS, TT and FF in both modes, scan flush of every chain of the final netlist, four-state reset test (`runs/compact/build3-space/`). Setup at SS is +0.037 ps, hold at FF +4.5 ps, the registers' insertion at most 299.2 ps at SS (skew 67.7 ps). The road there (`runs/compact/trials.rst`): the first record build (flow of commit `afee4f0`) missed the insertion limit (375.9 ps) and hold at FF on one scan stitch; the derivative's own clock-tree script (`flow/compact/cts.tcl`: wide trunks, a model rule during the stage, double spacing on the upper tree) and a second post-route ECO round (`make compact_route_eco2`) closed both on the second record build, whose sign-off run then failed only `routing`: spacing errors beside the wide trunks, which the router had not reported. The cause is that the detailed router's own check does not see the width of a path segment that a rule widens. The trunk spacing stage (`flow/compact/trunk_space.tcl`, `make compact_route_space`) writes those segments as plain shapes, checks a box around them, and routes the nets in its markers again; on the third record build it routed 18 nets again after 44 markers and then found none. With setup at +0.037 ps, the derivative's fill stage now swaps cells to SLVT up to 2 ps of setup slack (commit `0487657`; on the same routed database +2.1 ps at SS, hold at FF unchanged); the record run predates that change. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's once (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7, all closed by runs. The derivative's views were built and checked (`runs/compact/build3-space/views.txt`) and its integration notes are in `doc/integration.rst` (section "Compact derivative"). Release 1.2, the release run of all four levels from a clean clone (commit `0487657`), has started and is not yet complete.
+**Compact derivative: signed off.** `make signoff_compact SIGNOFF_ARGS=--record` at commit `5011e43` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) on the derivative's third record build with the trunk spacing stage, and every own step passed: floorplan and scan checks, clock tree at SS, TT and FF in both modes, scan flush of every chain of the final netlist, four-state reset test (`runs/compact/build3-space/`). Setup at SS is +0.037 ps, hold at FF +4.5 ps, the registers' insertion at most 299.2 ps at SS (skew 67.7 ps). The road there (`runs/compact/trials.rst`): the first record build (flow of commit `afee4f0`) missed the insertion limit (375.9 ps) and hold at FF on one scan stitch; the derivative's own clock-tree script (`flow/compact/cts.tcl`: wide trunks, a model rule during the stage, double spacing on the upper tree) and a second post-route ECO round (`make compact_route_eco2`) closed both on the second record build, whose sign-off run then failed only `routing`: spacing errors beside the wide trunks, which the router had not reported. The cause is that the detailed router's own check does not see the width of a path segment that a rule widens. The trunk spacing stage (`flow/compact/trunk_space.tcl`, `make compact_route_space`) writes those segments as plain shapes, checks a box around them, and routes the nets in its markers again; on the third record build it routed 18 nets again after 44 markers and then found none. With setup at +0.037 ps, the derivative's fill stage now swaps cells to SLVT up to 2 ps of setup slack (commit `0487657`; on the same routed database +2.1 ps at SS, hold at FF unchanged); the record run predates that change. The released base, rebuilt with the shared files changed, gave final netlist and DEF byte-equal to release 1.1's once (`runs/compact/base-rebuild.txt`). Findings: `doc/design_review.rst`, rows CR-1 to CR-7, all closed by runs. The derivative's views were built and checked (`runs/compact/build3-space/views.txt`) and its integration notes are in `doc/integration.rst` (section "Compact derivative"). Its release 1.2 run is below.
+
+**Release 1.2: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `0487657` with an empty build folder outside the checkout, ran from 02:32 to 08:09 UTC on 2026-12-29 (20,197 s, 5 hours 37 minutes) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,676 s), the 1.10 GHz revision with 29 (3,008 s), the 1.15 GHz revision with 29 (2,578 s), the compact derivative with 28 (1,894 s); each `record` check found its 20 items within 2%, and every own step of the four levels passed. `make release11_equal` found the three released revisions' final netlists, DEFs, SPEF files (but dates) and GDS files (but dates) equal to release 1.1's (12 digests), and their `figures` lines equal release 1.1's to the last digit. The derivative was built anew: its placement took three other orientation ties than the record build and it routed differently; with the fill stage's 2 ps margin its release run reads setup +2.7 ps at SS, hold +3.9 ps at FF, 105.7 mW, insertion at most 301.0 ps at SS (`runs/signoff-1.2.rst`). Used memory, sampled every 30 s, peaked at 43.4 GB of 47 GB. The release note is `doc/release-1.2.rst`.
 
 **Release 1.1: released.** The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, ran alone on the machine from 12:56 to 16:52 UTC on 2026-12-27 (14,125 s, 3 hours 55 minutes: 2 hours 36 minutes for the final database, 1 hour 19 minutes for the three levels) and ended with make's code 0. Each level's `--release` run ended `SIGNOFF PASS`: the base with 28 passed (2,242 s), the 1.10 GHz revision with 29 (2,396 s), the 1.15 GHz revision with 29 (2,479 s); `lock` is not applicable in a clone, and each `record` check found its 20 items within 2%. Every own step of the three levels passed. The rebuilt final netlists and DEFs are byte-equal to the record build's, the SPEF files equal but for `*DATE` and the GDS files but for dates (`runs/signoff-1.1.rst`, section on the release run). Used memory peaked at 40.9 GB of 47 GB. The 1.15 GHz revision's views were built and checked (`runs/views/eco115.txt`); the release note is `doc/release-1.1.rst`.
 
@@ -72,7 +74,7 @@ spacing stage and record sign-off, the project's own checks on every final datab
 hand-off views of the three revisions and the derivative (`doc/integration.rst`,
 `doc/release-1.0.rst`, `doc/release-1.1.rst`).
 
-Open: no sign-off item is open at any of the four levels. Release 1.2 is open until its release run, which rebuilds all four levels from an empty build folder, is complete. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so the release run's byte-equality of the released revisions is not assured. The known limits are in `doc/release-1.0.rst` and `doc/release-1.1.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
+Open: no sign-off item is open at any of the four levels. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so byte-equality of the released revisions is not assured in every rebuild; the release 1.2 run had it. The known limits are in `doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
 52,000 was an estimate, corrected at trial synthesis for the reasons in
 `runs/synthesis-size.rst`, and the limits now name 68,500.
 
@@ -88,7 +90,7 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
 | `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) a second post-route ECO round (`make compact_route_eco2`) and the trunk spacing stage (`make compact_route_space`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
-| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together run first in the release 1.2 run. At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together took 5 hours 37 minutes (20,197 s) from an empty build folder in the release 1.2 run, with used memory at most 43.4 GB of 47 GB (`runs/signoff-1.2.rst`). At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
@@ -109,7 +111,7 @@ content of its inputs changes.
 | `doc/plan.rst` | The specification: units, pipeline, memories, counter tree, clocks, resets, scan, floorplan |
 | `doc/interface.rst` | Ports, registers, host memory format and the outcome wherever requests meet |
 | `doc/integration.rst` | The hand-off views of the three revisions and the compact derivative, and how a top uses them |
-| `doc/release-1.0.rst`, `doc/release-1.1.rst` | The release notes: contents, building, sign-off and known limits |
+| `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst` | The release notes: contents, building, sign-off and known limits |
 | `doc/design_review.rst` | The review findings, their fixes and the tests that cover them |
 | `doc/model_check.rst` | What the Murphi models check and what they found |
 | `runs/` | Records of the runs that decided something, with pictures and report excerpts |

@@ -86,7 +86,9 @@ module vi_regs (
   logic [2:0]  error_last_kind;
   logic        error_logged;
   logic [63:0] error_last_addr;
-  logic        invalidate_pending;
+  logic        disable_pending;
+  logic        disable_armed;
+  logic        disable_discard;
 
   // Protected words: keys, bases and root counters, one clock gate each
   // The address and mask tables are flat vectors, word 0 at the top: Icarus takes no parameter arrays.
@@ -234,6 +236,8 @@ module vi_regs (
       end else if (control_enable) begin
         control_turn_on = 1'b1;
       end
+    end else if (disable_pending) begin
+      control_error = 1'b1;
     end else if (flush_running && (control_flush || control_resume || !control_enable)) begin
       control_error = 1'b1;
     end else if (control_enable) begin
@@ -262,22 +266,26 @@ module vi_regs (
 
   // Key and root clear on a discarding disable
   // Dropped dirty lines may hold counters whose writes already left the block, so the old key must never
-  // be used with this root again: a disable with DISCARD clears both keys and the root.
+  // be used with this root again: a disable with DISCARD clears both keys and the root. The clear comes
+  // with the invalidate pulse, after the requests accepted before the disable have been served under the
+  // old keys, so that no host access uses a cleared key or root.
   logic discard_clear;
 
-  assign discard_clear = control_commit && control_turn_off && control_discard;
+  assign discard_clear = invalidate && disable_discard;
 
   // Control and interrupt clock gate
   logic control_clk;
 
   vi_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (write_access || flush_end || error_valid || rst_active),
+    .enable      (write_access || flush_end || error_valid || invalidate || rst_active),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
 
   // Enable and flush state
+  // An accepted disable acts at the invalidate pulse: until then ENABLED reads 1, the protected registers
+  // refuse writes and every CTRL write is refused.
   always_ff @(posedge control_clk) begin
     if (rst_active) begin
       enabled <= 1'b0;
@@ -285,13 +293,13 @@ module vi_regs (
       flush_running <= 1'b0;
       flush_done <= 1'b0;
       flush_failed <= 1'b0;
-    end else if (control_commit && control_turn_on) begin
-      enabled <= 1'b1;
-    end else if (control_commit && control_turn_off) begin
+    end else if (invalidate) begin
       enabled <= 1'b0;
       hold <= 1'b0;
       flush_done <= 1'b0;
       flush_failed <= 1'b0;
+    end else if (control_commit && control_turn_on) begin
+      enabled <= 1'b1;
     end else if (control_commit && control_flush_start) begin
       hold <= 1'b1;
       flush_running <= 1'b1;
@@ -427,24 +435,32 @@ module vi_regs (
   end
 
   // Flush start and invalidate pulses
-  // A disable is accepted while the pipeline or the sequencer may still be busy, so the invalidate waits
-  // for both to be idle, and enable stays low until it has been issued.
+  // A disable is accepted while the pipeline or the sequencer may still be busy. It closes the request port
+  // (enable low) and waits: the requests accepted before it drain through the pipeline, the pending queue
+  // and the sequencer under the old keys and root. The wait is armed one cycle after the CTRL write, so that
+  // a request that the port's ready register still took at that edge is seen in stage S0. The invalidate
+  // pulse then comes once both are idle, and the disable acts with it.
   always_ff @(posedge clk) begin
     if (rst_active) begin
       flush_start <= 1'b0;
       invalidate <= 1'b0;
-      invalidate_pending <= 1'b0;
+      disable_pending <= 1'b0;
+      disable_armed <= 1'b0;
+      disable_discard <= 1'b0;
     end else begin
       flush_start <= control_commit && control_flush_start;
-      invalidate <= invalidate_pending && !invalidate && seq_idle && pipe_idle;
+      invalidate <= disable_armed && !invalidate && seq_idle && pipe_idle;
+      disable_armed <= disable_pending && !invalidate;
       if (control_commit && control_turn_off) begin
-        invalidate_pending <= 1'b1;
+        disable_pending <= 1'b1;
+        disable_discard <= control_discard;
       end else if (invalidate) begin
-        invalidate_pending <= 1'b0;
+        disable_pending <= 1'b0;
+        disable_discard <= 1'b0;
       end
     end
   end
 
-  assign enable = enabled && !invalidate_pending;
+  assign enable = enabled && !disable_pending;
 
 endmodule

@@ -66,8 +66,8 @@ edge. Every synchronous reset clears a register in one edge, so the pipeline sta
 pending queue need no cycles of their own.
 
 After ``rst_n`` rises the block is disabled, so ``req_ready`` stays 0 until software sets the
-enable bit. Once both resets are high, a write offered in the first ``lite_clk`` cycle is
-accepted at the next edge, and a read one ``lite_clk`` cycle later. The ready signals are
+enable bit. A write offered after the first ``lite_clk`` edge that samples both resets high is
+accepted at the next edge, and a read one edge later. The ready signals are
 registers, and a read waits one cycle so that a write offered with it goes first.
 
 Packet-pipeline port (west edge)
@@ -267,7 +267,7 @@ Registers (AXI4-Lite, south edge)
 ---------------------------------
 
 The AXI4-Lite slave has a 12-bit address and 32-bit data, on ``lite_clk``. Registers are
-32 bits at 4-byte-aligned addresses. A write must have all four strobes set; a write with
+32 bits at 4-byte-aligned addresses. An address whose bits 1:0 are not 0 is unmapped. A write must have all four strobes set; a write with
 other strobes, to an unmapped address, to a read-only register or to a protected register
 while enabled is answered SLVERR and changes nothing. A read of an unmapped address is
 answered SLVERR with data 0. Keys read as 0.
@@ -277,11 +277,13 @@ Offset      Name               Access Content
 =========== ================== ====== =========================================================
 ``0x000``   ``ID``             R      ``0x56490001``
 ``0x004``   ``CTRL``           R/W    bit 0 ``ENABLE``; bits 1 ``FLUSH``, 2 ``RESUME`` and
-                                      3 ``DISCARD`` act on a write and read as 0
+                                      3 ``DISCARD`` act on a write and read as 0; bits 31:4
+                                      are ignored and read as 0
 ``0x008``   ``STATUS``         R      bit 0 ``ENABLED``, 1 ``FLUSH_BUSY``, 2 ``FLUSH_DONE``,
                                       3 ``FLUSH_FAILED``, 4 ``HOLD`` (the port is held by a
                                       flush), 5 ``IDLE`` (pipeline, queue and sequencer empty)
-``0x00C``   ``IRQ_STATUS``     R/W1C  bit 0 ``FLUSH_END``, bit 1 ``ERROR``
+``0x00C``   ``IRQ_STATUS``     R/W1C  bit 0 ``FLUSH_END``, bit 1 ``ERROR``; ``ERROR`` is set by
+                                      every failed operation
 ``0x010``   ``IRQ_ENABLE``     R/W    bits 1:0, as ``IRQ_STATUS``
 ``0x014``   ``ERR_COUNT``      R      failed operations since ``rst_n``, saturating at 2^32 - 1;
                                       an operation logs only its first error in time
@@ -334,7 +336,7 @@ disabled                     ``ENABLE`` = 0                                OKAY,
 enabled, no flush running    ``ENABLE`` = 1, ``FLUSH`` = 1                 flush starts
 enabled, flush done or       ``ENABLE`` = 1, ``RESUME`` = 1                traffic resumes
 failed
-enabled, ``FLUSH_DONE``      ``ENABLE`` = 0                                disabled, both
+enabled, ``FLUSH_DONE``      ``ENABLE`` = 0, ``DISCARD`` = 0               disabled, both
                                                                            caches invalidated
 enabled                      ``ENABLE`` = 0, ``DISCARD`` = 1, no flush     disabled, both
                              running                                       caches invalidated,
@@ -357,7 +359,8 @@ is set, whatever the ``FLUSH`` and ``RESUME`` bits.
 Flush
 ~~~~~
 
-A flush sets ``HOLD`` and ``FLUSH_BUSY`` and holds ``req_ready`` at 0. It lets the requests
+A flush sets ``HOLD`` and ``FLUSH_BUSY``, clears ``FLUSH_DONE`` and ``FLUSH_FAILED``, and holds
+``req_ready`` at 0. It lets the requests
 already accepted drain through the pipeline and the pending queue (their updates are part of
 the flush), writes back every dirty context, then every dirty node, leaves first, waits for
 the last write response, and ends:
@@ -366,11 +369,13 @@ the last write response, and ends:
   ``HOLD`` is 1, so software can read and save them with the keys.
 - ``FLUSH_FAILED``: a dirty context or node could not be written back (a failed check on its
   walk, or a write error). The error is logged, that line and every line not yet written stay
-  dirty, and ``FLUSH_DONE`` stays 0.
+  dirty, and ``FLUSH_DONE`` stays 0. A failed flush counts as one failed operation: it adds one
+  to ``ERR_COUNT``, logs its first error and sets ``IRQ_STATUS.ERROR`` as well as
+  ``FLUSH_END``.
 
 Either end sets ``IRQ_STATUS.FLUSH_END``. ``HOLD`` stays 1 after the flush ends, until
 software writes ``RESUME`` (which clears ``FLUSH_DONE`` and ``FLUSH_FAILED``) or disables
-the block. After a failed flush software can resume, flush again, or disable with
+the block, which clears all three. After a failed flush software can resume, flush again, or disable with
 ``DISCARD``.
 
 A disable with ``DISCARD`` clears the AES key, the hash key and the four root counters, and

@@ -333,13 +333,16 @@ State                        Written value                                 Outco
 disabled                     ``ENABLE`` = 1, hash key not zero             enabled
 disabled                     ``ENABLE`` = 1, hash key zero                 SLVERR
 disabled                     ``ENABLE`` = 0                                OKAY, no change
+enabled, disable waiting     any                                           SLVERR
 enabled, no flush running    ``ENABLE`` = 1, ``FLUSH`` = 1                 flush starts
 enabled, flush done or       ``ENABLE`` = 1, ``RESUME`` = 1                traffic resumes
 failed
-enabled, ``FLUSH_DONE``      ``ENABLE`` = 0, ``DISCARD`` = 0               disabled, both
+enabled, ``FLUSH_DONE``      ``ENABLE`` = 0, ``DISCARD`` = 0               disable waits, then
+                                                                           disabled, both
                                                                            caches invalidated
-enabled                      ``ENABLE`` = 0, ``DISCARD`` = 1, no flush     disabled, both
-                             running                                       caches invalidated,
+enabled                      ``ENABLE`` = 0, ``DISCARD`` = 1, no flush     disable waits, then
+                             running                                       disabled, both
+                                                                           caches invalidated,
                                                                            dirty data dropped,
                                                                            keys and root
                                                                            cleared
@@ -355,6 +358,15 @@ first. While disabled only ``ENABLE`` acts, and ``FLUSH``, ``RESUME`` and ``DISC
 ignored. During a flush, ``FLUSH``, ``RESUME`` or ``ENABLE`` = 0 is refused. With ``ENABLE`` = 1,
 ``DISCARD`` is ignored. With ``ENABLE`` = 0 the block disables if ``FLUSH_DONE`` or ``DISCARD``
 is set, whatever the ``FLUSH`` and ``RESUME`` bits.
+
+A disable acts between operations. It sets ``req_ready`` to 0 at once and waits until the
+pipeline, the pending queue and the sequencer are idle. The operation in progress and every
+request accepted before the disable are served under the old keys and root, and each request
+is answered once, as in traffic. Then the disable acts: both caches are invalidated, a
+``DISCARD`` clears the keys and root, and ``ENABLED``, ``HOLD``, ``FLUSH_DONE`` and
+``FLUSH_FAILED`` fall to 0. While the disable waits, ``ENABLED`` reads 1, so the protected
+registers refuse writes, and every ``CTRL`` write is answered SLVERR. Software polls
+``STATUS`` until ``ENABLED`` reads 0.
 
 Flush
 ~~~~~
@@ -379,7 +391,8 @@ the block, which clears all three. After a failed flush software can resume, flu
 ``DISCARD``.
 
 A disable with ``DISCARD`` clears the AES key, the hash key and the four root counters, and
-keeps the bases. A dropped dirty line can hold a counter whose write already left the block
+keeps the bases. It acts once the requests accepted before it have been answered under the old
+keys and root, and ``ENABLED`` reads 1 until then (see `Control`_). A dropped dirty line can hold a counter whose write already left the block
 (even one answered with an error), so the old key must never be used with the old tree again.
 ``ENABLE`` is then refused until a new hash key is written, and the data in host memory is
 lost.

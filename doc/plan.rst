@@ -391,7 +391,13 @@ by level from the leaves, so each parent is written after its last child has mov
 The outcomes and the software rules that follow are in *Visalia-ICC interface*, section "Flush".
 
 A disable with ``DISCARD`` drops the dirty data and clears the AES key, the hash key and the four
-root counters, as ``rst_n`` does. A dropped dirty leaf can hold a counter whose context write has
+root counters, as ``rst_n`` does. Like every disable, it acts between operations: ``vi_regs``
+lowers ``enable``, which closes the request port, and keeps ``ENABLED``, the keys and the root
+until the pipeline, the pending queue and the sequencer are idle. The requests accepted before
+it are served under the old keys meanwhile. The invalidate pulse then invalidates both caches,
+clears the keys and root, and lowers ``ENABLED``. The wait is armed one cycle after the
+``CTRL`` write, so that a request that the port's ready register still admits at that edge is
+seen in stage S0. A dropped dirty leaf can hold a counter whose context write has
 already left the block, even one answered with an error. Under the old key and root the next
 write of that context would then repeat its nonce. The message model of the counter tree found
 this case.
@@ -535,7 +541,8 @@ Pending-queue entry data         ``vi_req_pipe``  4     a request at S2 written 
 Protected register words         ``vi_regs``      20    a write of that word, its root update, or a
                                                         clear by ``DISCARD``
 Error log                        ``vi_regs``      1     an error report
-Control and interrupt flops      ``vi_regs``      1     a register access, a flush end or an error
+Control and interrupt flops      ``vi_regs``      1     a register access, a flush end, an error or
+                                                        the invalidate pulse
 ================================ ================ ===== ===============================================
 
 Each queue entry is written at the tail for every request that reaches S2, and only its valid

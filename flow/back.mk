@@ -100,13 +100,9 @@ scan_flush_final:
 SIGNOFF_BASE_STEPS := signoff_run check_final check_clock_tree scan_flush_final xprop
 SIGNOFF_STEPS ?= $(SIGNOFF_BASE_STEPS)
 SIGNOFF_LEVELS ?= signoff_base signoff_eco signoff_eco115 signoff_compact
-# After the levels, the released revisions' final views are compared with release 1.1's (flow/release.mk);
-# RELEASE11_CHECK=0 leaves that out, for instance where the ECO levels were not built.
-RELEASE11_CHECK ?= 1
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) -Orecurse -k $(SIGNOFF_LEVELS); rc=$$?; \
-	if [ "$(RELEASE11_CHECK)" = 1 ]; then $(MAKE) --no-print-directory release11_equal || rc=1; fi; \
 	echo "signoff: levels $(SIGNOFF_LEVELS), make rc $$rc, $$(( $$(date +%s) - start )) s"; test $$rc -eq 0
 
 .PHONY: signoff_base

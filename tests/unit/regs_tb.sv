@@ -409,6 +409,7 @@ module regs_tb;
 
   // Register model
   logic [31:0] stored [int];
+  logic        model_disable_waiting = 1'b0;
   logic        model_enabled;
   logic        model_hold;
   logic        model_done;
@@ -709,7 +710,7 @@ module regs_tb;
     check(mac_base == {stored[int'(MAC_BASE_HI)], stored[int'(MAC_BASE_LO)]}, {when, ": mac_base"});
     check(tree_base == {stored[int'(TREE_BASE_HI)], stored[int'(TREE_BASE_LO)]}, {when, ": tree_base"});
     check(root_counters == roots, {when, ": root_counters"});
-    check(enable == model_enabled && hold == model_hold, {when, ": enable and hold"});
+    check(enable == (model_enabled && !model_disable_waiting) && hold == model_hold, {when, ": enable and hold"});
   endtask
 
   // Every mapped register and every output against the model
@@ -919,31 +920,45 @@ module regs_tb;
     model_enabled = 1'b1;
     control_write(32'h0, SLVERR, "disable needs a new flush");
 
-    // Discard while the pipeline is busy: the invalidate waits, and so does a new enable
+    // Discard while the pipeline is busy: the disable waits for the pipeline and the sequencer to be idle. Until
+    // it acts at the invalidate pulse, ENABLED reads 1, the keys and root are kept, the protected registers and
+    // every CTRL write are refused, and the enable output that opens the request port is low.
     pipe_idle = 1'b0;
     seq_work = 1'b1;
     starts = invalidate_count;
     control_write(DISCARD, OKAY, "discard while the pipeline is busy");
-    model_enabled = 1'b0;
-    model_discard();
-    status_expect(32'h0, "disabled, not idle");
+    model_disable_waiting = 1'b1;
+    status_expect(ENABLED, "disable waiting, not idle");
     check(!enable, "enable output low at once");
-    check_all_registers("keys and root cleared by discard");
-    control_write(ENABLE, SLVERR, "enable after discard needs a new hash key");
-    write_register(HASH_KEY_LO, 32'h5A5A_0001);
-    control_write(ENABLE, OKAY, "enable while the invalidate waits");
-    model_enabled = 1'b1;
+    check_all_registers("keys and root kept while the disable waits");
+    write_refused(HASH_KEY_LO, 32'h5A5A_0001, 4'hF, "protected while the disable waits");
+    control_write(ENABLE, SLVERR, "ENABLE while the disable waits");
+    control_write(DISCARD, SLVERR, "DISCARD while the disable waits");
+    control_write(ENABLE | FLUSH, SLVERR, "FLUSH while the disable waits");
     repeat (10) @(posedge lite_clk);
-    check(invalidate_count == starts && !enable, "no invalidate and no enable while busy");
+    check(invalidate_count == starts && !enable, "no invalidate while both are busy");
     #1;
     seq_work = 1'b0;
     repeat (10) @(posedge lite_clk);
     check(invalidate_count == starts && !enable, "no invalidate while the pipeline is busy");
+    status_expect(ENABLED, "disable still waiting");
+    check_all_registers("keys and root still kept");
     #1;
     pipe_idle = 1'b1;
     repeat (4) @(posedge lite_clk);
-    check(invalidate_count == starts + 1 && enable, "one invalidate once idle, then enable");
-    status_expect(ENABLED | IDLE, "enabled after the invalidate");
+    check(invalidate_count == starts + 1 && !enable, "one invalidate once idle");
+    model_disable_waiting = 1'b0;
+    model_enabled = 1'b0;
+    model_discard();
+    status_expect(IDLE, "disabled after the invalidate");
+    check_all_registers("keys and root cleared by discard");
+    control_write(ENABLE, SLVERR, "enable after discard needs a new hash key");
+    write_register(HASH_KEY_LO, 32'h5A5A_0001);
+    control_write(ENABLE, OKAY, "enable after the discard");
+    model_enabled = 1'b1;
+    repeat (2) @(posedge lite_clk);
+    check(enable, "enable output high after the new enable");
+    status_expect(ENABLED | IDLE, "enabled after the discard");
 
     // Discard after a failed flush
     run_flush(1'b0, 2'd0, 56'h00_0000_0000_0002);

@@ -151,6 +151,8 @@ ci_units:
 	$(MAKE) -f tests/unit/pipe.mk pipe
 	$(MAKE) -f tests/unit/regs.mk
 	$(MAKE) -C tests/unit/seq bench
+	$(MAKE) -f tests/disable/disable.mk run
+	$(MAKE) -f tests/disable/disable.mk before
 
 ci_bench_signoff:
 	signoff run signoff/visalia_icc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff -j 4

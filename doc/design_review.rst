@@ -6,8 +6,9 @@ requirements and the plan. Each finding below is a fault shown by a concrete fai
 plan was then fixed, and no requirement was eased. DR-1 to DR-8 come from the first review and
 DR-9 to DR-12 from a second review of the fixed plan, whose decisions are now part of the
 *Visalia-ICC interface*. MC-1 to MC-5 are the faults that the Murphi models found later (page
-*Model check of the ordering and replay rules*, section "What the models found"). Their fixes
-are in the interface and the RTL.
+*Model check of the ordering and replay rules*, section "What the models found"). RT-1 is a fault
+of the RTL found by a directed case after release 1.2. Their fixes are in the interface and the
+RTL.
 
 Severity is high where the case breaks a stated requirement, loses data or weakens the
 cryptographic protection. It is medium where the case misses a budget or leaves an outcome
@@ -188,6 +189,22 @@ pipe``). Checks that do not exist yet are named as not run.
        no probe is injected while an operation is active.
      - Murphi ``pipe_probe_after_error``. Unit ``end_error``, ``random``. ``+test=integrity``,
        ``+test=bus_errors``: each failed request is answered once.
+   * - RT-1
+     - A disable with ``DISCARD``, written while an operation runs or requests wait in the pending
+       queue, cleared the keys and root and lowered ``ENABLED`` at the ``CTRL`` write, while the
+       operation and the queued requests went on. A dirty victim was written back under the
+       all-zero keys; a key written after the OKAY encrypted the old tree's victim with a nonce of
+       the new tree; queued lookups read nodes below the cleared root and were answered with
+       status 2, counted in ``ERR_COUNT``.
+     - High
+     - A disable acts between operations (*Visalia-ICC interface*, section "Control"): it closes
+       the port and waits until the pipeline, the queue and the sequencer are idle, serving the
+       accepted requests under the old keys and root; the keys, the root and ``ENABLED`` change at
+       the invalidate pulse. While it waits every ``CTRL`` write and every protected write is
+       refused.
+     - Directed bench ``make -f tests/disable/disable.mk run`` (cases A to D, AES_ENGINES 1 and 2)
+       and ``before``, in which cases A to C fail on the pre-mend register block. Register unit
+       bench (``make -f tests/unit/regs.mk``): the disable's wait.
 
 .. review-table-end
 

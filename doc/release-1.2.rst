@@ -122,6 +122,13 @@ and the cell count. Release 1.2 adds these:
 ================================ ==============================================================
 Limit                            What it means for a user
 ================================ ==============================================================
+Disable during traffic           In releases 1.0 to 1.2 a disable clears the keys and root at
+                                 the ``CTRL`` write while the operation in progress and the
+                                 queued requests go on (``doc/design_review.rst``, row RT-1).
+                                 With these releases, software must disable only after
+                                 ``FLUSH_DONE``, or with ``STATUS.IDLE`` at 1 and ``req_valid``
+                                 held at 0. The RTL of commit 3a32188 and later acts between
+                                 operations.
 Derivative's setup margin        The record build's setup at SS is +0.037 ps, on a ``lite_clk``
                                  path (``laddr[1]`` to ``lrdata[13]``). The release build's fill
                                  stage swaps cells to SLVT up to 2 ps of setup slack; its

@@ -202,8 +202,9 @@ pipe``). Checks that do not exist yet are named as not run.
        accepted requests under the old keys and root; the keys, the root and ``ENABLED`` change at
        the invalidate pulse. While it waits every ``CTRL`` write and every protected write is
        refused.
-     - Directed bench ``make -f tests/disable/disable.mk run`` (cases A to D, AES_ENGINES 1 and 2)
-       and ``before``, in which cases A to C fail on the pre-mend register block. Register unit
+     - Directed bench ``make -f tests/disable/disable.mk run`` (cases A to E, AES_ENGINES 1 and 2)
+       and ``before``, in which cases A to C and E fail on the pre-mend register block; case E also
+       fails with the disable's one-cycle arming removed. Register unit
        bench (``make -f tests/unit/regs.mk``): the disable's wait.
 
 .. review-table-end

@@ -1044,9 +1044,9 @@ Results on the integrated RTL:
    * - ``make -f tb/bench.mk all``
      - All eleven runs pass.
    * - ``make -f tests/disable/disable.mk run`` and ``before``
-     - A disable while requests are in progress (cases A to D, ``tests/disable/README.rst``):
-       24 of 24 runs pass on the RTL of commit 3a32188; cases A to C fail in 18 of 18 runs on the
-       register block before the disable mend.
+     - A disable while requests are in progress (cases A to E, ``tests/disable/README.rst``):
+       30 of 30 runs pass on the RTL of commit 3a32188; cases A to C and E fail in 24 of 24 runs
+       on the register block before the disable mend.
    * - ``signoff run signoff/visalia_icc.toml --only lock,design,bench``
      - Design and bench pass, with ``bench_hit_latency_cycles`` 5, ``bench_hit_burst_cycles`` 68
        and ``bench_fill_crypto_cycles`` 80. The lock check reports not run.

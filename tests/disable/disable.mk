@@ -1,15 +1,15 @@
 # Directed bench of a disable written while requests are in progress (tests/disable/disable_tb.sv)
 # Run from the repository root:
-#   make -f tests/disable/disable.mk run      cases A to D, AES_ENGINES 1 and 2, three seeds each; all must pass
-#   make -f tests/disable/disable.mk before   cases A to C on the register block before the disable mend
+#   make -f tests/disable/disable.mk run      cases A to E, AES_ENGINES 1 and 2, three seeds each; all must pass
+#   make -f tests/disable/disable.mk before   cases A to C and E on the register block before the disable mend
 #                                             (tests/cases/vi_regs_before_disable_mend.sv); each run must fail
 
 BUILD ?= build/tests_disable
 VERILATOR ?= verilator
 SEEDS ?= 1 2 3
 ENGINES ?= 1 2
-CASES ?= A B C D
-BEFORE_CASES ?= A B C
+CASES ?= A B C D E
+BEFORE_CASES ?= A B C E
 
 # Design sources in the order of design.json, the SRAM models and the kit's clock-gate model
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

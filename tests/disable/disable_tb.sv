@@ -5,6 +5,7 @@
 //      STATUS.ENABLED reads 0
 //   C  DISCARD 30 cycles after four lookups that miss and wait in the pending queue, with slow reads
 //   D  as C, but FLUSH, then ENABLE = 0 after FLUSH_DONE
+//   E  one lookup of an updated ID at each of 16 offsets around a DISCARD write, the keys loaded anew each time
 // Rules checked (Visalia-ICC interface, sections "Control" and "Flush"):
 //   every accepted request is answered once, never with status 2 or 3, and a lookup returns its context;
 //   every context and node written after the CTRL write's OKAY verifies under the keys loaded before it,
@@ -313,6 +314,10 @@ module disable_tb;
   int answered = 0;
   int status_count [4];
 
+  // A request queued by the driver itself at a given cycle (case E)
+  longint delayed_cycle = -1;
+  request_t delayed_request;
+
   function automatic void push(logic op, logic [19:0] id, logic [511:0] data);
     request_t r;
     r.op = op;
@@ -330,6 +335,9 @@ module disable_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (cycle == delayed_cycle) begin
+      to_send.push_back(delayed_request);
+    end
     // Offer the head of the queue; it is accepted at the coming edge if req_ready is high
     if (to_send.size() > 0) begin
       req_valid = 1'b1;
@@ -889,6 +897,65 @@ module disable_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------
+  // ---------------------------------------------------------------------------------------------------------
+  // Case E: one lookup of a cached, updated ID offered at each of 16 offsets around the DISCARD write. A
+  // lookup that the port takes before it closes is served before the disable acts, with its context.
+  // ---------------------------------------------------------------------------------------------------------
+  localparam int OFFSETS = 16;
+
+  task automatic case_offsets();
+    int taken;
+    start_block();
+    taken = 0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      logic [19:0] id;
+      int accepted_before;
+      longint ok_cycle;
+      longint disabled_cycle;
+      longint start;
+      logic [1:0] response;
+      if (offset > 0) begin
+        key_old = {$urandom, $urandom, $urandom, $urandom};
+        hash_old = {$urandom, $urandom} | 64'h1;
+        load_keys(key_old, hash_old, "keys after a DISCARD");
+        write_expect(REG_CTRL, 32'h1, OKAY, "enable again");
+      end
+      id = fresh_id(int'($urandom % 4), int'($urandom % 128));
+      push(1'b1, id, random_block());
+      wait_idle("update before the offset lookup");
+      // The DISCARD is offered at the next register cycle, two clk cycles on; the lookup enters the queue
+      // offset cycles from now
+      lite_edge();
+      accepted_before = accepted;
+      delayed_request.op = 1'b0;
+      delayed_request.id = id;
+      delayed_request.data = '0;
+      delayed_cycle = cycle + longint'(offset);
+      lite_write(REG_CTRL, 32'h8, response);
+      if (response !== OKAY) fail($sformatf("offset %0d: DISCARD answered %0d", offset, response));
+      ok_cycle = cycle;
+      poll_status(STATUS_ENABLED, 32'h0, 400000, "DISCARD acts", disabled_cycle);
+      // A lookup that the closed port did not take is withdrawn
+      repeat (2) @(negedge clk);
+      to_send.delete();
+      start = cycle;
+      while (open_count() > 0 && cycle - start < 100000) begin
+        @(negedge clk);
+      end
+      if (accepted > accepted_before) taken++;
+      $display("offset %0d: lookup %s, DISCARD answered at cycle %0d, ENABLED read 0 at cycle %0d", offset,
+               accepted > accepted_before ? "taken" : "not taken", ok_cycle, disabled_cycle);
+      // The cache was invalidated and the root cleared: every context now reads as zeros
+      model.delete();
+    end
+    if (taken == 0 || taken == OFFSETS) begin
+      fail($sformatf("%0d of %0d offset lookups taken: the offsets did not reach the edge of the disable", taken,
+                     OFFSETS));
+    end
+    check_all_answered();
+    check_no_error();
+  endtask
+
   task automatic finish();
     $display("case %s, AES_ENGINES %0d: %0d requests accepted, %0d answered, %0d errors", case_name, ENGINES,
              accepted, answered, errors);
@@ -907,6 +974,7 @@ module disable_tb;
       "B": case_victim(1'b1);
       "C": case_queue(1'b0);
       "D": case_queue(1'b1);
+      "E": case_offsets();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish();

@@ -40,14 +40,14 @@ $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 $(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
 # Where the router stops on a pin without an access point (DRT-1231), the stage runs again with that
-# pin's net routed anew as well, at most three times; each attempt's log is kept. Pins known to stop it
+# pin's net routed anew as well, at most five times; each attempt's log is kept. Pins known to stop it
 # are listed in flow/eco_free_pins.txt.
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
-	pins="$${ECO_FREE_PINS:-}"; for attempt in 1 2 3; do \
+	pins="$${ECO_FREE_PINS:-}"; for attempt in 1 2 3 4 5; do \
 	  if ECO_FREE_PINS="$$pins" $(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1; then break; fi; \
 	  cp $(LOGS)/8_eco.log $(LOGS)/8_eco_attempt$$attempt.log; \
 	  stop=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/8_eco.log); \
-	  if [ -z "$$stop" ] || [ $$attempt = 3 ]; then tail -20 $(LOGS)/8_eco.log; exit 1; fi; \
+	  if [ -z "$$stop" ] || [ $$attempt = 5 ]; then tail -20 $(LOGS)/8_eco.log; exit 1; fi; \
 	  echo "eco: attempt $$attempt stopped on $$stop"; \
 	  pins="$$pins $$stop"; \
 	done

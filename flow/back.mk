@@ -53,9 +53,24 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
 	done
 	cat $(FLOW_DIR)/reports/8_eco_summary.txt
 
+# A second post-route ECO round: the stage above (flow/eco.tcl, with its retries on DRT-1231) once more, on
+# the first round's routed database and parasitics, in the folder eco2. The first round's router moves the
+# clock arrival of what it touches: on the first compact build one scan stitch behind a split clock leaf then
+# missed hold at FF by 6.8 ps. On the base's build of the mended RTL one scan stitch missed it by 2.7 ps after
+# the first round (its cause not traced). This round repairs hold on the parasitics extracted after that route. The fill stage reads its result (ECO_DB). The
+# copies change only when the first round's result does, so the round reruns only then.
+.PHONY: route_eco2
+route_eco2: $(FLOW_DIR)/eco2/8_eco.odb
+$(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
+	@mkdir -p $(@D)
+	ln -sfn ../lib $(@D)/lib
+	cmp -s $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb
+	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
+	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= -o $(@D)/7_drt.odb route_eco
+
 # Threshold swaps on the parasitics after the ECO, and filler cells. ECO_DB names the routed database and
-# parasitics that the stage reads, without their suffixes: the post-route ECO's by default.
-ECO_DB ?= $(FLOW_DIR)/8_eco
+# parasitics that the stage reads, without their suffixes: the second post-route ECO round's by default.
+ECO_DB ?= $(FLOW_DIR)/eco2/8_eco
 export ECO_DB
 $(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(ECO_DB).odb FORCE
 	$(call hash_inputs)

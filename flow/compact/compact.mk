@@ -20,21 +20,6 @@ COMPACT_TARGETS := synth floorplan pdn place cts grt drt route_eco route_eco2 ro
 $(addprefix compact_,$(COMPACT_TARGETS)):
 	$(COMPACT_MAKE) $(patsubst compact_%,%,$@)
 
-# A second post-route ECO round: the base's stage (flow/eco.tcl, with its retries on DRT-1231) once more, on
-# the first round's routed database and parasitics, in the folder eco2. The first round's router moves the
-# clock arrival of what it touches: on the first compact build one scan stitch behind a split clock leaf then
-# missed hold at FF by 6.8 ps; this round repairs hold on the parasitics extracted after that route. The fill
-# stage reads its result (ECO_DB). The copies change only when the first round's result does, so the round
-# reruns only then.
-.PHONY: route_eco2
-route_eco2: $(FLOW_DIR)/eco2/8_eco.odb
-$(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
-	@mkdir -p $(@D)
-	ln -sfn ../lib $(@D)/lib
-	cmp -s $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/8_eco.odb $(@D)/7_drt.odb
-	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
-	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= -o $(@D)/7_drt.odb route_eco
-
 # Wide-metal spacing beside the clock trunks (flow/compact/trunk_space.tcl), on the second round's routed
 # database: the trunks' wide segments are patched so that the router's check sees them, and the signal nets
 # in its markers beside a trunk are routed again, one attempt a session, at most three, until an attempt

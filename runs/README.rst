@@ -101,7 +101,20 @@ compact-r3s-space   eco      n/a       -122.9     -4,250     +8.6   0        0  
 compact-r3s-final   final    78,529    0.0        0          +4.6   0        0     core 41,420  `compact/trials.rst`
 signoff-compact-r3s signoff  78,529    +0.04      0          +4.5   0        0     core 41,420  `compact/build3-space/`
 release12-compact   signoff  78,554    +2.7       0          +3.9   0        0     core 41,420  `signoff-1.2.rst`
+mend-synth          synth    68,736    n/a        n/a        n/a    n/a      n/a   22,677       `mend/base-build1.txt`
+mend-place          place    71,775    +0.6       0          n/a    n/a      n/a   core 52,042  `mend/base-build1.txt`
+mend-cts            cts      77,007    -4.3       -27.9      +2.8   n/a      n/a   core 52,042  `mend/base-build1.txt`
+mend-grt            grt      77,686    -20.1      -125.5     +10.0  0        n/a   core 52,042  `mend/base-build1.txt`
+mend-drt            drt      77,686    -36.4      -1,550     -2.4   0        0     core 52,042  `mend/base-build1.txt`
+mend-eco            eco      n/a       -38.4      -1,351     -2.7   0        0     core 52,042  `mend/base-build2.txt`
+mend-final          final    78,064    +2.6       0          -2.7   0        0     core 52,042  `mend/base-build2.txt`
+mend-cmp-final      final    78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
+mend-cmp-signoff    signoff  78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
+
+The ``mend-*`` rows are the builds of the RTL with the disable mend (``mend/``): the base's stages
+up to detailed route from its first build, the post-route ECO and later from its second, and the
+derivative's (``mend-cmp-*``) from its one build. Their Hold is the worst hold, at FF.
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
 each stage's own timing: placement parasitics and ideal clocks at placement, propagated clocks

@@ -23,18 +23,18 @@ visalia_icc_compact,bench_hit_burst_cycles,68
 visalia_icc_compact,bench_hit_latency_cycles,5
 visalia_icc_compact,bench_mix_end_ns,14898
 visalia_icc_compact,bench_mix_start_ns,5053
-visalia_icc_compact,cell_area_um2,10439.5
+visalia_icc_compact,cell_area_um2,10482.1
 visalia_icc_compact,core_area_um2,41420.2
 visalia_icc_compact,die_area_um2,43245.9
 visalia_icc_compact,excepted_endpoints,0
 visalia_icc_compact,exceptions,2
-visalia_icc_compact,hold_slack_ns,0.004454
+visalia_icc_compact,hold_slack_ns,0.003517
 visalia_icc_compact,period_ns,0.9434
-visalia_icc_compact,power_mw,105.718
-visalia_icc_compact,setup_slack_ns,3.7e-05
-visalia_icc_compact,synth_cells,68537
-visalia_icc_compact,timed_endpoints,56252
-visalia_icc_compact,wire_length_um,890734
+visalia_icc_compact,power_mw,105.629
+visalia_icc_compact,setup_slack_ns,0.002943
+visalia_icc_compact,synth_cells,68725
+visalia_icc_compact,timed_endpoints,56260
+visalia_icc_compact,wire_length_um,881576
 visalia_icc_eco,bench_cycles,10429
 visalia_icc_eco,bench_fill_crypto_cycles,80
 visalia_icc_eco,bench_hit_burst_cycles,68

@@ -29,6 +29,8 @@ grey (eight data banks in two pair-rows, the tag macro at the west end of the ce
 the two counter-cache macros in the south-east corner), standard cells coloured by unit, pins
 in red.
 
+The RTL changed after release 1.2: a disable now acts between operations (commit `3a32188`; *Visalia-ICC interface*, section "Control"; `doc/design_review.rst`, row RT-1). The layouts of the mended RTL are being rebuilt and signed off at all four levels; what has been run is in the status below. The picture and the table give release 1.2, built from the RTL before the mend.
+
 Figures of the base and the 1.10 GHz revision are from the frozen base (flow of commit `68d7388`, `runs/closure.rst`) and ECO round 1 on it (`runs/eco/round1.rst`); figures of the 1.15 GHz revision from its two rounds (`runs/eco115/`, rounds of commit `2d12f54`). Sign-off figures of all three are from one `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3` (`runs/signoff-1.1.rst`), on a build folder holding release 1.0's build, whose databases equal the frozen base and its round. The release 1.1 run (`make signoff SIGNOFF_ARGS=--release` in a clean clone of commit `b9466ba` with an empty build folder, `runs/signoff-1.1.rst`) rebuilt all three revisions equal to that build and gave the same figures to the last digit; release 1.0's release run (commit `eacd832`, `runs/signoff-release.rst`) had given them for the first two. Figures of the compact derivative come from its third record build with the trunk spacing stage (flow of commit `5011e43`, `runs/compact/trials.rst`) and its `make signoff_compact SIGNOFF_ARGS=--record` at that commit, 2026-12-28 22:48 to 23:18 UTC (`runs/compact/build3-space/`), which ended `SIGNOFF PASS`. The release 1.2 build adds a 2 ps setup margin to the derivative's fill stage (commit `0487657`), so its figures will differ slightly.
 
 | Target | Specification | 1.06 GHz base (`visalia_icc`) | 1.10 GHz revision (`visalia_icc_eco`) | 1.15 GHz revision (`visalia_icc_eco115`) | Compact derivative (`visalia_icc_compact`) | Run |
@@ -50,6 +52,19 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 | Coverage, mutants | at the bars of `signoff` | pass; survivors 2, 21, 26 and 107, argued in `runs/signoff-freeze.rst` | pass | pass | pass | `runs/signoff-1.1.rst`, `runs/compact/build3-space/signoff.txt` |
 
 ## Status
+**Mended RTL (commit `3a32188` and later): the compact derivative signed off; the base open on one hold endpoint; the 1.10 GHz and 1.15 GHz revisions not yet built.** The RTL with the disable mend passes the top-level bench's eleven runs, the register unit bench (5,265 checks) and the disable bench of `tests/disable/` (30 of 30 runs; cases A to C and E fail, as they must, in 24 of 24 runs on the register block before the mend), and `signoff run --only lock,design,bench,coverage,mutants` passed on it with the same four surviving mutants. Its layouts were rebuilt from RTL in clean clones (`runs/mend/`):
+
+| Level | Build | Result |
+|---|---|---|
+| Compact derivative | `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3a32188`, empty build folder, 2026-12-29 22:08 to 2026-12-30 03:15 UTC | `SIGNOFF PASS` (27 passed; `lock` and `record` not applicable in a clone with `--record`): setup +2.9 ps at SS, hold +3.5 ps at FF, 105.6 mW, registers' clock insertion at most 315.5 ps at SS (skew 67.6 ps); its own steps passed 5 of 5: floorplan and scan check, clock tree, scan flush, four-state reset (`runs/mend/compact.txt`, `runs/mend/compact-own-checks.txt`) |
+| 1.06 GHz base | first build, same run: synthesis 68,736 cells, placement setup +0.6 ps, detailed route 0 violations; the post-route ECO's router stopped in all three attempts on a pin without an access point (DRT-1231) | not built (`runs/mend/base-build1.txt`) |
+| 1.06 GHz base | second build at `542057f` (those three pins listed in `flow/eco_free_pins.txt`), from the first build's stages up to detailed route | final setup +2.6 ps at SS; `signoff run --record`: `SIGNOFF FAIL`, only `slack`: hold at FF -2.7 ps on one scan stitch (`rsp_data[167]` to the SI pin of `u_pipe.g_entry[2].entry_data[1]`), in both modes (`runs/mend/base-build2.txt`) |
+| 1.10 GHz revision | ECO round 1 on the second build's final database | stopped: its hold repair failed on that endpoint (RSZ-3009); not built |
+| 1.15 GHz revision | rounds on the 1.10 GHz revision | not built |
+
+The base flow now runs a second post-route ECO round before the fill stage, as the derivative's does (commit `42a7f16`). That round has not yet run on the base: a trial on the second build's database, started beside two sign-off runs, was ended by the kernel when used memory reached 47 GB. The next build of all four levels is `make signoff SIGNOFF_ARGS=--record` from an empty build folder.
+
+### Releases 1.0 to 1.2 (RTL before the disable mend)
 **1.06 GHz base: signed off.** `signoff run signoff/visalia_icc.toml --record` ended `SIGNOFF PASS` (28 checks passed, 6 not applicable) in `make signoff SIGNOFF_ARGS=--record` at commit `9faaee3`, on a build whose final database equals the frozen base (RTL of commit `6ad8f7b`, flow of commit `68d7388`), and every own step of the level passed (`runs/signoff-1.1.rst`). Its figures equal its release 1.0 record to the last digit. Release 1.0's `--release` runs, and its release run, also ended `SIGNOFF PASS` (`runs/signoff-release.rst`).
 
 **1.10 GHz revision: signed off.** In the same run, `signoff run signoff/visalia_icc_eco.toml --record` ended `SIGNOFF PASS` (29 passed, 5 not applicable) on ECO round 1 of the frozen base, rebuilt by `make eco` with this commit's scripts and equal to release 1.0's (netlist, DEF and database byte-equal; SPEF and GDS but for dates), with every own step passing (`eco_check` caps, floorplan rules, clock tree, scan flush). Round 1 swapped 1,344 cells to SLVT: setup at SS from -30.8 to +6.0 ps (`runs/eco/round1.rst`).
@@ -64,7 +79,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 
 The frozen base is the database that `make final` builds from commit `68d7388`; no later commit changes a stage's inputs or commands, and every later change is an ECO. Release 1.0's release build rebuilt it exactly: its placement had two cells in the other orientation (ties of `optimize_mirroring`), which the later stages undid. An earlier rebuild (the fourth build) kept such a flip and gave an equivalent database, not an equal one, whose final figures moved by under 1 ps of slack; what decides the flips is not traced (`runs/closure.rst`, section on the repeat). CI's placement repeat check holds each placement to the reference record.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
+Closed: the disable mend in the RTL with its benches (`tests/disable/`, the register unit bench), the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the
 Python reference model, two Murphi models of the ordering and replay rules, the whole RTL at
 full size, the self-checking testbench (eleven runs), coverage and mutants, the constraints of
 both modes and all three revisions, scan (eight chains, flushed through on every final
@@ -74,7 +89,7 @@ spacing stage and record sign-off, the project's own checks on every final datab
 hand-off views of the three revisions and the derivative (`doc/integration.rst`,
 `doc/release-1.0.rst`, `doc/release-1.1.rst`).
 
-Open: no sign-off item is open at any of the four levels. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so byte-equality of the released revisions is not assured in every rebuild; the release 1.2 run had it. The known limits are in `doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
+Open: the mended RTL's base (hold at FF on one scan stitch), its 1.10 GHz and 1.15 GHz revisions, their sign-off, and a release of the mended RTL. For the released RTL, no sign-off item is open at any of the four levels. A third rebuild of the base kept a placement mirror flip and routed differently from release 1.1 (`runs/compact/base-rebuild.txt`), so byte-equality of the released revisions is not assured in every rebuild; the release 1.2 run had it. The known limits are in `doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-1.2.rst`: among them the SRAM models, the one extraction corner, the nominal timing models, four surviving mutants, the placement flips between builds, and the 1.15 GHz revision's smaller margins (port skew 3.5 ps under its limit). The synthesized size is 68,548 cells; the specification's figure of about
 52,000 was an estimate, corrected at trial synthesis for the reasons in
 `runs/synthesis-size.rst`, and the limits now name 68,500.
 
@@ -86,12 +101,12 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement for the base and the compact derivative side by side and the base's repeat check, `signoff run --early` on the placed database at all three released levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, the scan flush through every chain, and the compact derivative's floorplan check (with its three bad inputs), `signoff run --early` on its placement and its placement check. CI runs it through `.ci/run`; in a clean clone of commit `f9ccbcc` with an empty build folder and an empty `HOME` it passed 14 of 14 steps in 2,044 s (2026-12-27, 21:42 to 22:16 UTC, beside other runs). |
+| `make ci` | The test command: model self-test, unit benches (among them the register bench and the disable bench of `tests/disable/`, with its run on the register block before the disable mend, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement for the base and the compact derivative side by side and the base's repeat check, `signoff run --early` on the placed database at all three released levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, the scan flush through every chain, and the compact derivative's floorplan check (with its three bad inputs), `signoff run --early` on its placement and its placement check. CI runs it through `.ci/run`; in a clean clone of commit `f9ccbcc` with an empty build folder and an empty `HOME` it passed 14 of 14 steps in 2,044 s (2026-12-27, 21:42 to 22:16 UTC, beside other runs). |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
 | `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
 | `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) a second post-route ECO round (`make compact_route_eco2`) and the trunk spacing stage (`make compact_route_space`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
-| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together took 5 hours 37 minutes (20,197 s) from an empty build folder in the release 1.2 run, with used memory at most 43.4 GB of 47 GB (`runs/signoff-1.2.rst`). At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. After the levels it runs `make release11_equal` (below). Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
-| `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |
+| `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together took 5 hours 37 minutes (20,197 s) from an empty build folder in the release 1.2 run, with used memory at most 43.4 GB of 47 GB (`runs/signoff-1.2.rst`). At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
+| `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. It holds for the RTL of releases 1.1 and 1.2 and runs at commit `d8c2a49`; the disable mend changed the RTL and the layout, so neither `make signoff` nor CI runs it now. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |
 | `make eco` | The 1.10 GHz ECO rounds (`eco/round.tcl`) on the base's final database, into `build/eco/`; `make eco_check` checks the caps (instances added or moved, SLVT, clock insertion, macros, pins, hold, slew); `make eco_outlook` times the base at 909.1 ps |
 | `make eco115` | The 1.15 GHz ECO rounds (`eco/round.tcl` with the level's SDC, then `eco/eco115/round2.tcl`) on the 1.10 GHz revision's final database, into `build/eco115/`; `make eco115_check` checks the caps against the frozen base; `make eco115_outlook` times the 1.10 GHz revision at 869.5 ps; `make eco115_sdc` holds the level's constraints to the base's |
 | `make check_place_repeat` | The placement's instance counts and timing against the reference build's record in `tests/cases/place_record.txt` (a CI step) |

@@ -108,6 +108,7 @@ mend-grt            grt      77,686    -20.1      -125.5     +10.0  0        n/a
 mend-drt            drt      77,686    -36.4      -1,550     -2.4   0        0     core 52,042  `mend/base-build1.txt`
 mend-eco            eco      n/a       -38.4      -1,351     -2.7   0        0     core 52,042  `mend/base-build2.txt`
 mend-final          final    78,064    +2.6       0          -2.7   0        0     core 52,042  `mend/base-build2.txt`
+mend-signoff        signoff  78,064    +2.6       0          -2.7   0        0     core 52,042  `mend/base-signoff.txt`
 mend-cmp-final      final    78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
 mend-cmp-signoff    signoff  78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================

@@ -58,7 +58,7 @@ Figures of the base and the 1.10 GHz revision are from the frozen base (flow of 
 |---|---|---|
 | Compact derivative | `make signoff SIGNOFF_ARGS=--record` in a clean clone of `3a32188`, empty build folder, 2026-12-29 22:08 to 2026-12-30 03:15 UTC | `SIGNOFF PASS` (27 passed; `lock` and `record` not applicable in a clone with `--record`): setup +2.9 ps at SS, hold +3.5 ps at FF, 105.6 mW, registers' clock insertion at most 315.5 ps at SS (skew 67.6 ps); its own steps passed 5 of 5: floorplan and scan check, clock tree, scan flush, four-state reset (`runs/mend/compact.txt`, `runs/mend/compact-own-checks.txt`) |
 | 1.06 GHz base | first build, same run: synthesis 68,736 cells, placement setup +0.6 ps, detailed route 0 violations; the post-route ECO's router stopped in all three attempts on a pin without an access point (DRT-1231) | not built (`runs/mend/base-build1.txt`) |
-| 1.06 GHz base | second build at `542057f` (those three pins listed in `flow/eco_free_pins.txt`), from the first build's stages up to detailed route | final setup +2.6 ps at SS; `signoff run --record`: `SIGNOFF FAIL`, only `slack`: hold at FF -2.7 ps on one scan stitch (`rsp_data[167]` to the SI pin of `u_pipe.g_entry[2].entry_data[1]`), in both modes (`runs/mend/base-build2.txt`) |
+| 1.06 GHz base | second build at `542057f` (those three pins listed in `flow/eco_free_pins.txt`), from the first build's stages up to detailed route | `signoff run --record`, 02:41 to 03:32 UTC: `SIGNOFF FAIL`, 26 passed, failed only `slack`: hold at FF -2.7 ps on one scan stitch (`rsp_data[167]` to the SI pin of `u_pipe.g_entry[2].entry_data[1]`), in both modes; setup +2.6 ps at SS, 105.9 mW (`runs/mend/base-build2.txt`, `runs/mend/base-signoff.txt`) |
 | 1.10 GHz revision | ECO round 1 on the second build's final database | stopped: its hold repair failed on that endpoint (RSZ-3009); not built |
 | 1.15 GHz revision | rounds on the 1.10 GHz revision | not built |
 
@@ -103,7 +103,7 @@ sign-off command `signoff`. Rumur (Debian package `rumur`) runs the protocol mod
 |---|---|
 | `make ci` | The test command: model self-test, unit benches (among them the register bench and the disable bench of `tests/disable/`, with its run on the register block before the disable mend, which must fail), `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset test, the flow through placement for the base and the compact derivative side by side and the base's repeat check, `signoff run --early` on the placed database at all three released levels (1.06 GHz base, 1.10 GHz and 1.15 GHz ECO), the floorplan and scan check, the scan flush through every chain, and the compact derivative's floorplan check (with its three bad inputs), `signoff run --early` on its placement and its placement check. CI runs it through `.ci/run`; in a clean clone of commit `f9ccbcc` with an empty build folder and an empty `HOME` it passed 14 of 14 steps in 2,044 s (2026-12-27, 21:42 to 22:16 UTC, beside other runs). |
 | `make place` | Synthesis, floorplan, power grid and placement, each stage a checkpoint in `build/flow/` |
-| `make final` | Clock tree, global route, detailed route, the post-route ECO (slew and hold buffers, routed again), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
+| `make final` | Clock tree, global route, detailed route, the post-route ECO in two rounds (slew and hold buffers, routed again; the second round from commit `42a7f16`), threshold swaps and fill, and the final database, netlist, SPEF and GDS; 2 hours 36 minutes at 4 threads from an empty build folder in the release 1.1 run, alone on the machine (detailed route 44 minutes, global route 39, post-route ECO 36, placement 22); 3 hours 10 minutes in release 1.0's release run beside other runs |
 | `make compact_place`, `make compact_grt`, `make compact_final` | The compact derivative's stages into `build/compact/` (`flow/compact/compact.mk`): its own floorplan, power grid and clock-tree scripts, then the base's later stages with its settings (`flow/compact/settings.tcl`) a second post-route ECO round (`make compact_route_eco2`) and the trunk spacing stage (`make compact_route_space`); `make compact_check_floorplan`, `compact_check_place`, `compact_check_final` and `compact_check_clock_tree` are its own checks, `make compact_check_floorplan_bad` shows the floorplan check failing on three bad inputs, `make compact_early` runs `signoff run --early` on its placement |
 | `make signoff` | The base's and the compact derivative's final databases side by side, then the four levels side by side: the 1.06 GHz base's `signoff run` on every check in both modes, then its floorplan and scan check, clock tree check at SS, TT and FF, scan flush of the final netlist and four-state reset test (`make signoff_base`); the 1.10 GHz ECO round, its `signoff run`, then its caps and the same own checks (`make signoff_eco`); and the 1.15 GHz rounds, their caps and own checks, then its `signoff run` (`make signoff_eco115`); and the compact derivative's stages, its `signoff run` and, beside it, its floorplan check, clock tree check, scan flush and four-state reset test on its final netlist (`make signoff_compact`; `SIGNOFF_LEVELS="signoff_base signoff_eco signoff_eco115"` runs the released three). The four levels together took 5 hours 37 minutes (20,197 s) from an empty build folder in the release 1.2 run, with used memory at most 43.4 GB of 47 GB (`runs/signoff-1.2.rst`). At most two jobs of 14 to 20 GB work at once (`SIGNOFF_SLOTS`, 2; the machine has 47 GB): each sign-off run takes a slot, and so do the compact derivative's detailed route and its two post-route ECO rounds. Fails unless every step passes and each verdict is SIGNOFF PASS; the release 1.1 run took 3 hours 55 minutes from an empty build folder (`runs/signoff-1.1.rst`), 1 hour 19 minutes of it for the three levels; in the record run on an existing build the levels took 1 hour 59 minutes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges the release bars (`signoff` refuses both flags together); `SIGNOFF_CORES` (7) sets each sign-off run's cores; `SIGNOFF_STEPS="..."` runs some of the base's steps only |
 | `make release11_equal` | The digests of the three released revisions' final netlists, DEFs, SPEF files (without their date) and GDS files (without dates) in the build folder (`scripts/release_digests.py`), against release 1.1's (`tests/cases/release11_digests.txt`, written by the same script on the release 1.1 run's build folder); fails on any difference or missing file. It holds for the RTL of releases 1.1 and 1.2 and runs at commit `d8c2a49`; the disable mend changed the RTL and the layout, so neither `make signoff` nor CI runs it now. `make release11_equal_bad` shows it failing on a changed digest. 47 s on the release 1.1 build |

@@ -37,14 +37,16 @@ $(FLOW_DIR)/7_drt.odb: $(FLOW_DIR)/7_drt.hash
 	cat $(FLOW_DIR)/reports/7_drt_summary.txt
 
 # Slew and hold buffers on the routed parasitics, routed again, and the parasitics after them
-$(FLOW_DIR)/8_eco.hash: flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
+# ECO_TCL names the stage's script: flow/eco.tcl, or flow/hold_eco.tcl for the hold ECO below, which sources it.
+ECO_TCL ?= flow/eco.tcl
+$(FLOW_DIR)/8_eco.hash: $(ECO_TCL) flow/eco.tcl flow/eco_free_pins.txt flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(FLOW_DIR)/7_drt.odb FORCE
 	$(call hash_inputs)
 # Where the router stops on a pin without an access point (DRT-1231), the stage runs again with that
 # pin's net routed anew as well, at most five times; each attempt's log is kept. Pins known to stop it
 # are listed in flow/eco_free_pins.txt.
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.hash
 	pins="$${ECO_FREE_PINS:-}"; for attempt in 1 2 3 4 5; do \
-	  if ECO_FREE_PINS="$$pins" $(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1; then break; fi; \
+	  if ECO_FREE_PINS="$$pins" $(OPENROAD) $(ECO_TCL) > $(LOGS)/8_eco.log 2>&1; then break; fi; \
 	  cp $(LOGS)/8_eco.log $(LOGS)/8_eco_attempt$$attempt.log; \
 	  stop=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/8_eco.log); \
 	  if [ -z "$$stop" ] || [ $$attempt = 5 ]; then tail -20 $(LOGS)/8_eco.log; exit 1; fi; \
@@ -68,9 +70,22 @@ $(FLOW_DIR)/eco2/8_eco.odb: $(FLOW_DIR)/8_eco.odb FORCE
 	cmp -s $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/8_eco.spef $(@D)/7_drt.spef
 	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= -o $(@D)/7_drt.odb route_eco
 
+# Hold ECO (flow/hold_eco.tcl): the post-route ECO stage once more, on the second round's routed database and
+# parasitics, in the folder hold, with one delay cell placed on each endpoint that misses hold on the routed
+# parasitics before the stage's own hold repair. On the base's build of the mended RTL that repair left one scan
+# stitch at -2.8 ps at FF after two rounds, having read it as repaired without a new cell (flow/hold_eco.tcl).
+.PHONY: route_hold
+route_hold: $(FLOW_DIR)/hold/8_eco.odb
+$(FLOW_DIR)/hold/8_eco.odb: $(FLOW_DIR)/eco2/8_eco.odb FORCE
+	@mkdir -p $(@D)
+	ln -sfn ../lib $(@D)/lib
+	cmp -s $(FLOW_DIR)/eco2/8_eco.odb $(@D)/7_drt.odb || cp $(FLOW_DIR)/eco2/8_eco.odb $(@D)/7_drt.odb
+	cmp -s $(FLOW_DIR)/eco2/8_eco.spef $(@D)/7_drt.spef || cp $(FLOW_DIR)/eco2/8_eco.spef $(@D)/7_drt.spef
+	$(MAKE) --no-print-directory FLOW_DIR=$(@D) ECO_FREE_PINS= ECO_TCL=flow/hold_eco.tcl -o $(@D)/7_drt.odb route_eco
+
 # Threshold swaps on the parasitics after the ECO, and filler cells. ECO_DB names the routed database and
-# parasitics that the stage reads, without their suffixes: the second post-route ECO round's by default.
-ECO_DB ?= $(FLOW_DIR)/eco2/8_eco
+# parasitics that the stage reads, without their suffixes: the hold ECO's by default.
+ECO_DB ?= $(FLOW_DIR)/hold/8_eco
 export ECO_DB
 $(FLOW_DIR)/8_fill.hash: flow/fill.tcl flow/config.tcl $(FLOW_SETTINGS) constraints/func.sdc $(ECO_DB).odb FORCE
 	$(call hash_inputs)

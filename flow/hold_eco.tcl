@@ -1,10 +1,11 @@
 # Hold ECO: the post-route ECO stage (flow/eco.tcl) once more, on the second round's routed database, with one
 # delay cell placed ahead of the stage's hold repair on each endpoint that misses hold on the routed parasitics.
 #
-# Why: on the base's build of the mended RTL, the repair (repair_timing -hold) of both rounds read the scan
-# stitch from the QN pin of rsp_data[167] to the SI pin of u_pipe.g_entry[2].entry_data[1] at -2.7 ps at FF,
-# and ended with it at +14.7 ps with no new cell on the path: the net's routed load (6.8 fF) had been replaced
-# by its placement estimate (12.5 fF). After the route the endpoint read -2.7 and -2.8 ps again.
+# Why: on the base's build of the mended RTL, the repair (repair_timing -hold) of the first round read the scan
+# stitch from the QN pin of rsp_data[167] to the SI pin of u_pipe.g_entry[2].entry_data[1] at -2.4 ps at FF and
+# ended with it at +14.9 ps, and that of the second round at -2.7 and +14.7 ps, each with no new cell on the
+# path: the net's routed load (6.8 fF) had been replaced by its placement estimate (12.5 fF). After each route
+# the endpoint read -2.7 and -2.8 ps again.
 # A cell placed here changes the netlist, so the stage's route and extraction judge it.
 
 # Delay cell: the one that the stage's repair chose for its other hold buffers on that build
@@ -28,7 +29,7 @@ proc place_hold_cells {} {
     if {!$found} { error "Hold ECO: no place for pin $name" }
     insert_buffer -buffer_cell $hold_eco_cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name hold_eco
-    puts "Hold ECO: $name, slack $slack at [string toupper $corner], behind a $hold_eco_cell"
+    puts "Hold ECO: $name, slack $slack ps at [string toupper $corner], behind a $hold_eco_cell"
   }
 }
 

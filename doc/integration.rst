@@ -1,7 +1,7 @@
 Visalia-ICC integration notes
 =============================
 
-Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.572 x
+Visalia-ICC is handed to chip integration as one flat block, ``visalia_icc``, of 184.626 x
 292.95 um in ASAP7, in three revisions with the same pins, and as a compact derivative with the
 same ports in 165.294 x 261.63 um (section "Compact derivative"). You get, for each, its layout,
 an abstract, a timing model for each corner, two netlists, its parasitics, its constraints for
@@ -34,58 +34,74 @@ Views              ``build/views/base``           ``build/views/eco``           
 ================== ============================== ============================== ================================
 
 The base's routed database is frozen: ``make final`` builds it from the RTL, constraints and
-flow scripts of commit ``68d7388``, and no later commit changes a file that ``make final``
-reads. A rebuild in a clean clone of commit ``eacd832`` with an empty build folder (the
-release build) gave the frozen base exactly: its final netlist and DEF are byte-equal, and its
-SPEF and GDS differ only in their dates (``scripts/gds_compare.py`` compares GDS without them).
-Its placement had two cells in the other orientation, ties of ``optimize_mirroring``, and the
-later stages undid them. An earlier rebuild (the fourth build) kept such a flip and gave a
-database that is equivalent to the frozen one, not equal (``runs/closure.rst``, section on the
-repeat). What decides the flips is not traced, so a rebuild elsewhere is equal or equivalent.
-The 1.10 GHz revision is that database after the ECO rounds of ``eco/``; the round notes are
-in ``runs/eco/``. The 1.15 GHz revision is the 1.10 GHz revision's database after the rounds of
-``eco/eco115/``; its round notes are in ``runs/eco115/``. The README names the commit of each
-sign-off run.
+flow scripts of commit ``c9dc9dd``, whose RTL is that of commit ``3a32188`` (a disable acts
+between operations). After detailed routing, the flow runs two post-route ECO rounds and a
+hold ECO stage (``flow/hold_eco.tcl``), and the fill stage reads the hold stage's result. Releases 1.0 to 1.2 were built from the RTL before that
+commit, and their figures are not those below. The 1.10 GHz revision is the base's database
+after the ECO round of ``eco/``, and the 1.15 GHz revision is the 1.10 GHz revision's database
+after the two rounds of ``eco/eco115/``.
 
-Figures in these notes come from ``make views_base`` and ``make views_eco`` on the third closure
-build (flow of commit ``68d7388``) and its ECO round 1, run on 2026-12-26 (``runs/views/``). The
-release build's ``make -j2 views`` (commit ``091101e``, 2026-12-27) gave views equal to those:
-LEF, netlists, Liberty, SDC and pin order byte for byte, SPEF and GDS but for their dates
-(``runs/signoff-release.rst``). The 1.15 GHz revision's come from ``make views_eco115`` on its
-rounds (commit ``ff7b6f1``, 2026-12-27, ``runs/views/eco115.txt``): its LEF and pin order are
-byte-equal to the 1.10 GHz revision's, and its timing models have the same area, arc count and
-clock insertion. The figures change when a layout changes.
+Figures in these notes come from the views of 2026-12-30 on the builds of the flow of commit
+``c9dc9dd``: ``make views_base``, ``make views_eco`` and ``make views_eco115`` on the base and
+its two ECO revisions, and ``make views_compact`` on the compact derivative (a clone of commit
+``4d63b88``, whose files of the derivative are those of ``c9dc9dd``). Their records are
+``runs/mend/views-base.txt``, ``runs/mend/views-eco.txt``, ``runs/mend/views-eco115.txt`` and
+``runs/mend/views-compact.txt``. The base's sign-off run on the same database (``signoff run
+signoff/visalia_icc.toml --record``) ended ``SIGNOFF PASS``. The comparisons between revisions
+were made with ``cmp``, ``diff`` and short scripts on those views and on the final netlists, DEFs and SPEF
+files of the same build. The figures change when a layout changes.
 
 What differs between the revisions
 ----------------------------------
 
 Nothing at the pins. The abstract (LEF) and the pin order are equal byte for byte in all three
-revisions, and the clock tree, the macros' places and the block pins are unchanged
-(``make eco_check``, ``make eco115_check``). The 1.10 GHz revision swaps 1,344 standard cells of
-the base to their SLVT flavour (918 from RVT, 426 from LVT). The 1.15 GHz revision swaps 1,376
-more cells of the 1.10 GHz revision to SLVT (1,101 from RVT, 275 from LVT); against the base,
-2,720 cells differ. Each swap is in place and keeps the footprint; no revision adds, moves or
-removes a cell or routes a wire again.
+revisions (``cmp``). The final DEFs of the three revisions are equal once the flavour suffix of
+the cell masters (``_R``, ``_L``, ``_SL``) is left out, so the clock tree, the macros' places,
+the block pins, every cell's place and every wire are unchanged. The 1.10 GHz revision swaps
+1,852 standard cells of the base to their SLVT flavour (1,404 from RVT, 448 from LVT). The
+1.15 GHz revision swaps 1,169 more cells of the 1.10 GHz revision to SLVT (963 from RVT, 206
+from LVT); against the base, 3,021 cells differ. These counts compare the masters of each
+instance in the final netlists (``build/flow/6_final.v``, ``build/eco/final.v``,
+``build/eco115/final.v``) and equal the rounds' edit counts (``round1_summary.txt``); round 2
+of the 1.15 GHz revision made no edit. Each swap is in place and keeps the footprint.
+
+Each round also removes the filler cells and places them again. They come back with the same
+names in the same places, and some in another flavour: 8,645 filler cells of the base are SLVT
+in the 1.10 GHz revision (7,163 from RVT, 1,482 from LVT), and 8,463 more in the 1.15 GHz
+revision (7,648 from RVT, 815 from LVT). The GDS top cells hold the same
+references at the same places, and differ only in these masters: 10,497 references between the
+base and the 1.10 GHz revision, 9,632 between the 1.10 GHz and 1.15 GHz revisions.
 
 ========================= ==================================== ====================================
 View                      1.10 GHz revision against the base   1.15 GHz revision against the
                                                                1.10 GHz revision
 ========================= ==================================== ====================================
-Layout (GDS)              The threshold implant of the 1,344   The threshold implant of the 1,376
-                          swapped cells                        swapped cells
+Layout (GDS)              The masters of the 1,852 swapped     The masters of the 1,169 swapped
+                          cells and the 8,645 filler cells,    cells and the 8,463 filler cells,
+                          which differ in their threshold      which differ in their threshold
+                          implant                              implant
 Abstract, pin order       None                                 None
-Netlists                  The masters of the 1,344 swapped     The masters of the 1,376 swapped
-                          instances                            instances
-Timing models             Faster arcs through the swapped      Faster arcs through the swapped
-                          cells; the clock insertion figures   cells; the clock insertion figures
-                          are the same                         are the same
+Netlists                  The masters of the 1,852 swapped     The masters of the 1,169 swapped
+                          instances; in ``visalia_icc_pg.v``   instances; in ``visalia_icc_pg.v``
+                          also those of the 8,645 fillers      also those of the 8,463 fillers
+Timing models             Some setup, hold and clock-to-       Some setup, hold and clock-to-
+                          output arcs (below); the clock       output arcs (below); the clock
+                          insertion figures are the same       insertion figures are the same
 Parasitics                The same value on each of the        The same value on each of the
-                          80,262 nets; filler cells carry      80,262 nets
-                          other names in the name map
+                          80,104 nets; the name map lists      80,104 nets
+                          the filler cells in another order
 Constraints               The periods, the setup uncertainty   The periods, the setup uncertainty
                           and the port delays that scale with  and the port delays that scale with
                           the periods                          the periods
 ========================= ==================================== ====================================
+
+The SS models were compared arc by arc, with changes under 0.05 ps taken as equal. Against the
+base, the 1.10 GHz revision's model changes 253 of the 875 setup arcs (227 lower, by up to
+74.6 ps, and 26 higher, by at most 0.2 ps), 81 hold arcs and 9 of the 998 clock-to-output arcs
+(``m_axi_wvalid`` 27 ps lower, eight others at most 0.5 ps higher). Against the 1.10 GHz
+revision, the 1.15 GHz revision's model changes 8 setup arcs (7 lower, by up to 92.2 ps), 3 hold
+arcs and 1 clock-to-output arc (``s_axil_rdata[12]``, at most 0.4 ps higher). The TT and FF
+models were not compared arc by arc.
 
 Port budgets
 ------------
@@ -157,11 +173,12 @@ Variable            Base / 1.10 GHz / 1.15 GHz       Meaning
 
 A target fails when its input is missing or when OpenROAD stops or prints an error. The
 OpenROAD sessions run one at a time on 4 threads, so do not call the targets with ``-j``.
-Each revision's set took 11 to 14 minutes beside other runs on the build machine.
-``views_one_check`` lists every file with its size, verifies the GDS checksum, and fails unless
+Each revision's set took 9.2 to 9.9 minutes beside sign-off runs on the build machine, and the
+compact derivative's 9.6 minutes. ``views_one_check`` lists every file with its size, verifies the GDS checksum, and fails unless
 the LEF, the pin order and the netlist have the same number of signal ports (1,928 in every
-revision). The file lists and the logs' summary lines of the three sets are in
-``runs/views/base.txt``, ``runs/views/eco.txt`` and ``runs/views/eco115.txt``.
+revision). The file lists and the logs' summary lines of the sets are in
+``runs/mend/views-base.txt``, ``runs/mend/views-eco.txt``, ``runs/mend/views-eco115.txt`` and
+``runs/mend/views-compact.txt``.
 
 Layout
 ------
@@ -173,9 +190,10 @@ no layout, so their cells in the GDS are empty. Compare the checksum file after 
 Abstract
 --------
 
-The LEF is a ``CLASS BLOCK`` macro of 184.572 x 292.95 um. Every routing layer that the block
-uses is obstructed over the whole block, so you must not route across it. Signals and clocks
-are routed on M1 to M7 inside the block, and its grid has straps on M5, M8 and M9.
+The LEF is a ``CLASS BLOCK`` macro of 184.626 x 292.95 um (54,086 um2). Every routing layer
+that the block uses is obstructed over the whole block, so you must not route across it.
+Signals and clocks are routed on M1 to M7 inside the block, and its grid has straps on M5, M8
+and M9.
 
 ======== ============================================================================
 Layer    Content of the abstract
@@ -220,7 +238,7 @@ Edge     Pins   Pins by layer    Ports
 ======== ====== ================ =============================================
 West     1,070  M4 1,070         Packet pipeline, ``req_*`` and ``rsp_*``
 East     730    M4 451, M6 279   NoC master, ``m_axi_*``
-South    128    M5 86, M7 42     ``s_axil_*``, ``irq``, clocks, resets and scan
+South    128    M5 85, M7 43     ``s_axil_*``, ``irq``, clocks, resets and scan
 North    0
 ======== ====== ================ =============================================
 
@@ -283,7 +301,7 @@ Clock insertion                   4       ``min_clock_tree_path`` and ``max_cloc
 ``scan_en`` is held at 0 by the functional
 constraints, so the models describe functional mode only. Time scan shift on the netlist with
 the shift constraints. The models list ``VDD`` and ``VSS`` as inputs without arcs. Their
-``area`` is 24,805.2 um2 in all three revisions, the sum of the cells' and macros' Liberty areas. Take the outline
+``area`` is 24,781.0 um2 in all three revisions, the sum of the cells' and macros' Liberty areas. Take the outline
 from the LEF.
 
 The clock insertion as the models give it, for the rising edge, is the same in all three
@@ -293,12 +311,12 @@ arrival at the registers' clock pins, without derates.
 ============ ======== ================ ================
 Clock        Corner   Earliest (ps)    Latest (ps)
 ============ ======== ================ ================
-``clk``      SS       220.4            315.3
-``clk``      TT       174.9            256.9
-``clk``      FF       149.8            225.9
-``lite_clk`` SS       269.4            287.3
-``lite_clk`` TT       201.8            216.4
-``lite_clk`` FF       163.0            175.8
+``clk``      SS       231.4            310.3
+``clk``      TT       185.0            253.4
+``clk``      FF       160.1            223.1
+``lite_clk`` SS       278.9            291.5
+``lite_clk`` TT       207.3            216.4
+``lite_clk`` FF       165.8            172.6
 ============ ======== ================ ================
 
 Balance your tree against these figures.
@@ -309,12 +327,14 @@ Parasitics
 The ASAP7 kit has one set of extraction rules (``rcx_patterns.rules``, one process corner).
 The three SPEF files are therefore the same extraction, under the name of each corner.
 The 16 scan port buffers and their nets are named without brackets (``scan_in_0_buffer``,
-``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The ten
-sessions that read it for the first two revisions' views (three timing models and two SDC files
-each) printed no ``STA-1648`` or ``STA-1650`` warning, nor did the five of the 1.15 GHz
-revision's. The three revisions' files give each of the 80,262 nets the same total capacitance;
-the 1.15 GHz revision's differs from the 1.10 GHz revision's only in its date line and in the
-flavour suffix of the swapped cells' masters.
+``scan_out_0_buffer``), so OpenSTA matches every instance and net of the SPEF. The fifteen
+sessions that read it for the three revisions' views (three timing models and two SDC files
+each) printed no ``STA-1648`` or ``STA-1650`` warning. Each file has 80,104 nets. With the
+``*DATE`` line left out, the name map resolved and the flavour suffix of the cell masters left
+out, the three revisions' files are equal, so every net has the same resistors and capacitors.
+The 1.15 GHz revision's file differs from the 1.10 GHz revision's only in its date line and in
+the flavour suffix of the swapped cells' masters. The 1.10 GHz revision's file differs from the
+base's also in the order in which its name map lists the filler cells.
 
 Constraints by mode
 -------------------
@@ -330,11 +350,11 @@ arrivals are the same in all three revisions, since the tree is the same:
 File               Clock        Period (base / 1.10 GHz /     Mean arrival at SS, TT, FF (ps)
                                 1.15 GHz)
 ================== ============ ============================= ================================
-``_func.sdc``      ``clk``      943.4 / 909.1 / 869.5 ps      292.3, 233.4, 201.5
-``_func.sdc``      ``lite_clk`` 1,886.8 / 1,818.2 /           294.2, 219.8, 177.2
+``_func.sdc``      ``clk``      943.4 / 909.1 / 869.5 ps      300.0, 240.5, 208.3
+``_func.sdc``      ``lite_clk`` 1,886.8 / 1,818.2 /           300.9, 222.2, 176.5
                                 1,739.0 ps
-``_shift.sdc``     ``clk``      10,000 ps                     296.7, 237.9, 206.1
-``_shift.sdc``     ``lite_clk`` 10,000 ps                     294.2, 219.8, 177.2
+``_shift.sdc``     ``clk``      10,000 ps                     301.9, 242.4, 210.3
+``_shift.sdc``     ``lite_clk`` 10,000 ps                     300.9, 222.2, 176.5
 ================== ============ ============================= ================================
 
 Reading the views at the top
@@ -367,7 +387,7 @@ that you can compare it with the GDS.
 Compact derivative
 ------------------
 
-The compact derivative (level ``visalia_icc_compact``, release 1.2) is the same block for a
+The compact derivative (level ``visalia_icc_compact``) is the same block for a
 smaller slot: the same RTL, synthesis netlist, constraints, clocks, modes, ports and pin sides,
 in 80% of the die. It is a fourth set of views, built by ``make views_compact`` from
 the derivative's final database (``build/compact/6_final.*``) with the base's
@@ -379,8 +399,8 @@ differs:
 ============================ =================================== ===================================
 Item                         1.06 GHz base                       Compact derivative
 ============================ =================================== ===================================
-Outline (LEF ``SIZE``)       184.572 x 292.95 um, 54,070 um2     165.294 x 261.63 um, 43,246 um2
-Core                         180.252 x 288.630 um                160.974 x 257.310 um
+Outline (LEF ``SIZE``)       184.626 x 292.95 um, 54,086 um2     165.294 x 261.63 um, 43,246 um2
+Core                         180.306 x 288.630 um                160.974 x 257.310 um
 Clock period                 943.4 ps                            943.4 ps (the same SDC)
 M9 supply pins               nine straps of each net, 1.6 um     eight straps of each net, 1.6 um
                              wide, y = 2.151 to 290.799 um       wide, y = 2.151 to 259.479 um
@@ -394,7 +414,7 @@ Clock tree                   ``flow/cts.tcl``                    ``flow/compact/
 Pins. The 1,928 signal ports keep their edges; their positions follow the smaller outline and
 the new arrangement, and only 2 keep their place. On the west edge every port keeps its layer
 and its order. On the east edge 400 ports are on the other of M4 and M6 and 477 changed their
-order; on the south edge 44 changed layer and 126 their order. The count on each layer is nearly
+order; on the south edge 39 changed layer and 120 their order. The count on each layer is nearly
 the base's:
 
 ======== ====== =================== =================== =====================================
@@ -404,20 +424,18 @@ West     1,070  M4 1,070            M4 1,070            y = 67.356 to 257.388 um
                                                         to 288.732 um)
 East     730    M4 451, M6 279      M4 451, M6 279      y = 53.964 to 143.504 um (base 105.084
                                                         to 156.24 um)
-South    128    M5 86, M7 42        M5 76, M7 52        x = 4.188 to 67.452 um (base 4.188 to
-                                                        136.272 um)
+South    128    M5 85, M7 43        M5 76, M7 52        x = 4.188 to 67.452 um (base 4.188 to
+                                                        136.332 um)
 North    0
 ======== ====== =================== =================== =====================================
 
 Place the block from the derivative's pin order (``pins/visalia_icc_pins.csv``), not from the
 base's. On the east edge the NoC pins sit above the counter-cache macros, which fill the
 south-east corner; on the west edge the packet pins sit above the south-west logic. The pin
-figures compare the pin order of the derivative's first record build (``make views_compact``,
-2026-12-27) with that of release 1.1's base; the floorplan script that places the pins has not
-changed since, and the outline and straps are read from the same LEF.
+figures compare the two pin order files of the views of 2026-12-30, port by port.
 
 Timing models. Each corner's model has 2,752 arcs, as the base's, and an ``area`` of
-24,824.8 um2 (base 24,805.2 um2; the derivative has other repair and hold buffers).
+24,867.1 um2 (base 24,781.0 um2; the derivative has other repair and hold buffers).
 
 Clock latency. The derivative's tree is its own, so its insertion differs from the base's; balance
 your tree against these figures, not the base's (rising edge, first and last arrival at the
@@ -426,12 +444,12 @@ registers' clock pins, no derates):
 ============ ======== ============================ ============================
 Clock        Corner   Earliest (ps), compact/base  Latest (ps), compact/base
 ============ ======== ============================ ============================
-``clk``      SS       214.8 / 220.4                291.1 / 315.3
-``clk``      TT       172.2 / 174.9                237.3 / 256.9
-``clk``      FF       148.9 / 149.8                211.4 / 225.9
-``lite_clk`` SS       234.5 / 269.4                250.9 / 287.3
-``lite_clk`` TT       175.6 / 201.8                188.8 / 216.4
-``lite_clk`` FF       141.8 / 163.0                153.2 / 175.8
+``clk``      SS       204.5 / 231.4                307.5 / 310.3
+``clk``      TT       165.7 / 185.0                251.8 / 253.4
+``clk``      FF       144.5 / 160.1                222.2 / 223.1
+``lite_clk`` SS       230.3 / 278.9                244.7 / 291.5
+``lite_clk`` TT       171.5 / 207.3                183.2 / 216.4
+``lite_clk`` FF       137.6 / 165.8                147.8 / 172.6
 ============ ======== ============================ ============================
 
 Port timing. The port budgets are the base's, since the SDC is the same; the written SDC counts
@@ -441,25 +459,28 @@ them from the mean clock arrival at the registers, as above, so only the referen
 File               Clock        Base: mean arrival SS, TT, FF    Compact: mean arrival SS, TT, FF
                                 (ps)                             (ps)
 ================== ============ ================================ ================================
-``_func.sdc``      ``clk``      292.3, 233.4, 201.5              274.7, 221.5, 193.0
-``_func.sdc``      ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
-``_shift.sdc``     ``clk``      296.7, 237.9, 206.1              272.0, 220.6, 193.3
-``_shift.sdc``     ``lite_clk`` 294.2, 219.8, 177.2              256.7, 191.4, 153.9
+``_func.sdc``      ``clk``      300.0, 240.5, 208.3              269.5, 216.5, 188.0
+``_func.sdc``      ``lite_clk`` 300.9, 222.2, 176.5              252.4, 187.6, 150.1
+``_shift.sdc``     ``clk``      301.9, 242.4, 210.3              264.9, 213.7, 186.4
+``_shift.sdc``     ``lite_clk`` 300.9, 222.2, 176.5              252.4, 187.6, 150.1
 ================== ============ ================================ ================================
 
-In the derivative ``lite_clk`` arrives about 18 ps before ``clk`` at SS (base: 1.9 ps after).
-Its margins are smaller than the base's: setup at SS +0.037 ps (base +2.5 ps), on a ``lite_clk``
-path from ``laddr[1]`` to ``lrdata[13]``, and hold at FF +4.5 ps (base +8.5 ps), both from its
-record run. The release build's fill stage swaps cells to SLVT up to 2 ps of setup slack at SS
-(``fill_setup_margin``); the release note gives that build's figures.
+In the derivative ``lite_clk`` arrives about 17 ps before ``clk`` at SS (base: 0.9 ps after).
+Its hold margin is smaller than the base's. The derivative's sign-off run on this build gives
+setup at SS +2.9 ps and hold at FF +3.5 ps, and the base's +2.3 ps and +10.0 ps. The flow's
+final report of the derivative (``build/compact/reports/6_final_summary.txt``) puts its worst
+setup path at ``u_seq.node[17]``. The derivative's fill stage swaps cells to SLVT up to 2 ps of
+setup slack at SS (``fill_setup_margin``). In this build it swapped 773 cells on the paths to
+172 endpoints (``build/compact/logs/8_fill.log``).
 
 Power. The macros are the same eleven SRAMs and dissipate the same power in 80% of the area; the
-grid is the base's scheme with the M5 straps fitted to the smaller core (31 at 5.299 um). The
-sign-off run measured 105.7 mW on the workload at TT (base 106.0 mW) and a static drop of
-1.81% on ``VDD`` and 1.81% on ``VSS`` (base 1.83% and 1.81%; limit 3%).
+grid is the base's scheme with the M5 straps fitted to the smaller core (31 at 5.299 um, from
+the power grid stage's log). The derivative's sign-off run measured 105.6 mW on the workload at
+TT (base 105.9 mW) and a static drop of 1.81% on ``VDD`` and 1.81% on ``VSS`` (base 1.83% and
+1.81%; limit 3%).
 
-Figures in this section come from ``make views_compact`` and ``make signoff_compact
-SIGNOFF_ARGS=--record`` on the derivative's third record build with the trunk spacing stage (flow
-of commit ``5011e43``, 2026-12-28 and 2026-12-29; ``runs/compact/build3-space/``), whose
-sign-off run ended ``SIGNOFF PASS``. The pin figures above are from the first record build, as
-stated.
+Figures in this section come from ``make views_compact`` on the derivative's build of the
+mended RTL (2026-12-30, ``runs/mend/views-compact.txt``) and from that build's sign-off run
+(``signoff run signoff/visalia_icc_compact.toml --record``), which ended ``SIGNOFF PASS`` on
+the same GDS. The base's figures are from ``runs/mend/views-base.txt`` and the base's sign-off
+run.

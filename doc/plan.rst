@@ -564,6 +564,10 @@ the area divided by 1.6. The cell area counts each flop as its scan flop.
 standard cells in all) and 14,709.2 um2 of macros. It made the core 180.252 x 288.630 um
 (52,026 um2) and the die 184.572 x 292.950 um (54,070 um2), with 45.9% utilization after the
 scan swap.
+For the netlist of the current RTL, with the disable mend (commit ``3a32188``), it found
+8,291.0 um2 of cells, 921.1 um2 for the scan swap and the same macros, and made the core
+180.306 x 288.630 um (52,042 um2) and the die 184.626 x 292.950 um (54,086 um2), with 46.0%
+utilization after the scan swap (``runs/mend/base-build1.txt``).
 
 .. code-block:: text
 
@@ -666,7 +670,7 @@ Compact floorplan
 
 The compact derivative (level ``visalia_icc_compact``) is the same RTL, synthesis, constraints,
 clocks, modes, pins and pin sides in a smaller outline: at most 43,250 um2 of die, 80% of the
-released 54,070 um2, still 1.6:1. It is signed off at 1.06 GHz against every base limit. The
+54,070 um2 of releases 1.0 to 1.2, still 1.6:1. It is signed off at 1.06 GHz against every base limit. The
 outline is the derivative's own target. The released revisions keep the 46% outline above, and the
 floorplan check (``scripts/check_floorplan.tcl``) holds each build to its own outline and
 utilization: the released figures by default, the compact ones where ``flow/compact/settings.tcl``

@@ -111,11 +111,22 @@ mend-final          final    78,064    +2.6       0          -2.7   0        0  
 mend-signoff        signoff  78,064    +2.6       0          -2.7   0        0     core 52,042  `mend/base-signoff.txt`
 mend-cmp-final      final    78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
 mend-cmp-signoff    signoff  78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact.txt`
+mend-eco2           eco      n/a       -38.1      -1,348     -2.8   0        0     core 52,042  `mend/base-build3.txt`
+mend-hold           eco      n/a       -38.2      -1,351     +10.0  0        0     core 52,042  `mend/base-build3.txt`
+mend-final3         final    78,089    +2.3       0          +10.0  0        0     core 52,042  `mend/base-build3.txt`
+mend-signoff3       signoff  78,089    +2.3       0          +10.0  0        0     core 52,042  `mend/base-signoff3.txt`
+mend-cmp2-space     eco      n/a       -127.0     -3,555     +3.5   0        0     core 41,420  `mend/compact2.txt`
+mend-cmp2-final     final    78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact2.txt`
+mend-cmp2-signoff   signoff  78,967    +2.9       0          +3.5   0        0     core 41,420  `mend/compact2.txt`
 =================== ======== ========= ========== ========== ====== ======== ===== ============ =====================================
 
 The ``mend-*`` rows are the builds of the RTL with the disable mend (``mend/``): the base's stages
-up to detailed route from its first build, the post-route ECO and later from its second, and the
-derivative's (``mend-cmp-*``) from its one build. Their Hold is the worst hold, at FF.
+up to detailed route from its first build, the first post-route ECO round from its second, and
+the second round (``mend-eco2``), the hold ECO stage (``mend-hold``, commit ``c9dc9dd``) and later
+from its third; ``mend-final`` and ``mend-signoff`` are the second build's, which missed hold at FF
+on one scan stitch. The derivative's rows (``mend-cmp-*``) are its build of 2026-12-29 and
+(``mend-cmp2-*``) its post-route stages built again on 2026-12-30. Their Hold is the worst hold,
+at FF. The ECO revisions of the third build are in ``mend/eco.txt`` and ``mend/eco115.txt``.
 
 The ``compact-*`` rows are the compact derivative's trials (``compact/trials.rst``). They give
 each stage's own timing: placement parasitics and ideal clocks at placement, propagated clocks
